@@ -208,7 +208,7 @@ View port
 
 ``view_marker`` is {``eof``, ``sof``, ``eol``, ``sol``} for the pair, with the same meaning as at the source port. A pair is transferred at each rising edge at which ``view_valid`` and ``view_ready`` are both high. ``view_valid`` and the data stay stable until the transfer. Each line of each frame comes out as width / 2 pairs in position order, the frames in the order in which they were sent. The markers of the eight engines must agree pair by pair. A disagreement sets ``ALIGN_MARKER`` and ``view_marker`` then follows view 0.
 
-With ``view_ready`` high and ``src_valid`` high, the view port delivers one pair per cycle once the pipeline is full. Its first pair of a frame leaves several hundred cycles after the source's first pair, because a position is output only once no later pixel can reach it.
+With ``view_ready`` high, ``src_valid`` high and no engine stalling, the view port delivers one pair per cycle once the pipeline is full. Its first pair of a frame leaves several hundred cycles after the source's first pair, because a position is output only once no later pixel can reach it.
 
 Registers
 ---------

@@ -1,0 +1,342 @@
+Specification
+=============
+
+Pteropod-DIBR renders the eight views of an 8K autostereoscopic panel from one 2D-plus-depth stream. It is built in ASAP7 at 1.188 GHz as a top level of shared logic (``dibr``) around eight identical hardened view engines (``view_engine``). The top takes two pixels a cycle from the video pipeline, smooths their depth, broadcasts every pair to all eight engines and gathers the rendered views for the view interleaver. Each engine warps the pairs into a sliding window held in four color and four depth SRAM macros and fills the disocclusions. The memory fabric's read return also crosses the block, through two register stages that belong to no other function.
+
+What is seen at the ports and registers is specified in :doc:`interface`, and the rendering function in :doc:`function`. Sizes on this page that no target or limit sets are first estimates, derived below, and will be replaced by the figures of the first synthesis and placement.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+     - locked limits
+   * - top
+     - ``dibr``
+     - one
+     - ``signoff/dibr.toml``
+     - ``signoff/dibr.limits.toml``
+   * - partition
+     - ``view_engine``
+     - ``u_view0`` to ``u_view7``
+     - ``signoff/view_engine.toml``
+     - ``signoff/view_engine.limits.toml``
+
+Instance ``u_viewN`` renders view *N*. Views 0 to 3 lie left of center and keep the first write to a position after reset, views 4 to 7 keep the last. The eight instances are one hardened block with no parameter override, so everything that differs between views comes in on the ``cfg_*`` pins. SRAMs, clock gates and synchronizers stand behind wrappers (``sram_color``, ``sram_depth``, ``clock_gate``, ``sync_cell``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - drives
+   * - ``clk``
+     - port ``clk``
+     - 841.75 ps (1.188 GHz)
+     - everything except the AXI4-Lite slave and register file
+   * - ``clk_axi``
+     - output of a clock gate on ``clk`` in the top
+     - 1,683.5 ps (594 MHz)
+     - AXI4-Lite slave and register file
+
+The enable of the ``clk_axi`` gate is a register on ``clk`` that samples ``s_axi_aclken``. If ``s_axi_aclken`` is high at rising edge *n* of ``clk``, ``clk_axi`` rises at edge *n* + 1 and falls half a ``clk`` period later. The chip's divider drives ``s_axi_aclken`` high in every other cycle, and the AXI4-Lite master's clock rises at the same edges. No reset reaches ``s_axi_aclken``, the enable register or the gate, so the phase is set by the chip alone and never moves. The generated clock is defined on the gate's output pin, never on a register output.
+
+Every rising edge of ``clk_axi`` is a rising edge of ``clk``. Paths between the two clocks are therefore ordinary synchronous paths, timed at one ``clk`` period at worst. There are no asynchronous clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``clk`` period
+     - ``clk_axi``
+   * - ``func``
+     - 0
+     - 841.75 ps
+     - generated with ``-edges {1 2 5}``: high from a rising edge of ``clk`` to the next falling edge, every second period
+   * - ``shift``
+     - 1
+     - 10 ns (100 MHz)
+     - generated with ``-edges {1 2 3}``, equal to ``clk``, because ``scan_en`` holds every clock gate open
+
+Setup and hold are checked at SS 0.63 V 100 C and at FF 0.77 V 0 C, with 25 ps of setup and 8 ps of hold uncertainty and an OCV derate of 5% on cells and nets. The SRAM macros have typical views only. Their arcs are derated by 10%, and every figure that rests on them is an estimate.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - synchronizer and distribution
+     - minimum low time
+   * - ``rst_n``
+     - source stage, filter, broadcast, credits, the eight engines, aligners, status counters and error flags
+     - three stages on ``clk`` at the spine's center, then two registered stages to each engine's ``rst_n`` pin
+     - 8 cycles of ``clk``
+   * - ``axi_rst_n``
+     - AXI4-Lite slave, staged and committed register sets
+     - three stages on ``clk_axi``
+     - 8 cycles of ``clk_axi`` (16 of ``clk``)
+
+Both resets are active low and asynchronous at the pins. The path from each pin to its synchronizer's first stage is bounded at one ``clk`` period. The scan flops of ASAP7 have no asynchronous reset, so every register with a reset takes it synchronously after the synchronizer. The minimum lengths cover the synchronizer, the distribution stages and one further cycle, so that each such register sees the reset for at least two cycles of its own clock.
+
+Each reset alone leaves the other domain running, as :doc:`interface` (Clocks and resets) states. A core reset stops new AXI4-Lite requests but lets owed responses complete, and an AXI4-Lite reset leaves the core with the settings it took at the last frame start. ``s_axi_bvalid`` and ``s_axi_rvalid`` are gated by the ``axi_rst_n`` pin itself, so they fall in the cycle of the reset, under a timing exception with its reason written above it. The two fabric stages have no reset.
+
+Top level
+---------
+
+All of the top runs on ``clk`` except the AXI4-Lite slave and the register file.
+
+Source input and depth filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``src_valid`` and ``src_data`` are registered at the port. ``src_ready`` is a register, computed a cycle ahead from the credit counters, the core reset and the frame state. After a reset, and after the end of each frame, the source stage searches for a frame start. While the committed enable bit is set it accepts pairs and discards those without ``sof``, and the ``sof`` pair loads the committed settings into the core. Inside a frame the line and frame markers are made from the width count (:doc:`interface`, Source framing).
+
+The depth filter is the causal three-tap binomial filter of :doc:`function` (Depth filter). It is causal so that the broadcast latency is the same whatever the source does. It keeps the last two depths of the line and delays depth by about one pixel against color.
+
+Broadcast
+~~~~~~~~~
+
+The filtered pair is registered at the spine's center and then crosses the spine to the input register of each engine. From acceptance at ``src_data`` to the write into every engine's FIFO the latency is fixed, the same for every pair and every engine. It is at most six cycles, and four is the target. The top updates ``cfg_*`` together with the broadcast of a frame's ``sof`` pair.
+
+Credits and throttle
+~~~~~~~~~~~~~~~~~~~~
+
+The top keeps one credit counter per engine. It starts at the FIFO depth, falls on every accepted pair and rises on the engine's ``in_pop``, which leaves the engine from the register of its pop. ``src_ready`` is high only while every engine has a credit, counting the pairs still on their way.
+
+The credit loop runs from a pair's acceptance through the broadcast, the FIFO, ``in_pop`` and the counter to the next acceptance, and takes six cycles or fewer. A FIFO of depth *D* therefore has *D* - 6 spare credits (2 at depth 8, 10 at 16, 26 at 32). The loop reaches six cycles only with the broadcast at its four-cycle target, and every further broadcast cycle costs one spare credit.
+
+The spare credits absorb an engine's own stalls until they are used, and they return only while the source is throttled. Stalls of different engines at different places in the line therefore add up. A counter of the cycles in which ``src_valid`` is high and ``src_ready`` low is read as ``THROTTLE``.
+
+Aligner
+~~~~~~~
+
+Each view's output enters an aligner FIFO of eight entries (a pair and its markers, 66 bits) in the spine beside its column. ``view_valid`` is high when all eight hold a pair, and a transfer at the view port takes one pair from each. ``out_ready`` to each engine is a register in the top and falls when its FIFO has fewer free entries than the ready loop is long. That loop runs from the FIFO's count through the ``out_ready`` register and the engine's output register to the FIFO's write, and takes four cycles. Eight entries are twice the loop, so that a view that falls behind after a stall catches up without stopping the other seven. The eight engines' markers are compared pair by pair, and a mismatch sets ``ALIGN_MARKER``. The view port's output register sits in the spine, below the north row.
+
+Registers
+~~~~~~~~~
+
+The AXI4-Lite slave (12-bit addresses, 32-bit data) and the register file run on ``clk_axi``. Enable, line width and each view's gain, offset and occlusion rule form one staged set. A single write to ``COMMIT`` copies it into the committed set, and the core takes the committed set at the next frame start, so a frame never sees part of an update. Clearing the enable bit stops the source at the end of the frame. The core-domain registers (``STATUS``, ``ERROR``, ``THROTTLE``, ``STALLS``) are read through a synchronous crossing. The register map is in :doc:`interface` (Registers).
+
+Fabric crossing
+~~~~~~~~~~~~~~~
+
+``fab_in_valid`` and ``fab_in_data`` pass through exactly two register stages to ``fab_out_valid`` and ``fab_out_data``. Neither stage has a reset, so a beat is never lost to a reset of the block. The data registers are clock-gated by the valid bit of their stage. Both ends of the bus count on this latency, so no step of the flow may add, remove or retime a stage. Nothing else in the design reads or drives these nets.
+
+View engine
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - function
+   * - input
+     - ``in_valid`` and ``in_data`` registered at the pin and written into the input FIFO (``FIFO_DEPTH`` entries of 84 bits, flops behind a wrapper). ``in_pop`` comes from the register of each pop.
+   * - settings
+     - gain, offset, rule and width taken from ``cfg_*`` when the ``sof`` pair leaves the FIFO. Each line's width stays with that line until it has been output.
+   * - disparity
+     - *d* = clamp(((*g* × *D* + 128) >>> 8) + *o*, -448, 448) for both pixels in parallel, two stages
+   * - warp
+     - target *t* = *x* + *d*. A target outside the line is dropped. A gap of more than 32 positions between neighboring pixels is recorded in the 32-entry gap table.
+   * - test-and-update
+     - a one-cycle loop on the 1,024-bit register bitmap. A keep-first view writes only where the bit is clear, a keep-last view always writes. Pixel 0 goes before pixel 1, and the bit is set either way.
+   * - write
+     - color and depth words written with lane masks. A pair whose targets fall in one bank and in two color words is written in two cycles and holds the FIFO for one.
+   * - read
+     - two positions a cycle, in order, as soon as no pixel still to come can reach them. Each bitmap bit is cleared as its position is read.
+   * - fill
+     - a hole takes the farther of its nearest written neighbors. The left one is the last written position output. The right one is searched in a 32-position delay line of registers after the read, or else taken from the gap table.
+   * - output
+     - ``out_valid``, ``out_data`` and ``out_marker`` from registers. ``out_valid`` rises in cycle *n* + 1 only if ``out_ready`` was high in cycle *n*.
+
+The exact rules of each stage are in :doc:`function`. Positions are counted continuously across lines, so a line's tail is read while the next line is written and there is no drain between lines.
+
+Memories
+~~~~~~~~
+
+Each engine holds four ``fakeregfile_128x64`` macros for color behind ``sram_color`` and four ``fakeregfile_64x64`` macros for depth behind ``sram_depth``. Both clock pins of every macro are on ``clk``. A color word holds two 30-bit lanes and a depth word four 10-bit lanes, written through the macros' bit masks, so a lane is written without reading its word. Bank, word and lane come from the continuous position modulo 1,024 as given in :doc:`function` (Engine structure). With that mapping two neighboring targets never conflict, and stalls come only from depth edges. A depth word's later lanes become final four cycles after its earlier ones, so the read pipeline holds the earlier pair until then. No word is written in the cycle in which it is read.
+
+Window budget
+~~~~~~~~~~~~~
+
+A disparity of at most 448 lets the pair at *x* write from *x* - 448 to *x* + 449, that is 449 positions ahead of the writer and 448 behind it. A position is final once the writer has passed 448 positions beyond it. The window holds 1,024 positions, so the writer may never be 1,024 - 449 = 575 or more positions ahead of the oldest word not yet read. It stalls at that point, which happens only under back-pressure at the view port.
+
+In steady flow the oldest unread word trails the writer by the 448 positions of finality and the 8 positions for which a depth word holds its earlier pair. That leaves 575 - 448 - 8 = 119 positions, or about 110 after rounding to whole pairs and words. At two positions a cycle the write and read pipelines together may therefore take about 55 cycles, which the stages above need only a fraction of. The fill's delay line sits after the read and takes no window space.
+
+Throughput
+~~~~~~~~~~
+
+Without conflicts an engine takes and delivers one pair a cycle, so a line of 7,680 pixels takes 3,840 cycles. A line takes 3,840 cycles plus the cycles in which the source is throttled. The bound is 4,500 cycles, the 8K60 line time, which leaves 660 throttled cycles a line. At depth 8 the throttled cycles approach the union of the eight views' stall cycles, and deeper FIFOs move them toward the count of the worst view. The sustained workload that measures the bound is defined in :doc:`verification` (Sustained workload).
+
+FIFO depth
+~~~~~~~~~~
+
+The input FIFO moves the engine's size more than any other choice, at 84 registers per entry (672 at depth 8, 1,344 at 16, 2,688 at 32). It is planned at 16 entries and may be 8 to 32. After trial synthesis the sustained workload is run at depths 8, 16 and 32 (``scripts/fifo_depths.sh``), and the depth is chosen among those that meet 4,500 cycles, taking the one whose cell count comes nearest the estimate of 23,000. The depth has not been chosen yet.
+
+Floorplan
+---------
+
+::
+
+                 north edge: view_valid, view_ready, view_data, view_marker
+    +----------+  +----------+  +----------+  +----------+
+    | u_view0  |  | u_view1  |  | u_view2  |  | u_view3  |   MX, pins face south
+    +----------+  +----------+  +----------+  +----------+
+  fab_in   spine: source, filter, broadcast, credits, registers,   fab_out
+    (west)        aligners, fabric stages at 1/4 and 3/4            (east)
+    +----------+  +----------+  +----------+  +----------+
+    | u_view4  |  | u_view5  |  | u_view6  |  | u_view7  |   R0, pins face north
+    +----------+  +----------+  +----------+  +----------+
+         south edge: clk, rst_n, s_axi_aclken, src_*, axi_rst_n, s_axi_*, scan_*
+
+The engines stand in two rows of four. The south row is placed R0 with its pin edge to the north. The north row is mirrored about the x axis (MX), which turns its pin edge to the south and keeps the x order of its pins. The engines of a column therefore face each other across the spine with the same pin at the same x, and one pin order serves all eight. Column *k* holds views *k* (north) and *k* + 4 (south).
+
+The spine between the rows holds all of the top's logic. The source stage, the filter, the broadcast and credit registers and the register file sit at its center below the source pins, and the configuration fans out from there to both sides. The aligner slices and the view output registers sit beside each column. The two fabric stages sit at about 1/4 and 3/4 of the die's width, half the die apart, so the wires from the west port to the first stage, between the stages and from the second stage to the east port get comparable time per micron (about 397 ps for 118 um at each end, about 817 ps for 235 um between the stages).
+
+The channels between neighboring engines of a row are plain channels of at most 12 um (8 um planned) under hard placement blockage. They carry only the top's wires and the power grid.
+
+The north-south wires of the top cross the engines on M7, which runs vertically. The source, AXI4-Lite, scan, clock and reset wires come up from the south edge across the south row, and the view outputs go up to the north edge across the north row. Over each engine M7 offers about 1,640 tracks (105 um at a 64 nm pitch), of which these wires take at most a few hundred. The fabric bus runs east-west, across M7, so it stays in the spine on M6 and below.
+
+Inside an engine the eight macros sit unrotated in one row along the edge away from the pins, each bank's color and depth macros side by side. Their pins are on the west edge on M4, and each faces a channel of logic sized from its 210 signal pins. The macros block M1 to M4 only, so M5 and M6 cross them. The input FIFO, the disparity stages and the bitmap are placed toward the input pins, and the read, the delay line and the output toward the output pins.
+
+Engine pins
+~~~~~~~~~~~
+
+All engine pins lie on the pin edge on M5, inputs in the west half and outputs in the east half. The engine has 130 inputs (``clk``, ``rst_n``, ``in_valid``, ``in_data``, ``cfg_*``, ``out_ready``, ``scan_en``, ``scan_in``) and 74 outputs (``in_pop``, ``out_valid``, ``out_data``, ``out_marker``, ``stat_stall``, ``stat_error``, ``scan_out``), against about 1,090 M5 tracks in each half of a 105 um edge. Each group of pins faces the top logic that drives or receives it.
+
+Sizes
+~~~~~
+
+All figures in this table are first estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - derivation
+   * - mean cell area
+     - 0.157 um\ :sup:`2`
+     - about one scan flop (``SDFHx1``, 0.365 um\ :sup:`2`) in four cells, the rest about 0.088 um\ :sup:`2`
+   * - engine cells
+     - 3,610 um\ :sup:`2`
+     - 23,000 × 0.157
+   * - engine macros
+     - 2,060 um\ :sup:`2`
+     - 4 × (8.36 × 33.6) + 4 × (8.36 × 28.0)
+   * - engine core
+     - 105 × 100 um
+     - (3,610 + 2,060) / 0.54 = 10,500 um\ :sup:`2`, width set by the macro row
+   * - macro row
+     - 103 × 33.6 um
+     - 8 × (8.36 um macro + 4.5 um pin channel)
+   * - spine height
+     - 20 um
+     - horizontal track demand, below
+   * - channels
+     - 8 um
+     - plain, at most 12 um
+   * - core of the die
+     - 444 × 220 um
+     - 4 × 105 + 3 × 8 wide, 2 × 100 + 20 high
+   * - die
+     - 470 × 230 um
+     - 13 um margins at the west and east and 5 um at the north and south for the core ring and pin access, about twice as wide as tall
+   * - top cells
+     - 2,510 um\ :sup:`2`
+     - 16,000 × 0.157, about 28% of the spine (444 × 20 um)
+   * - fabric stages
+     - x = 118 and 352 um
+     - 1/4 and 3/4 of 470 um
+
+The first synthesis gives the real cell areas. The engine, spine and die are then derived again from them, and the outline goes into the limits.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by its horizontal tracks, not by its area, since the top's cells fill less than a third of it. The worst cut is just west or east of the center, where the fabric bus, the broadcast and the configuration and control of two columns (four views) pass together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires at the worst cut
+     - count
+   * - fabric bus (``fab_*_data`` and ``fab_*_valid``)
+     - 289
+   * - broadcast (``in_data`` and ``in_valid``)
+     - 85
+   * - configuration of four views and the line width (4 × 24 + 13)
+     - 109
+   * - aligner and credit control (``in_pop``, ``stat_stall``, ``stat_error``, aligner status and pop)
+     - about 20
+   * - clock, resets, ``scan_en`` and the top's scan chains
+     - about 10
+   * - total
+     - about 513
+
+The horizontal layers are M2, M4 and M6. M4 (48 nm pitch) gives 20.8 tracks per um of height and M6 (64 nm pitch) 15.6. M2 (seven tracks in each 270 nm row) is left to the connections of the spine's own cells. Long wires may take at most 70% of the M4 and M6 tracks, the rest serving the cells' pins and the vias of the power grid. The height is then about 513 / (0.7 × 36.5) = 20 um. At 20 um the cut takes 513 of 728 tracks. The fabric bus is split between M4 and M6, because M6 alone (312 tracks) would be nearly full with it. Every further 25 wires at the cut need about 1 um more height.
+
+Clock structure
+---------------
+
+``clk`` enters at the south edge below the spine's center, crosses the south row on M7 and is buffered in the spine. One tree drives the spine's registers, the ``clk_axi`` gate and the ``clk`` pin of each engine. The engines are identical, so their insertion delays match, and the top balances its own registers against the latency given by the engine's timing view. Inside an engine the SRAM clock pins are hung on the register tree, not on a tree of their own. Port budgets count from the mean clock arrival at the registers, so the port registers of each level are kept close to that mean.
+
+Power
+-----
+
+The top's grid uses M8 and M9, and its M9 straps are the supply pins. M7 straps run over the engines and reach each engine's power pins, which are its M6 straps. The engines route M1 to M6 and the top M1 to M7.
+
+The static IR drop at TT (0.70 V) is at most 2% per rail in total, 1.4% (9.8 mV) in the top from its M9 pins to the engine pins, and 0.6% (4.2 mV) in each engine. The engine's analysis is fed at the points where the top's M7 straps cross its M6 pins, so its share includes the drop along those pins. Each ``fakeregfile_128x64`` is taken at 1.2 mW and each ``fakeregfile_64x64`` at 0.8 mW, 8 mW per engine for the macros alone.
+
+Scan
+----
+
+Full scan uses mux-D scan flops. Each engine has four chains and the top has four of its own. Chain *c* of engine *N* is wired to top ports ``scan_in[4N+c]`` and ``scan_out[4N+c]``, and the top's own chains use 32 to 35. ``scan_en`` drives the test enable of every clock gate, so every gated clock runs in the ``shift`` mode. It is buffered as a tree. No chain ends on a synchronizer's first stage, and the SRAMs are not scanned. The chains are stitched by location after the first global placement, and a shift simulation passes a pattern through every chain.
+
+Cells and threshold voltage
+---------------------------
+
+The estimates are about 23,000 cells per engine and 16,000 in the top, 39,000 unique and 200,000 placed. The locked limits hold twice these (46,000 and 32,000) as a ceiling. The planned sizes are tracked by a cell count recorded in ``runs/`` at each synthesis. SLVT cells are at most 32% of the cells of each level.
+
+Partition port budgets
+----------------------
+
+Every engine port is registered inside the engine, so each budget covers one short path on each side of the boundary. Each input and output gets 520 ps outside the engine on ``clk``. Inside, 841.75 - 25 - 520 = 297 ps then remain for the path from the pin to the input register, or from the output register to the pin, which is a buffer and a short wire. Outside, the 520 ps hold the top's register and its wire along the spine to the engine, up to about half the die's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine ports
+     - dir
+     - ``func``, outside
+     - ``func``, inside
+     - ``shift``, outside
+   * - ``rst_n``, ``in_valid``, ``in_data``, ``cfg_gain``, ``cfg_offset``, ``cfg_keep_first``, ``cfg_line_width``, ``out_ready``, ``scan_in``
+     - in
+     - 0 to 520 ps
+     - 297 ps
+     - 0 to 4.0 ns
+   * - ``in_pop``, ``out_valid``, ``out_data``, ``out_marker``, ``stat_stall``, ``stat_error``, ``scan_out``
+     - out
+     - 0 to 520 ps
+     - 297 ps
+     - 0 to 4.0 ns
+   * - ``scan_en``
+     - in
+     - constant 0
+     -
+     - constant 1
+
+The ``shift`` budget leaves the top 1 ns beyond its own 3.0 ns port budget for the wires between its scan ports and the engines. Flat timing of the assembled top, with the extracted parasitics of both levels, checks all eight instances against these budgets and checks the fabric crossing for setup and hold.
