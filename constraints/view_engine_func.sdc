@@ -1,0 +1,30 @@
+create_clock -name clk -period 841.75 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan_en is held low in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM macros have a typical view only, so they get twice the margin of the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# every port is registered inside the engine, so the top's wires and its own
+# registers take 520 ps of each cycle and the engine keeps the other 300 ps
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 520 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 520 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
