@@ -1,0 +1,332 @@
+module engine_gap_table
+  import dibr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  advance,
+  input  logic                  in_valid,
+  input  logic                  in_sol,
+  input  logic [12:0]           in_position,
+  input  logic                  in_land0,
+  input  logic                  in_land1,
+  input  logic [12:0]           in_target0,
+  input  logic [12:0]           in_target1,
+  input  logic [12:0]           test_target0,
+  input  logic [12:0]           test_target1,
+  input  logic signed [9:0]     test_disparity0,
+  input  logic signed [9:0]     test_disparity1,
+  input  logic [COLOR_BITS-1:0] test_color0,
+  input  logic [COLOR_BITS-1:0] test_color1,
+  input  logic [DEPTH_BITS-1:0] test_depth0,
+  input  logic [DEPTH_BITS-1:0] test_depth1,
+  output logic                  double_gap,
+  input  logic                  shift,
+  input  logic                  search_start,
+  input  logic [12:0]           search_position,
+  input  logic                  search_written0,
+  output logic                  result_found0,
+  output logic [4:0]            result_index0,
+  output logic                  result_found1,
+  output logic [4:0]            result_index1,
+  input  logic [4:0]            fetch_index0,
+  input  logic [4:0]            fetch_index1,
+  output logic [COLOR_BITS-1:0] fetch_color0,
+  output logic [DEPTH_BITS-1:0] fetch_depth0,
+  output logic [COLOR_BITS-1:0] fetch_color1,
+  output logic [DEPTH_BITS-1:0] fetch_depth1,
+  output logic                  error
+);
+
+  // a gap opens where a target lies more than this beyond the previous one
+  localparam int GAP_STEP = 33;
+  // a search starts as its pair enters the delay line, and the pair leaving it is at most 17 pairs older
+  localparam int FREE_LAG = 36;
+
+  typedef struct packed {
+    logic [12:0]           start;
+    logic [12:0]           close;
+    logic [9:0]            disparity;
+    logic [COLOR_BITS-1:0] color;
+    logic [DEPTH_BITS-1:0] depth;
+  } gap_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] index;
+    logic [12:0] close;
+    logic [9:0] disparity;
+  } node_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [4:0]  index;
+    logic [12:0] close;
+  } odd_t;
+
+  logic stage_clk;
+  logic shift_clk;
+
+  // gap detection, one pair at a time in source order
+  logic [12:0] previous;
+  logic [12:0] base;
+  logic [12:0] middle;
+  logic [12:0] step0;
+  logic [12:0] step1;
+  logic        lands0;
+  logic        lands1;
+  logic        open0;
+  logic        open1;
+  logic [12:0] start0;
+  logic [12:0] start1;
+  logic [12:0] reach0;
+  logic [12:0] reach1;
+  logic [12:0] behind0;
+  logic [12:0] behind1;
+
+  // table
+  gap_t [GAP_ENTRIES-1:0] entry;
+  logic [GAP_ENTRIES-1:0] used;
+  logic [GAP_ENTRIES-1:0] lowest_free;
+  logic [GAP_ENTRIES-1:0] passed;
+  logic                   any_free;
+  gap_t                   first_gap;
+  gap_t                   waiting_gap;
+  gap_t                   record_gap;
+  logic                   waiting;
+  logic                   request;
+  logic                   record;
+
+  clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (advance || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clk)
+  );
+
+  // p is one before the line start at the first pair of a line
+  assign base   = in_sol ? in_position - 13'd1 : previous;
+  assign lands0 = in_valid && in_land0;
+  assign lands1 = in_valid && in_land1;
+  assign middle = lands0 ? in_target0 : base;
+  assign step0  = in_target0 - base;
+  assign step1  = in_target1 - middle;
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
+      open0 <= 1'b0;
+      open1 <= 1'b0;
+    end else begin
+      open0 <= lands0 && $signed(step0) > 13'(GAP_STEP);
+      open1 <= lands1 && $signed(step1) > 13'(GAP_STEP);
+    end
+  end
+
+  // A span starts no earlier than 448 before its closing pixel, because the output may already have
+  // passed the positions before that. behind lies within -896 to 447, so 13 bits hold its sign.
+  assign reach0  = in_position - 13'(MAX_DISPARITY);
+  assign reach1  = reach0 + 13'd1;
+  assign behind0 = reach0 - base - 13'd1;
+  assign behind1 = reach0 - middle;
+
+  always_ff @(posedge stage_clk) begin
+    start0 <= $signed(behind0) > 0 ? reach0 : base + 13'd1;
+    start1 <= $signed(behind1) > 0 ? reach1 : middle + 13'd1;
+    if (in_valid) begin
+      previous <= lands1 ? in_target1 : middle;
+    end
+  end
+
+  // one gap is recorded a cycle; a pair that opens two holds the pipeline for a cycle like a bank conflict
+  assign double_gap = open0 && open1;
+
+  assign first_gap = open0 ?
+    '{start: start0, close: test_target0, disparity: test_disparity0, color: test_color0, depth: test_depth0} :
+    '{start: start1, close: test_target1, disparity: test_disparity1, color: test_color1, depth: test_depth1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= advance && double_gap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && double_gap) begin
+      waiting_gap <= '{start: start1, close: test_target1, disparity: test_disparity1, color: test_color1, depth: test_depth1};
+    end
+  end
+
+  assign request    = advance ? open0 || open1 : waiting;
+  assign record_gap = waiting ? waiting_gap : first_gap;
+  assign any_free   = !(&used);
+  assign record     = request && any_free;
+
+  always_comb begin
+    lowest_free = '0;
+    for (int i = GAP_ENTRIES - 1; i >= 0; i--) begin
+      if (!used[i]) begin
+        lowest_free = '0;
+        lowest_free[i] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < GAP_ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+    gap_t stored;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (record && lowest_free[i]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= record_gap;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used  <= '0;
+      error <= 1'b0;
+    end else begin
+      used  <= (used & ~(search_start ? passed : '0)) | (record ? lowest_free : '0);
+      error <= request && !any_free;
+    end
+  end
+
+  // search: entries holding the position, smallest end first, latest recorded on a tie
+  function automatic logic first_wins(input logic valid_a, input logic [12:0] close_a, input logic [9:0] disparity_a,
+                                      input logic valid_b, input logic [12:0] close_b, input logic [9:0] disparity_b);
+    logic [12:0] difference;
+    difference = close_a - close_b;
+    return !valid_b || (valid_a && (difference[12] || (difference == '0 && $signed(disparity_a) < $signed(disparity_b))));
+  endfunction
+
+  function automatic node_t better(input node_t a, input node_t b);
+    return first_wins(a.valid, a.close, a.disparity, b.valid, b.close, b.disparity) ? a : b;
+  endfunction
+
+  // the entry that begins at the odd position was recorded after every entry in the tree, so it wins a tie
+  function automatic logic odd_first(input logic odd_valid, input logic [12:0] odd_close,
+                                     input logic rival_valid, input logic [12:0] rival_close);
+    return odd_valid && (!rival_valid || $signed(rival_close - odd_close) >= 0);
+  endfunction
+
+  logic [GAP_ENTRIES-1:0] holds;
+  logic [GAP_ENTRIES-1:0] begins;
+  logic [GAP_ENTRIES-1:0] holding;
+  logic [GAP_ENTRIES-1:0] beginning;
+  node_t [15:0]           level1;
+  node_t [7:0]            level2;
+  node_t [3:0]            level3;
+  node_t [1:0]            level4;
+  node_t [15:0]           next1;
+  node_t [7:0]            next2;
+  node_t [3:0]            next3;
+  node_t [1:0]            next4;
+  odd_t                   odd_next;
+  odd_t                   odd1;
+  odd_t                   odd2;
+  odd_t                   odd3;
+  odd_t                   odd4;
+  logic                   upper_wins;
+  logic                   odd_wins;
+
+  // the search levels move with the delay line, one level per shift
+  clock_gate u_shift_gate (
+    .clk        (clk),
+    .enable     (shift || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (shift_clk)
+  );
+
+  // The search runs at the odd position of the pair. Where the even position is a hole, at most one
+  // entry begins at the odd position, one whose start was clipped. It is kept out of the tree, so that
+  // the tree serves pixel 0, and is compared for pixel 1 after the last level.
+  always_comb begin
+    for (int i = 0; i < GAP_ENTRIES; i++) begin
+      logic [12:0] from_start;
+      logic [12:0] to_close;
+      from_start = search_position - entry[i].start;
+      to_close   = entry[i].close - search_position;
+      holds[i]   = used[i] && $signed(from_start) >= 0 && $signed(to_close) > 0;
+      begins[i]  = holds[i] && from_start == '0 && !search_written0;
+      passed[i]  = used[i] && $signed(to_close) <= -13'(FREE_LAG);
+    end
+    for (int k = 0; k < 16; k++) begin
+      node_t a;
+      node_t b;
+      a = '{valid: holding[2*k], index: 5'(2*k), close: entry[2*k].close, disparity: entry[2*k].disparity};
+      b = '{valid: holding[2*k+1], index: 5'(2*k+1), close: entry[2*k+1].close, disparity: entry[2*k+1].disparity};
+      next1[k] = better(b, a);
+    end
+    for (int k = 0; k < 8; k++) begin
+      next2[k] = better(level1[2*k+1], level1[2*k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      next3[k] = better(level2[2*k+1], level2[2*k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      next4[k] = better(level3[2*k+1], level3[2*k]);
+    end
+  end
+
+  always_comb begin
+    odd_next = '0;
+    odd_next.valid = |beginning;
+    for (int i = 0; i < GAP_ENTRIES; i++) begin
+      odd_next.index = odd_next.index | (beginning[i] ? 5'(i) : 5'd0);
+      odd_next.close = odd_next.close | (beginning[i] ? entry[i].close : 13'd0);
+    end
+  end
+
+  always_ff @(posedge shift_clk) begin
+    if (!rst_n) begin
+      holding   <= '0;
+      beginning <= '0;
+      for (int k = 0; k < 16; k++) level1[k].valid <= 1'b0;
+      for (int k = 0; k < 8; k++) level2[k].valid <= 1'b0;
+      for (int k = 0; k < 4; k++) level3[k].valid <= 1'b0;
+      for (int k = 0; k < 2; k++) level4[k].valid <= 1'b0;
+      odd1.valid <= 1'b0;
+      odd2.valid <= 1'b0;
+      odd3.valid <= 1'b0;
+      odd4.valid <= 1'b0;
+    end else begin
+      holding   <= search_start ? holds & ~begins : '0;
+      beginning <= search_start ? begins : '0;
+      level1    <= next1;
+      level2    <= next2;
+      level3    <= next3;
+      level4    <= next4;
+      odd1      <= odd_next;
+      odd2      <= odd1;
+      odd3      <= odd2;
+      odd4      <= odd3;
+    end
+  end
+
+  assign upper_wins    = first_wins(level4[1].valid, level4[1].close, level4[1].disparity,
+                                    level4[0].valid, level4[0].close, level4[0].disparity);
+  assign result_found0 = level4[0].valid || level4[1].valid;
+  assign result_index0 = upper_wins ? level4[1].index : level4[0].index;
+
+  assign odd_wins      = upper_wins ? odd_first(odd4.valid, odd4.close, level4[1].valid, level4[1].close) :
+                                      odd_first(odd4.valid, odd4.close, level4[0].valid, level4[0].close);
+  assign result_found1 = result_found0 || odd4.valid;
+  assign result_index1 = odd_wins ? odd4.index : result_index0;
+
+  // the winning entries are read as their pair moves to the head of the delay line
+  assign fetch_color0 = entry[fetch_index0].color;
+  assign fetch_depth0 = entry[fetch_index0].depth;
+  assign fetch_color1 = entry[fetch_index1].color;
+  assign fetch_depth1 = entry[fetch_index1].depth;
+
+endmodule
