@@ -36,4 +36,5 @@ layout = laypnr -threads $(PNR_THREADS) -exit -no_splash -log $(2) $(1) > /dev/n
 equivalence = sh tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(EQUIVALENCE_THREADS) $(SLOW_LIBERTY)
 
 # $(call simulate,FILELIST,TOP,SEED): compile and run a testbench
-simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+SIM_THREADS ?= 2
+simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
