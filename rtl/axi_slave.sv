@@ -84,12 +84,22 @@ module axi_slave (
 
   // responses
   always_ff @(posedge clk) begin
-    if (write_now) begin
-      s_axi_bresp <= write_error ? SLVERR : OKAY;
+    if (reset) begin
+      s_axi_bresp <= OKAY;
+      s_axi_rresp <= OKAY;
+    end else begin
+      if (write_now) begin
+        s_axi_bresp <= write_error ? SLVERR : OKAY;
+      end
+      if (read_now) begin
+        s_axi_rresp <= read_error ? SLVERR : OKAY;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_now) begin
       s_axi_rdata <= read_data;
-      s_axi_rresp <= read_error ? SLVERR : OKAY;
     end
   end
 

@@ -4,7 +4,7 @@ package dibr_pkg;
 `ifdef DIBR_FIFO_DEPTH
   localparam int FIFO_DEPTH = `DIBR_FIFO_DEPTH;
 `else
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 8;
 `endif
 
   localparam int VIEWS = 8;

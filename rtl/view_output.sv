@@ -55,8 +55,20 @@ module view_output
   );
 
   always_ff @(posedge head_clk) begin
-    view_data   <= skid_valid ? skid_data : head_data;
-    view_marker <= skid_valid ? skid_marker : head_marker[0];
+    view_data <= skid_valid ? skid_data : head_data;
+  end
+
+  // markers stay zero between pairs, so they are never unknown after reset
+  always_ff @(posedge head_clk) begin
+    if (reset) begin
+      view_marker <= '0;
+    end else if (skid_valid) begin
+      view_marker <= skid_marker;
+    end else if (pop) begin
+      view_marker <= head_marker[0];
+    end else begin
+      view_marker <= '0;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
