@@ -8,6 +8,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VTS ?= LVT RVT
 
 include tools/tools.mk
+include tb/bench.mk
 
 RTL := $(wildcard rtl/*.sv)
 FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
@@ -22,7 +23,9 @@ define stamp
 endef
 
 .PHONY: all synth-view_engine synth-dibr floorplan-view_engine place-view_engine \
-  equivalence-view_engine check-floorplan-view_engine image-view_engine early-view_engine abstract-view_engine \
+  equivalence-view_engine check-floorplan-view_engine image-view_engine early-view_engine early-dibr abstract-view_engine \
+  cts-view_engine global-route-view_engine route-view_engine eco-view_engine final-view_engine \
+  image-view_engine-routed signoff-view_engine signoff-timing-view_engine \
   ci ci-flow tool-check test-check-floorplan test-flow-checks clean-view_engine FORCE
 
 all: ci-flow
@@ -79,17 +82,106 @@ $(VIEW_ENGINE)/placed.def: $(VIEW_ENGINE)/placed.sha
 
 $(VIEW_ENGINE)/placed.v $(VIEW_ENGINE)/placed.settings: $(VIEW_ENGINE)/placed.def
 
+$(VIEW_ENGINE)/placed.odb: $(VIEW_ENGINE)/placed.def
+
+# view engine layout, clock tree to GDS: each stage starts from the database of
+# the one before and reruns only when that database or its own scripts change
+
+cts-view_engine: $(VIEW_ENGINE)/clock.odb
+global-route-view_engine: $(VIEW_ENGINE)/global_route.odb
+route-view_engine: $(VIEW_ENGINE)/routed.odb
+eco-view_engine: $(VIEW_ENGINE)/eco.odb
+
+$(VIEW_ENGINE)/clock.sha: $(VIEW_ENGINE)/placed.odb FORCE
+	$(call stamp,$< $(VIEW_ENGINE_SETUP) flow/view_engine/clock.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(VIEW_ENGINE)/clock.odb: $(VIEW_ENGINE)/clock.sha
+	BLOCK_DIR=$(@D) $(call layout,flow/view_engine/clock.tcl,$(@D)/clock.log)
+	grep -h '^clock' $(@D)/clock.log
+
+$(VIEW_ENGINE)/global_route.sha: $(VIEW_ENGINE)/clock.odb FORCE
+	$(call stamp,$< $(VIEW_ENGINE_SETUP) flow/view_engine/global_route.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(VIEW_ENGINE)/global_route.odb: $(VIEW_ENGINE)/global_route.sha
+	BLOCK_DIR=$(@D) $(call layout,flow/view_engine/global_route.tcl,$(@D)/global_route.log)
+	grep -h '^global_route' $(@D)/global_route.log
+
+$(VIEW_ENGINE)/routed.sha: $(VIEW_ENGINE)/global_route.odb FORCE
+	$(call stamp,$< $(VIEW_ENGINE_SETUP) flow/view_engine/route.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(VIEW_ENGINE)/routed.odb: $(VIEW_ENGINE)/routed.sha
+	BLOCK_DIR=$(@D) $(call layout,flow/view_engine/route.tcl,$(@D)/route.log)
+	grep -h '^route' $(@D)/route.log
+
+$(VIEW_ENGINE)/eco.sha: $(VIEW_ENGINE)/routed.odb FORCE
+	$(call stamp,$< $(VIEW_ENGINE_SETUP) flow/view_engine/eco.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(VIEW_ENGINE)/eco.odb: $(VIEW_ENGINE)/eco.sha
+	BLOCK_DIR=$(@D) $(call layout,flow/view_engine/eco.tcl,$(@D)/eco.log)
+	grep -h '^eco' $(@D)/eco.log
+
+# the final database, its DEF and netlist, and the GDS merged from the DEF
+# with the cells' layouts; the SRAM models have no layout
+FINAL := $(VIEW_ENGINE)/final
+VT_TAGS := $(patsubst %VT,%,$(VTS))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+final-view_engine: $(FINAL)/view_engine.gds
+
+$(VIEW_ENGINE)/final.sha: $(VIEW_ENGINE)/eco.odb FORCE
+	$(call stamp,$< $(VIEW_ENGINE_SETUP) flow/view_engine/finish.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(VIEW_ENGINE)/final.odb $(FINAL)/view_engine.def $(FINAL)/view_engine.v &: $(VIEW_ENGINE)/final.sha
+	BLOCK_DIR=$(VIEW_ENGINE) $(call layout,flow/view_engine/finish.tcl,$(VIEW_ENGINE)/finish.log)
+	grep -h '^final' $(VIEW_ENGINE)/finish.log
+
+# the technology file names the LEFs relative to the DEF's folder
+$(FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) --reference-dir $(@D)
+
+# the GDS carries the time it was written, so it is remade only when the DEF's content changes
+$(FINAL)/gds.sha: $(FINAL)/view_engine.def $(FINAL)/klayout.lyt FORCE
+	$(call stamp,$(FINAL)/view_engine.def $(FINAL)/klayout.lyt,$(CELL_GDS))
+
+$(FINAL)/view_engine.gds: $(FINAL)/gds.sha
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=view_engine -rd in_def=$(FINAL)/view_engine.def \
+	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(FINAL)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FINAL)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL)/gds.log; exit 1; }
+
+image-view_engine-routed: doc/images/view_engine_routed.png
+doc/images/view_engine_routed.png: $(FINAL)/view_engine.def flow/lib/image.tcl
+	mkdir -p $(@D)
+	DEF=$< IMAGE=$(FINAL)/routed_full.png WIDTH=900 HIDE_LAYERS='M1 M7 M8 M9 Pad' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/image.tcl > $(FINAL)/image.log 2>&1
+	convert $(FINAL)/routed_full.png -colors 32 PNG8:$@
+
 # views for the top, one session a corner: with several corners loaded the fast
 # view would take the slow clock-to-output
-ABSTRACT_FROM ?= placed
+ABSTRACT_FROM ?= final
 VIEWS := $(VIEW_ENGINE)/views
 abstract-view_engine: $(VIEWS)/view_engine_fast.lib
-$(VIEWS)/view_engine.lef $(VIEWS)/view_engine_slow.lib: $(VIEW_ENGINE)/$(ABSTRACT_FROM).def flow/view_engine/abstract.tcl
+$(VIEWS)/view_engine.lef $(VIEWS)/view_engine_slow.lib: $(VIEW_ENGINE)/$(ABSTRACT_FROM).odb flow/view_engine/abstract.tcl
 	BLOCK_DIR=$(VIEW_ENGINE) CORNER=SS ABSTRACT_FROM=$(ABSTRACT_FROM) $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE)/abstract_SS.log)
 $(VIEWS)/view_engine_typical.lib: $(VIEWS)/view_engine_slow.lib
 	BLOCK_DIR=$(VIEW_ENGINE) CORNER=TT ABSTRACT_FROM=$(ABSTRACT_FROM) $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE)/abstract_TT.log)
 $(VIEWS)/view_engine_fast.lib: $(VIEWS)/view_engine_typical.lib
 	BLOCK_DIR=$(VIEW_ENGINE) CORNER=FF ABSTRACT_FROM=$(ABSTRACT_FROM) $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE)/abstract_FF.log)
+
+# sign-off of the routed engine: every check, or only timing while working on a layout
+SIGNOFF_CORES ?= 8
+
+signoff-view_engine: $(FINAL)/view_engine.gds $(FINAL)/view_engine.v
+	signoff run signoff/view_engine.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/view_engine
+
+signoff-timing-view_engine: $(FINAL)/view_engine.def
+	signoff run signoff/view_engine.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/timing-view_engine
 
 # equivalence of the placed netlist, scan stitched, with the RTL
 
@@ -127,12 +219,24 @@ test-flow-checks: $(VIEW_ENGINE)/placed.def
 
 # constraints and taps before routing, on the placed DEF
 early-view_engine: $(VIEW_ENGINE)/placed.def
-	signoff run signoff/view_engine.toml --early $<
+	signoff run signoff/view_engine.toml --early $< --out $(BUILD)/signoff/early-view_engine
+
+# the top is not placed in CI, so its early check reads the synthesized netlist
+early-dibr: $(SYNTH_DIBR)/netlist.v
+	signoff run signoff/dibr.toml --early $< --out $(BUILD)/signoff/early-dibr
 
 tool-check:
 	$(tool_check)
 
-ci: tool-check ci-flow
+# what CI runs on every landing: the sign-off command's function groups at both
+# levels, the engine's flow through global placement with its equivalence and
+# floorplan checks, and the early constraint checks of both levels
+SIGNOFF_CI_GROUPS ?= lock,design,bench
+
+ci: tool-check signoff-ci-dibr signoff-ci-view_engine ci-flow early-view_engine early-dibr
+
+signoff-ci-%: FORCE
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_GROUPS) --out $(BUILD)/signoff/ci-$*
 
 # the CI gate: placed with legal macros, a connected grid and clean constraints
 # (checked inside the stages), held to its floorplan, and equal to the RTL
@@ -155,3 +259,6 @@ clean-view_engine:
 
 # the top level's own flow
 -include flow/dibr/dibr.mk
+
+# the project's own checks of what the sign-off command does not measure
+include scripts/checks.mk

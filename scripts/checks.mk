@@ -1,0 +1,114 @@
+# the project's own checks of what the sign-off command does not judge
+
+VIEW_ENGINE ?= $(BUILD)/view_engine
+DIBR ?= $(BUILD)/dibr
+CHECKS_DIR ?= $(BUILD)/checks
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(wildcard macros/*.sv)
+ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
+
+# A level is checked at its later layout stage, final over placed, by the dates of their
+# DEFs. Give ENGINE_STAGE or DIBR_STAGE (placed or final) to choose.
+later_stage = $(if $(filter $(1)/final/%,$(firstword $(shell ls -t $(wildcard $(1)/placed.def $(1)/final/$(2).def) 2>/dev/null))),final,placed)
+ifndef ENGINE_STAGE
+ENGINE_STAGE := $(call later_stage,$(VIEW_ENGINE),view_engine)
+endif
+ifndef DIBR_STAGE
+DIBR_STAGE := $(call later_stage,$(DIBR),dibr)
+endif
+
+# $(call stage_file,FOLDER,DESIGN,STAGE,EXTENSION)
+stage_file = $(if $(filter final,$(3)),$(1)/final/$(2).$(4),$(1)/placed.$(4))
+# the stitching report of that stage, else the placement's
+chain_table = $(firstword $(wildcard $(if $(filter final,$(2)),$(1)/final/scan_chains.tsv)) $(1)/scan_chains.tsv)
+
+CHECK_ENGINE_DEF := $(call stage_file,$(VIEW_ENGINE),view_engine,$(ENGINE_STAGE),def)
+CHECK_ENGINE_NETLIST := $(call stage_file,$(VIEW_ENGINE),view_engine,$(ENGINE_STAGE),v)
+CHECK_ENGINE_CHAINS := $(call chain_table,$(VIEW_ENGINE),$(ENGINE_STAGE))
+CHECK_DIBR_DEF := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),def)
+CHECK_DIBR_NETLIST := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),v)
+CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
+
+.PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check \
+  test-checks test-scan_shift_sim test-x_check test-targets
+
+checks: scan-sim-view_engine scan-sim-dibr x-check targets-check
+test-checks: test-scan_shift_sim test-x_check test-targets
+
+# scan shift through every chain, at gate level
+
+# $(call scan_sim,OUT,TOP,NETLISTS,CHAIN TABLES)
+scan_sim = scripts/scan_shift_sim --top $(2) --out $(1) --cells $(CELL_MODELS) \
+  $(addprefix --netlist ,$(3)) $(addprefix --chains ,$(4)) $(addprefix --model ,$(MACRO_MODELS)) \
+  -- $(call simulate,$(1)/files.f,scan_shift_tb,1)
+
+scan-sim-view_engine:
+	$(call scan_sim,$(CHECKS_DIR)/scan_sim/view_engine,view_engine,$(CHECK_ENGINE_NETLIST),$(CHECK_ENGINE_CHAINS)@0)
+
+# engine N drives scan ports 4N to 4N + 3, and the top's own chains follow from 32
+ENGINE_FIRST_CHAINS := 0 4 8 12 16 20 24 28
+scan-sim-dibr:
+	$(call scan_sim,$(CHECKS_DIR)/scan_sim/dibr,dibr,$(CHECK_DIBR_NETLIST) $(CHECK_ENGINE_NETLIST),\
+	  $(foreach first,$(ENGINE_FIRST_CHAINS),$(CHECK_ENGINE_CHAINS)@$(first)) $(CHECK_DIBR_CHAINS)@32)
+
+# control outputs known after both resets, in the RTL
+
+X_CHECK_SOURCES := rtl/dibr_pkg.sv $(filter-out rtl/dibr_pkg.sv,$(wildcard rtl/*.sv)) $(MACRO_MODELS) \
+  tb/cells/ICGx1_ASAP7_75t_R.sv tests/x_check/x_check_tb.sv
+
+# $(call x_check,OUT,SOURCES)
+x_check = scripts/x_check --out $(1) $(addprefix --source ,$(2)) -- $(call simulate,$(1)/files.f,x_check_tb,1)
+
+x-check:
+	$(call x_check,$(CHECKS_DIR)/x_check,$(X_CHECK_SOURCES))
+
+# floorplan and size targets of both levels
+
+TARGETS_REPORT ?= $(BUILD)/targets.txt
+
+# $(call targets,ENGINE DEF,ENGINE NETLIST,TOP DEF,TOP NETLIST,REPORT)
+targets = python3 scripts/targets.py --engine-def $(1) --engine-netlist $(2) --top-def $(3) --top-netlist $(4) --engine-lef $(ENGINE_LEF) \
+  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --report $(5)
+
+targets-check:
+	$(call targets,$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_NETLIST),$(CHECK_DIBR_DEF),$(CHECK_DIBR_NETLIST),$(TARGETS_REPORT))
+
+# each check is seen to fail on a bad input
+
+CHECK_TESTS := $(CHECKS_DIR)/tests
+
+# $(call expect_output,PATTERNS,OUTPUT): the failure is the one the case was made for
+expect_output = grep -E -f $(1) $(2) || { cat $(2); exit 1; }
+
+# the engine netlist with the second flop of chain 0 fed from the chain's input
+test-scan_shift_sim:
+	mkdir -p $(CHECK_TESTS)/scan_shift_sim
+	python3 tests/cases/scan_shift_sim/skip_flop.py $(CHECK_ENGINE_NETLIST) $(CHECK_ENGINE_CHAINS) 0 $(CHECK_TESTS)/scan_shift_sim/skip_flop.v
+	! $(call scan_sim,$(CHECK_TESTS)/scan_shift_sim/skip_flop,view_engine,$(CHECK_TESTS)/scan_shift_sim/skip_flop.v,$(CHECK_ENGINE_CHAINS)@0) \
+	  > $(CHECK_TESTS)/scan_shift_sim/skip_flop.out
+	$(call expect_output,tests/cases/scan_shift_sim/skip_flop.expected,$(CHECK_TESTS)/scan_shift_sim/skip_flop.out)
+	! $(call scan_sim,$(CHECK_TESTS)/scan_shift_sim/missing,view_engine,$(CHECK_TESTS)/scan_shift_sim/missing.v,$(CHECK_ENGINE_CHAINS)@0) \
+	  > $(CHECK_TESTS)/scan_shift_sim/missing.out
+	$(call expect_output,tests/cases/scan_shift_sim/missing.expected,$(CHECK_TESTS)/scan_shift_sim/missing.out)
+
+# the RTL with the reset of src_ready taken out
+test-x_check:
+	rm -rf $(CHECK_TESTS)/x_check
+	mkdir -p $(CHECK_TESTS)/x_check/rtl
+	cp rtl/*.sv $(CHECK_TESTS)/x_check/rtl/
+	sed -f tests/cases/x_check/src_ready_reset.sed rtl/source_input.sv > $(CHECK_TESTS)/x_check/rtl/source_input.sv
+	! $(call x_check,$(CHECK_TESTS)/x_check/run,$(patsubst rtl/%,$(CHECK_TESTS)/x_check/rtl/%,$(X_CHECK_SOURCES))) \
+	  > $(CHECK_TESTS)/x_check/src_ready_reset.out
+	$(call expect_output,tests/cases/x_check/src_ready_reset.expected,$(CHECK_TESTS)/x_check/src_ready_reset.out)
+
+# the top with its east column of engines moved out, and a top DEF cut short
+test-targets:
+	mkdir -p $(CHECK_TESTS)/targets
+	awk -f tests/cases/targets/channel_wide.awk $(CHECK_DIBR_DEF) > $(CHECK_TESTS)/targets/channel_wide.def
+	! $(call targets,$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_NETLIST),$(CHECK_TESTS)/targets/channel_wide.def,$(CHECK_DIBR_NETLIST),$(CHECK_TESTS)/targets/channel_wide.txt) \
+	  > $(CHECK_TESTS)/targets/channel_wide.out
+	$(call expect_output,tests/cases/targets/channel_wide.expected,$(CHECK_TESTS)/targets/channel_wide.out)
+	sed -f tests/cases/targets/cut.sed $(CHECK_DIBR_DEF) > $(CHECK_TESTS)/targets/cut.def
+	! $(call targets,$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_NETLIST),$(CHECK_TESTS)/targets/cut.def,$(CHECK_DIBR_NETLIST),$(CHECK_TESTS)/targets/cut.txt) \
+	  > $(CHECK_TESTS)/targets/cut.out
+	$(call expect_output,tests/cases/targets/cut.expected,$(CHECK_TESTS)/targets/cut.out)

@@ -1,0 +1,2 @@
+# the top DEF cut off at the end of its components
+/^END COMPONENTS/,$d
