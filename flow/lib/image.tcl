@@ -11,9 +11,10 @@ if {[info exists ::env(LEFS)]} {
 }
 read_def $::env(DEF)
 
-# placed cells and the supply straps; signal layers would hide the cells
+# placed cells and the supply straps by default; signal layers would hide the cells
+set hidden [expr {[info exists ::env(HIDE_LAYERS)] ? $::env(HIDE_LAYERS) : {M1 M2 M3 M4 M7 M8 M9 Pad}}]
 set options {}
-foreach layer {M1 M2 M3 M4 M7 M8 M9 Pad} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names false} -display_option {Misc/Instances/Pins false}

@@ -24,17 +24,38 @@ proc read_physical {} {
   }
 }
 
-# corner is SS (setup) or FF (hold); the SRAMs have one typical view for both
-proc read_timing {corner} {
-  global lib_dir vts srams dont_use_cells
+# corner is SS (setup), TT or FF (hold); the SRAMs have one typical view for all
+proc liberty_files {corner} {
+  global lib_dir vts srams
+  set files {}
   foreach vt $vts {
     foreach group {INVBUF SIMPLE AO OA} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach sram $srams {
-    read_liberty $lib_dir/$sram.lib
+    lappend files $lib_dir/$sram.lib
+  }
+  return $files
+}
+
+proc read_timing {corner} {
+  global dont_use_cells
+  foreach file [liberty_files $corner] {
+    read_liberty $file
+  }
+  set_dont_use $dont_use_cells
+}
+
+# several corners in one session, named as the libraries' corners
+proc read_corner_libraries {corners} {
+  global dont_use_cells
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
   }
   set_dont_use $dont_use_cells
 }
@@ -44,4 +65,14 @@ proc read_parasitic_model {} {
   source $platform/setRC.tcl
   # clock nets run on M5, whose resistance is far below the platform's estimate
   set_wire_rc -clock -layer M5
+}
+
+# parasitics of the routed wires, read for each corner on its own
+proc read_extraction {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
 }

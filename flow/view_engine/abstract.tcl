@@ -7,6 +7,18 @@ file mkdir $build_dir/views
 read_db $build_dir/$stage.odb
 read_timing $corner
 
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# behind the tree the ports' budgets count from its mean arrival, and the
+# clock's latency goes into the model
+set ::clock_tree_built [expr {$stage ni {floorplan placed}}]
+
 # the driving cell of the clock port would be counted into every arc of the
 # model, so the views are written without the SDC's driving cells
 rename set_driving_cell set_driving_cell_of_sdc
@@ -14,12 +26,19 @@ proc set_driving_cell {args} {}
 read_constraints $sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+
 # the top's constraints derate the block's arcs as they do any cell's
 unset_timing_derate
 read_parasitic_model
-estimate_parasitics -placement
+if {$routed} {
+  read_extraction $build_dir/abstract_$view.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name view_engine_$view $build_dir/views/view_engine_$view.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/view_engine.lef
 }
+puts "abstract: $view view from $stage, [expr {$routed ? {extracted} : {estimated}}] parasitics"

@@ -1,50 +1,132 @@
-# not yet run: the clock tree stage as planned, kept with the flow until it is tried
 source flow/view_engine/setup.tcl
 
 read_db $build_dir/placed.odb
-read_timing SS
+read_corner_libraries $corners
 read_constraints $sdc
 read_parasitic_model
 
-# the tree builder puts SRAMs on a macro tree of their own, clocked early:
-# take their clock pins off now and hang them on the register tree afterwards
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well
+# before the registers, so their clock pins come off now and are hung on the
+# register tree once it is built.
 set block [ord::get_db_block]
-set sram_clocks {}
+set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $srams} continue
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clocks $iterm
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins [$inst getName]/*] {
+    if {![sta::is_clock $pin]} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    lappend macro_clock_pins $iterm [$iterm getNet]
     $iterm disconnect
   }
 }
+puts "clock: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the tree"
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_[dict get $vt_suffix [lindex $vts 0]] \
-  -buf_list [list BUFx4_ASAP7_75t_[dict get $vt_suffix [lindex $vts 0]] BUFx12_ASAP7_75t_[dict get $vt_suffix [lindex $vts 0]]]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-foreach iterm $sram_clocks {
-  lassign [[$iterm getInst] getLocation] x y
-  set nearest ""
-  set distance inf
-  foreach buffer [$block getInsts] {
-    if {![string match clkbuf* [$buffer getName]]} continue
-    lassign [$buffer getLocation] bx by
-    set d [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$d < $distance} { set distance $d; set nearest $buffer }
+# leaves of the tree below a net, reached through buffers alone, so never behind a clock gate
+proc buffer_master {master} {
+  global buffer_masters
+  if {![dict exists $buffer_masters $master]} {
+    set cell [lindex [get_lib_cells */[$master getName]] 0]
+    dict set buffer_masters $master [expr {$cell ne "" && [get_property $cell is_buffer]}]
   }
-  $iterm connect [[$nearest findITerm Y] getNet]
+  dict get $buffer_masters $master
+}
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[buffer_master [$inst getMaster]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} { lappend leaves $net }
+  }
+  return $leaves
+}
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "clock: [$net getName] has no driver"
 }
 
-# port budgets follow the tree from here on; scan_en is freed so that shift paths get hold repair
+# Each macro gets a buffer of its own beside its clock pins, fed from the net that
+# feeds the nearest leaf buffer, so that it sits at the leaves' depth in the tree.
+# The pins take 25 fF each, more than a leaf buffer can drive on top of its registers.
+set buffer_masters {}
+set leaves_of {}
+set macro_nets {}
+foreach {iterm root} $macro_clock_pins {
+  set inst [$iterm getInst]
+  if {[dict exists $macro_nets $inst]} {
+    $iterm connect [dict get $macro_nets $inst]
+    continue
+  }
+  if {![dict exists $leaves_of $root]} {
+    dict set leaves_of $root [tree_leaves $root]
+  }
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  set distance inf
+  foreach net [dict get $leaves_of $root] {
+    lassign [[driver $net] getLocation] driver_x driver_y
+    set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest [driver $net]
+    }
+  }
+  if {$nearest eq ""} { error "clock: no register leaf below [$root getName]" }
+  foreach input [$nearest getITerms] {
+    if {[$input isInputSignal]} { set feed [$input getNet] }
+  }
+
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]_clock
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach buffer_pin [$buffer getITerms] {
+    if {[$buffer_pin isInputSignal]} { $buffer_pin connect $feed }
+    if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+  }
+  $iterm connect $net
+  dict set macro_nets $inst $net
+}
+global_connect
+puts "clock: [dict size $macro_nets] macro clock buffers at the leaves' depth"
+repair_clock_nets
+
+# port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 read_constraints $sdc
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold
+report_stage clock_unrepaired
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+estimate_parasitics -placement
+report_stage clock
+
 write_db $build_dir/clock.odb
-write_def $build_dir/clock.def

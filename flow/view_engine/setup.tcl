@@ -1,6 +1,7 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/report.tcl
 
 set design view_engine
 set build_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/view_engine"}]
@@ -25,3 +26,53 @@ set scan_columns 8
 
 # placement
 set placement_density 0.62
+
+# clock tree: cells of the first threshold, which also gives the flops
+set first_vt [dict get $vt_suffix [lindex $vts 0]]
+set clock_root_buffer BUFx12_ASAP7_75t_$first_vt
+set clock_buffers [lmap size {4 8 12} { string cat BUFx${size}_ASAP7_75t_ $first_vt }]
+set clock_max_skew 30
+
+# repair, in ps; a block's hold reads a few ps worse in flat timing at the top
+set setup_margin 5
+set hold_margin 8
+
+# corners in a session: SS for setup, FF for hold
+set corners {SS FF}
+
+# routing; the strip in front of the SRAM pins is in um
+set macro_pin_strip 0.24
+set macro_pin_strip_layers {M3 M5}
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.2}
+
+# fill of each threshold, since a gap takes the implant of its neighbours
+set fill_cells {}
+foreach vt $vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
+
+# supply pins, and the top's M7 straps that cross them over u_view0, in this
+# block's coordinates: in the top they start 2.7 um into its core (x = 1.08 um),
+# ground first and each 0.544 um wide with 0.4 um between, repeat every 10.8 um,
+# and u_view0 stands at x = 13.056 um
+set supply_pin_layer M6
+set top_strap_pitch 10.8
+set top_strap_x {VSS 1.524 VDD 2.468}
+
+# timing behind the clock tree: port budgets count from the tree's mean arrival.
+# For repair, scan_en is freed so that the shift paths into SI get hold repair too;
+# its setup belongs to the shift mode, at a tenth of the speed, and is left out.
+proc read_tree_timing {{free_scan_enable 1}} {
+  global corners sdc
+  read_corner_libraries $corners
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  if {$free_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
+  read_parasitic_model
+}

@@ -1,0 +1,15 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
+view_engine_first_pass,2026-12-25,cfbd702,view_engine,clock,0.6,0.0,8.1,,,6381.2,36999,earlier netlist (9768 flops); SRAM clock pins on the nearest leaf nets; hold before repair -139.3 ps at FF; setup SS and hold FF on estimated wires
+view_engine_first_pass,2026-12-25,cfbd702,view_engine,clock,28.2,0.0,8.1,,,6252.8,35624,earlier netlist (9768 flops); one BUFx12 per SRAM at the leaves' depth; hold before repair -28.8 ps at FF
+view_engine_first_pass,2026-12-25,cfbd702,view_engine,route,,,,0,784,,,earlier netlist; M4 spacing at the pins of the color SRAMs of banks 2 and 3
+view_engine_first_pass,2026-12-25,ec365e5,view_engine,place,37.6,0.0,,,,6008.6,33419,placement estimate at SS with ideal clocks; 9728 scan flops in 4 chains
+view_engine_first_pass,2026-12-25,ec365e5,view_engine,clock,22.6,0.0,8.1,,,6213.1,35514,estimated wires; hold SS 26.5 ps; setup FF 171.1 ps
+view_engine_first_pass,2026-12-25,ec365e5,view_engine,global_route,22.2,0.0,10.2,0,,6270.8,36229,global-route estimate; hold SS 30.5 ps; setup FF 170.8 ps
+view_engine_first_pass,2026-12-25,ec365e5,view_engine,route,34.5,0.0,7.5,,0,6270.8,36229,extracted; M3 and M5 kept 0.24 um clear in front of the SRAM pins; hold SS 25.9 ps; setup FF 180.0 ps
+view_engine_first_pass,2026-12-25,ec365e5,view_engine,final,34.5,0.0,7.5,,0,6270.8,36229,ECO round found nothing to repair; GDS merged
+view_engine_first_pass,2026-12-25,ec365e5,view_engine,signoff,38.1,0.0,7.95,,0,6270.8,36229,SIGNOFF FAIL: ir (VDD 1.06%; VSS 1.19%); mutants (80%); structure (cfg_line_width[3:0] unread; listed since); record (no row yet)
+view_engine_first_pass,2026-12-25,e410d2a,view_engine,place,45.3,0.0,,,,5692.4,32165,input FIFO depth 8 (9053 scan flops); the flow reran unchanged on this netlist
+view_engine_first_pass,2026-12-25,e410d2a,view_engine,clock,21.3,0.0,8.1,,,5874.6,33831,estimated wires; hold SS 27.1 ps; setup FF 169.3 ps
+view_engine_first_pass,2026-12-25,e410d2a,view_engine,global_route,32.1,0.0,10.3,0,,5943.6,34603,global-route estimate; -8.3 ps of hold at FF before repair
+view_engine_first_pass,2026-12-25,e410d2a,view_engine,final,34.9,0.0,7.1,,0,5943.6,34603,extracted; ECO round found nothing to repair; hold SS 26.0 ps; setup FF 182.1 ps
+view_engine_first_pass,2026-12-25,e410d2a,view_engine,signoff,42.0,0.0,6.65,,,5943.6,34603,slack and electrical only: both pass; hold TT 15.9 ps
