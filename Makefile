@@ -177,7 +177,7 @@ $(VIEWS)/view_engine_fast.lib: $(VIEWS)/view_engine_typical.lib
 # sign-off of the routed engine: every check, or only timing while working on a layout
 SIGNOFF_CORES ?= 8
 
-signoff-view_engine: $(FINAL)/view_engine.gds $(FINAL)/view_engine.v
+signoff-view_engine: $(FINAL)/view_engine.gds $(FINAL)/view_engine.v $(SRAM_VIEWS)
 	signoff run signoff/view_engine.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/view_engine
 
 signoff-timing-view_engine: $(FINAL)/view_engine.def
@@ -218,24 +218,39 @@ test-flow-checks: $(VIEW_ENGINE)/placed.def
 	grep -h '^flow checks:' $(VIEW_ENGINE)/tests/flow_checks.log
 
 # constraints and taps before routing, on the placed DEF
-early-view_engine: $(VIEW_ENGINE)/placed.def
+early-view_engine: $(VIEW_ENGINE)/placed.def $(SRAM_VIEWS)
 	signoff run signoff/view_engine.toml --early $< --out $(BUILD)/signoff/early-view_engine
 
 # the top is not placed in CI, so its early check reads the synthesized netlist
-early-dibr: $(SYNTH_DIBR)/netlist.v
+early-dibr: $(SYNTH_DIBR)/netlist.v $(SRAM_VIEWS)
 	signoff run signoff/dibr.toml --early $< --out $(BUILD)/signoff/early-dibr
 
 tool-check:
 	$(tool_check)
+
+# SRAM views for power: the specification gives each macro a fixed power, which
+# the sign-off configuration adds, so the copies carry no power of their own
+KIT := $(BUILD)/kit
+SRAM_VIEWS := $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeregfile_64x64.lib
+sram-views: $(SRAM_VIEWS)
+$(KIT)/%.lib: $(LIB_DIR)/%.lib scripts/sram_power_view.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_power_view.py $< $@
+
+# the copy is refused for a view without power tables
+test-sram-views:
+	mkdir -p $(KIT)/tests
+	! python3 scripts/sram_power_view.py tests/cases/sram_power_view/no_power.lib $(KIT)/tests/no_power.lib > $(KIT)/tests/no_power.out 2>&1
+	grep -F -f tests/cases/sram_power_view/no_power.expected $(KIT)/tests/no_power.out
 
 # what CI runs on every landing: the sign-off command's function groups at both
 # levels, the engine's flow through global placement with its equivalence and
 # floorplan checks, and the early constraint checks of both levels
 SIGNOFF_CI_GROUPS ?= lock,design,bench
 
-ci: tool-check signoff-ci-dibr signoff-ci-view_engine ci-flow early-view_engine early-dibr
+ci: tool-check sram-views test-sram-views signoff-ci-dibr signoff-ci-view_engine ci-flow early-view_engine early-dibr
 
-signoff-ci-%: FORCE
+signoff-ci-%: $(SRAM_VIEWS) FORCE
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_GROUPS) --out $(BUILD)/signoff/ci-$*
 
 # the CI gate: placed with legal macros, a connected grid and clean constraints

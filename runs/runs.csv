@@ -13,3 +13,5 @@ view_engine_first_pass,2026-12-25,e410d2a,view_engine,clock,21.3,0.0,8.1,,,5874.
 view_engine_first_pass,2026-12-25,e410d2a,view_engine,global_route,32.1,0.0,10.3,0,,5943.6,34603,global-route estimate; -8.3 ps of hold at FF before repair
 view_engine_first_pass,2026-12-25,e410d2a,view_engine,final,34.9,0.0,7.1,,0,5943.6,34603,extracted; ECO round found nothing to repair; hold SS 26.0 ps; setup FF 182.1 ps
 view_engine_first_pass,2026-12-25,e410d2a,view_engine,signoff,42.0,0.0,6.65,,,5943.6,34603,slack and electrical only: both pass; hold TT 15.9 ps
+view_engine_ir,2026-12-25,e8a5ad0,view_engine,signoff-ir,,,,,,5934.6,34692,reshaped 122.2 x 118.8 um; SRAM power corrected; IR VDD 1.17% VSS 1.11%
+view_engine_ir,2026-12-25,e8a5ad0,view_engine,final,46.9,0.0,6.9,0,0,5967.0,34813,M5 every 2.7 um; IR VDD 0.37% VSS 0.30% (power and ir only)

@@ -1,54 +1,31 @@
 include = "signoff/view_engine.limits.toml"
 design = "designs/view_engine.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/view_engine/netlist.v"
-def = "build/view_engine/final/view_engine.def"
-gds = "build/view_engine/final/view_engine.gds"
+synth = "$build/synth/view_engine/netlist.v"
+def = "$build/view_engine/final/view_engine.def"
+gds = "$build/view_engine/final/view_engine.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+# the kit's view with its own power set to zero: the specification's macro power stands alone
+lib = { typical = "$build/kit/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+# the kit's view with its own power set to zero: the specification's macro power stands alone
+lib = { typical = "$build/kit/fakeregfile_64x64.lib" }
 
 # The top feeds each supply where its M7 straps (0.544 um at a 10.8 um pitch)
 # cross the engine's M6 supply pins; these are the crossings over u_view0,
 # as flow/view_engine/finish.tcl writes them for the final layout
 [power]
 sources.VDD = [
-  ["M6", 2.468, 131.577],
-  ["M6", 13.268, 131.577],
-  ["M6", 24.068, 131.577],
-  ["M6", 34.868, 131.577],
-  ["M6", 45.668, 131.577],
-  ["M6", 56.468, 131.577],
-  ["M6", 67.268, 131.577],
-  ["M6", 78.068, 131.577],
-  ["M6", 88.868, 131.577],
-  ["M6", 99.668, 131.577],
-  ["M6", 2.468, 126.177],
-  ["M6", 13.268, 126.177],
-  ["M6", 24.068, 126.177],
-  ["M6", 34.868, 126.177],
-  ["M6", 45.668, 126.177],
-  ["M6", 56.468, 126.177],
-  ["M6", 67.268, 126.177],
-  ["M6", 78.068, 126.177],
-  ["M6", 88.868, 126.177],
-  ["M6", 99.668, 126.177],
-  ["M6", 2.468, 120.777],
-  ["M6", 13.268, 120.777],
-  ["M6", 24.068, 120.777],
-  ["M6", 34.868, 120.777],
-  ["M6", 45.668, 120.777],
-  ["M6", 56.468, 120.777],
-  ["M6", 67.268, 120.777],
-  ["M6", 78.068, 120.777],
-  ["M6", 88.868, 120.777],
-  ["M6", 99.668, 120.777],
   ["M6", 2.468, 115.377],
   ["M6", 13.268, 115.377],
   ["M6", 24.068, 115.377],
@@ -59,6 +36,7 @@ sources.VDD = [
   ["M6", 78.068, 115.377],
   ["M6", 88.868, 115.377],
   ["M6", 99.668, 115.377],
+  ["M6", 110.468, 115.377],
   ["M6", 2.468, 109.977],
   ["M6", 13.268, 109.977],
   ["M6", 24.068, 109.977],
@@ -69,6 +47,7 @@ sources.VDD = [
   ["M6", 78.068, 109.977],
   ["M6", 88.868, 109.977],
   ["M6", 99.668, 109.977],
+  ["M6", 110.468, 109.977],
   ["M6", 2.468, 104.577],
   ["M6", 13.268, 104.577],
   ["M6", 24.068, 104.577],
@@ -79,6 +58,7 @@ sources.VDD = [
   ["M6", 78.068, 104.577],
   ["M6", 88.868, 104.577],
   ["M6", 99.668, 104.577],
+  ["M6", 110.468, 104.577],
   ["M6", 2.468, 99.177],
   ["M6", 13.268, 99.177],
   ["M6", 24.068, 99.177],
@@ -89,6 +69,7 @@ sources.VDD = [
   ["M6", 78.068, 99.177],
   ["M6", 88.868, 99.177],
   ["M6", 99.668, 99.177],
+  ["M6", 110.468, 99.177],
   ["M6", 2.468, 93.777],
   ["M6", 13.268, 93.777],
   ["M6", 24.068, 93.777],
@@ -99,6 +80,7 @@ sources.VDD = [
   ["M6", 78.068, 93.777],
   ["M6", 88.868, 93.777],
   ["M6", 99.668, 93.777],
+  ["M6", 110.468, 93.777],
   ["M6", 2.468, 88.377],
   ["M6", 13.268, 88.377],
   ["M6", 24.068, 88.377],
@@ -109,6 +91,7 @@ sources.VDD = [
   ["M6", 78.068, 88.377],
   ["M6", 88.868, 88.377],
   ["M6", 99.668, 88.377],
+  ["M6", 110.468, 88.377],
   ["M6", 2.468, 82.977],
   ["M6", 13.268, 82.977],
   ["M6", 24.068, 82.977],
@@ -119,6 +102,7 @@ sources.VDD = [
   ["M6", 78.068, 82.977],
   ["M6", 88.868, 82.977],
   ["M6", 99.668, 82.977],
+  ["M6", 110.468, 82.977],
   ["M6", 2.468, 77.577],
   ["M6", 13.268, 77.577],
   ["M6", 24.068, 77.577],
@@ -129,6 +113,7 @@ sources.VDD = [
   ["M6", 78.068, 77.577],
   ["M6", 88.868, 77.577],
   ["M6", 99.668, 77.577],
+  ["M6", 110.468, 77.577],
   ["M6", 2.468, 72.177],
   ["M6", 13.268, 72.177],
   ["M6", 24.068, 72.177],
@@ -139,6 +124,7 @@ sources.VDD = [
   ["M6", 78.068, 72.177],
   ["M6", 88.868, 72.177],
   ["M6", 99.668, 72.177],
+  ["M6", 110.468, 72.177],
   ["M6", 2.468, 66.777],
   ["M6", 13.268, 66.777],
   ["M6", 24.068, 66.777],
@@ -149,6 +135,7 @@ sources.VDD = [
   ["M6", 78.068, 66.777],
   ["M6", 88.868, 66.777],
   ["M6", 99.668, 66.777],
+  ["M6", 110.468, 66.777],
   ["M6", 2.468, 61.377],
   ["M6", 13.268, 61.377],
   ["M6", 24.068, 61.377],
@@ -159,6 +146,7 @@ sources.VDD = [
   ["M6", 78.068, 61.377],
   ["M6", 88.868, 61.377],
   ["M6", 99.668, 61.377],
+  ["M6", 110.468, 61.377],
   ["M6", 2.468, 55.977],
   ["M6", 13.268, 55.977],
   ["M6", 24.068, 55.977],
@@ -169,6 +157,7 @@ sources.VDD = [
   ["M6", 78.068, 55.977],
   ["M6", 88.868, 55.977],
   ["M6", 99.668, 55.977],
+  ["M6", 110.468, 55.977],
   ["M6", 2.468, 50.577],
   ["M6", 13.268, 50.577],
   ["M6", 24.068, 50.577],
@@ -179,6 +168,7 @@ sources.VDD = [
   ["M6", 78.068, 50.577],
   ["M6", 88.868, 50.577],
   ["M6", 99.668, 50.577],
+  ["M6", 110.468, 50.577],
   ["M6", 2.468, 45.177],
   ["M6", 13.268, 45.177],
   ["M6", 24.068, 45.177],
@@ -189,6 +179,7 @@ sources.VDD = [
   ["M6", 78.068, 45.177],
   ["M6", 88.868, 45.177],
   ["M6", 99.668, 45.177],
+  ["M6", 110.468, 45.177],
   ["M6", 2.468, 39.777],
   ["M6", 13.268, 39.777],
   ["M6", 24.068, 39.777],
@@ -199,6 +190,7 @@ sources.VDD = [
   ["M6", 78.068, 39.777],
   ["M6", 88.868, 39.777],
   ["M6", 99.668, 39.777],
+  ["M6", 110.468, 39.777],
   ["M6", 2.468, 34.377],
   ["M6", 13.268, 34.377],
   ["M6", 24.068, 34.377],
@@ -209,6 +201,7 @@ sources.VDD = [
   ["M6", 78.068, 34.377],
   ["M6", 88.868, 34.377],
   ["M6", 99.668, 34.377],
+  ["M6", 110.468, 34.377],
   ["M6", 2.468, 28.977],
   ["M6", 13.268, 28.977],
   ["M6", 24.068, 28.977],
@@ -219,6 +212,7 @@ sources.VDD = [
   ["M6", 78.068, 28.977],
   ["M6", 88.868, 28.977],
   ["M6", 99.668, 28.977],
+  ["M6", 110.468, 28.977],
   ["M6", 2.468, 23.577],
   ["M6", 13.268, 23.577],
   ["M6", 24.068, 23.577],
@@ -229,6 +223,7 @@ sources.VDD = [
   ["M6", 78.068, 23.577],
   ["M6", 88.868, 23.577],
   ["M6", 99.668, 23.577],
+  ["M6", 110.468, 23.577],
   ["M6", 2.468, 18.177],
   ["M6", 13.268, 18.177],
   ["M6", 24.068, 18.177],
@@ -239,6 +234,7 @@ sources.VDD = [
   ["M6", 78.068, 18.177],
   ["M6", 88.868, 18.177],
   ["M6", 99.668, 18.177],
+  ["M6", 110.468, 18.177],
   ["M6", 2.468, 12.777],
   ["M6", 13.268, 12.777],
   ["M6", 24.068, 12.777],
@@ -249,6 +245,7 @@ sources.VDD = [
   ["M6", 78.068, 12.777],
   ["M6", 88.868, 12.777],
   ["M6", 99.668, 12.777],
+  ["M6", 110.468, 12.777],
   ["M6", 2.468, 7.377],
   ["M6", 13.268, 7.377],
   ["M6", 24.068, 7.377],
@@ -259,6 +256,7 @@ sources.VDD = [
   ["M6", 78.068, 7.377],
   ["M6", 88.868, 7.377],
   ["M6", 99.668, 7.377],
+  ["M6", 110.468, 7.377],
   ["M6", 2.468, 1.977],
   ["M6", 13.268, 1.977],
   ["M6", 24.068, 1.977],
@@ -268,39 +266,10 @@ sources.VDD = [
   ["M6", 67.268, 1.977],
   ["M6", 78.068, 1.977],
   ["M6", 88.868, 1.977],
-  ["M6", 99.668, 1.977]
+  ["M6", 99.668, 1.977],
+  ["M6", 110.468, 1.977]
 ]
 sources.VSS = [
-  ["M6", 1.524, 131.193],
-  ["M6", 12.324, 131.193],
-  ["M6", 23.124, 131.193],
-  ["M6", 33.924, 131.193],
-  ["M6", 44.724, 131.193],
-  ["M6", 55.524, 131.193],
-  ["M6", 66.324, 131.193],
-  ["M6", 77.124, 131.193],
-  ["M6", 87.924, 131.193],
-  ["M6", 98.724, 131.193],
-  ["M6", 1.524, 125.793],
-  ["M6", 12.324, 125.793],
-  ["M6", 23.124, 125.793],
-  ["M6", 33.924, 125.793],
-  ["M6", 44.724, 125.793],
-  ["M6", 55.524, 125.793],
-  ["M6", 66.324, 125.793],
-  ["M6", 77.124, 125.793],
-  ["M6", 87.924, 125.793],
-  ["M6", 98.724, 125.793],
-  ["M6", 1.524, 120.393],
-  ["M6", 12.324, 120.393],
-  ["M6", 23.124, 120.393],
-  ["M6", 33.924, 120.393],
-  ["M6", 44.724, 120.393],
-  ["M6", 55.524, 120.393],
-  ["M6", 66.324, 120.393],
-  ["M6", 77.124, 120.393],
-  ["M6", 87.924, 120.393],
-  ["M6", 98.724, 120.393],
   ["M6", 1.524, 114.993],
   ["M6", 12.324, 114.993],
   ["M6", 23.124, 114.993],
@@ -311,6 +280,8 @@ sources.VSS = [
   ["M6", 77.124, 114.993],
   ["M6", 87.924, 114.993],
   ["M6", 98.724, 114.993],
+  ["M6", 109.524, 114.993],
+  ["M6", 120.324, 114.993],
   ["M6", 1.524, 109.593],
   ["M6", 12.324, 109.593],
   ["M6", 23.124, 109.593],
@@ -321,6 +292,8 @@ sources.VSS = [
   ["M6", 77.124, 109.593],
   ["M6", 87.924, 109.593],
   ["M6", 98.724, 109.593],
+  ["M6", 109.524, 109.593],
+  ["M6", 120.324, 109.593],
   ["M6", 1.524, 104.193],
   ["M6", 12.324, 104.193],
   ["M6", 23.124, 104.193],
@@ -331,6 +304,8 @@ sources.VSS = [
   ["M6", 77.124, 104.193],
   ["M6", 87.924, 104.193],
   ["M6", 98.724, 104.193],
+  ["M6", 109.524, 104.193],
+  ["M6", 120.324, 104.193],
   ["M6", 1.524, 98.793],
   ["M6", 12.324, 98.793],
   ["M6", 23.124, 98.793],
@@ -341,6 +316,8 @@ sources.VSS = [
   ["M6", 77.124, 98.793],
   ["M6", 87.924, 98.793],
   ["M6", 98.724, 98.793],
+  ["M6", 109.524, 98.793],
+  ["M6", 120.324, 98.793],
   ["M6", 1.524, 93.393],
   ["M6", 12.324, 93.393],
   ["M6", 23.124, 93.393],
@@ -351,6 +328,8 @@ sources.VSS = [
   ["M6", 77.124, 93.393],
   ["M6", 87.924, 93.393],
   ["M6", 98.724, 93.393],
+  ["M6", 109.524, 93.393],
+  ["M6", 120.324, 93.393],
   ["M6", 1.524, 87.993],
   ["M6", 12.324, 87.993],
   ["M6", 23.124, 87.993],
@@ -361,6 +340,8 @@ sources.VSS = [
   ["M6", 77.124, 87.993],
   ["M6", 87.924, 87.993],
   ["M6", 98.724, 87.993],
+  ["M6", 109.524, 87.993],
+  ["M6", 120.324, 87.993],
   ["M6", 1.524, 82.593],
   ["M6", 12.324, 82.593],
   ["M6", 23.124, 82.593],
@@ -371,6 +352,8 @@ sources.VSS = [
   ["M6", 77.124, 82.593],
   ["M6", 87.924, 82.593],
   ["M6", 98.724, 82.593],
+  ["M6", 109.524, 82.593],
+  ["M6", 120.324, 82.593],
   ["M6", 1.524, 77.193],
   ["M6", 12.324, 77.193],
   ["M6", 23.124, 77.193],
@@ -381,6 +364,8 @@ sources.VSS = [
   ["M6", 77.124, 77.193],
   ["M6", 87.924, 77.193],
   ["M6", 98.724, 77.193],
+  ["M6", 109.524, 77.193],
+  ["M6", 120.324, 77.193],
   ["M6", 1.524, 71.793],
   ["M6", 12.324, 71.793],
   ["M6", 23.124, 71.793],
@@ -391,6 +376,8 @@ sources.VSS = [
   ["M6", 77.124, 71.793],
   ["M6", 87.924, 71.793],
   ["M6", 98.724, 71.793],
+  ["M6", 109.524, 71.793],
+  ["M6", 120.324, 71.793],
   ["M6", 1.524, 66.393],
   ["M6", 12.324, 66.393],
   ["M6", 23.124, 66.393],
@@ -401,6 +388,8 @@ sources.VSS = [
   ["M6", 77.124, 66.393],
   ["M6", 87.924, 66.393],
   ["M6", 98.724, 66.393],
+  ["M6", 109.524, 66.393],
+  ["M6", 120.324, 66.393],
   ["M6", 1.524, 60.993],
   ["M6", 12.324, 60.993],
   ["M6", 23.124, 60.993],
@@ -411,6 +400,8 @@ sources.VSS = [
   ["M6", 77.124, 60.993],
   ["M6", 87.924, 60.993],
   ["M6", 98.724, 60.993],
+  ["M6", 109.524, 60.993],
+  ["M6", 120.324, 60.993],
   ["M6", 1.524, 55.593],
   ["M6", 12.324, 55.593],
   ["M6", 23.124, 55.593],
@@ -421,6 +412,8 @@ sources.VSS = [
   ["M6", 77.124, 55.593],
   ["M6", 87.924, 55.593],
   ["M6", 98.724, 55.593],
+  ["M6", 109.524, 55.593],
+  ["M6", 120.324, 55.593],
   ["M6", 1.524, 50.193],
   ["M6", 12.324, 50.193],
   ["M6", 23.124, 50.193],
@@ -431,6 +424,8 @@ sources.VSS = [
   ["M6", 77.124, 50.193],
   ["M6", 87.924, 50.193],
   ["M6", 98.724, 50.193],
+  ["M6", 109.524, 50.193],
+  ["M6", 120.324, 50.193],
   ["M6", 1.524, 44.793],
   ["M6", 12.324, 44.793],
   ["M6", 23.124, 44.793],
@@ -441,6 +436,8 @@ sources.VSS = [
   ["M6", 77.124, 44.793],
   ["M6", 87.924, 44.793],
   ["M6", 98.724, 44.793],
+  ["M6", 109.524, 44.793],
+  ["M6", 120.324, 44.793],
   ["M6", 1.524, 39.393],
   ["M6", 12.324, 39.393],
   ["M6", 23.124, 39.393],
@@ -451,6 +448,8 @@ sources.VSS = [
   ["M6", 77.124, 39.393],
   ["M6", 87.924, 39.393],
   ["M6", 98.724, 39.393],
+  ["M6", 109.524, 39.393],
+  ["M6", 120.324, 39.393],
   ["M6", 1.524, 33.993],
   ["M6", 12.324, 33.993],
   ["M6", 23.124, 33.993],
@@ -461,6 +460,8 @@ sources.VSS = [
   ["M6", 77.124, 33.993],
   ["M6", 87.924, 33.993],
   ["M6", 98.724, 33.993],
+  ["M6", 109.524, 33.993],
+  ["M6", 120.324, 33.993],
   ["M6", 1.524, 28.593],
   ["M6", 12.324, 28.593],
   ["M6", 23.124, 28.593],
@@ -471,6 +472,8 @@ sources.VSS = [
   ["M6", 77.124, 28.593],
   ["M6", 87.924, 28.593],
   ["M6", 98.724, 28.593],
+  ["M6", 109.524, 28.593],
+  ["M6", 120.324, 28.593],
   ["M6", 1.524, 23.193],
   ["M6", 12.324, 23.193],
   ["M6", 23.124, 23.193],
@@ -481,6 +484,8 @@ sources.VSS = [
   ["M6", 77.124, 23.193],
   ["M6", 87.924, 23.193],
   ["M6", 98.724, 23.193],
+  ["M6", 109.524, 23.193],
+  ["M6", 120.324, 23.193],
   ["M6", 1.524, 17.793],
   ["M6", 12.324, 17.793],
   ["M6", 23.124, 17.793],
@@ -491,6 +496,8 @@ sources.VSS = [
   ["M6", 77.124, 17.793],
   ["M6", 87.924, 17.793],
   ["M6", 98.724, 17.793],
+  ["M6", 109.524, 17.793],
+  ["M6", 120.324, 17.793],
   ["M6", 1.524, 12.393],
   ["M6", 12.324, 12.393],
   ["M6", 23.124, 12.393],
@@ -501,6 +508,8 @@ sources.VSS = [
   ["M6", 77.124, 12.393],
   ["M6", 87.924, 12.393],
   ["M6", 98.724, 12.393],
+  ["M6", 109.524, 12.393],
+  ["M6", 120.324, 12.393],
   ["M6", 1.524, 6.993],
   ["M6", 12.324, 6.993],
   ["M6", 23.124, 6.993],
@@ -511,6 +520,8 @@ sources.VSS = [
   ["M6", 77.124, 6.993],
   ["M6", 87.924, 6.993],
   ["M6", 98.724, 6.993],
+  ["M6", 109.524, 6.993],
+  ["M6", 120.324, 6.993],
   ["M6", 1.524, 1.593],
   ["M6", 12.324, 1.593],
   ["M6", 23.124, 1.593],
@@ -520,7 +531,9 @@ sources.VSS = [
   ["M6", 66.324, 1.593],
   ["M6", 77.124, 1.593],
   ["M6", 87.924, 1.593],
-  ["M6", 98.724, 1.593]
+  ["M6", 98.724, 1.593],
+  ["M6", 109.524, 1.593],
+  ["M6", 120.324, 1.593]
 ]
 
 [[mode]]

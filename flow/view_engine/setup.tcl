@@ -12,6 +12,11 @@ set sdc constraints/view_engine_func.sdc
 set utilization 0.54
 set core_margin 1.08
 set macro_halo 1.08
+
+# width over height of the core. The top sets four engines and three 8 um channels
+# across and two engines and a 22 um spine up, with 13 um and 5 um margins, so a
+# die twice as wide as tall needs an engine about 4 um wider than tall
+set core_aspect 1.03
 set tap_distance 25
 set pin_layer M5
 set signal_layers M2-M6

@@ -1,0 +1,5 @@
+library(broken) {
+  cell(broken) {
+    area : 1.0;
+  }
+}
