@@ -1,14 +1,16 @@
-# top level layout, through global placement
+# top level layout
 
 DIBR := $(BUILD)/dibr
 DIBR_NETLIST ?= $(SYNTH_DIBR)/netlist.v
 DIBR_SDC ?= constraints/dibr_func.sdc
 ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
 ENGINE_LIB ?= $(VIEW_ENGINE)/views/view_engine_slow.lib
-DIBR_SETUP := flow/dibr/setup.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard constraints/dibr_*.sdc)) $(ENGINE_LEF) $(ENGINE_LIB)
+ENGINE_LIBS = $(ENGINE_LIB) $(subst _slow.lib,_fast.lib,$(ENGINE_LIB))
+DIBR_SETUP := flow/dibr/setup.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard constraints/dibr_*.sdc)) $(ENGINE_LEF) $(ENGINE_LIBS)
 DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB)
 
-.PHONY: floorplan-dibr place-dibr image-dibr clean-dibr
+.PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr slack-dibr signoff-dibr \
+  flat-timing test-flat-timing image-dibr image-dibr-routed clean-dibr
 
 floorplan-dibr: $(DIBR)/floorplan.odb
 place-dibr: $(DIBR)/placed.def
@@ -29,6 +31,92 @@ $(DIBR)/placed.def: $(DIBR)/placed.sha
 
 $(DIBR)/placed.v $(DIBR)/placed.settings: $(DIBR)/placed.def
 
+cts-dibr: $(DIBR)/clocked.def
+
+$(DIBR)/clocked.sha: $(DIBR)/placed.def FORCE
+	$(call stamp,$< $(DIBR_SETUP) flow/dibr/clock.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(DIBR)/clocked.def: $(DIBR)/clocked.sha
+	$(DIBR_ENV) $(call layout,flow/dibr/clock.tcl,$(@D)/clock.log)
+	grep -h '^clock:' $(@D)/clock.log
+
+# global route, its repairs and detailed route; the stage stops at global route
+# while that overflows or setup misses by more than the ECO can take
+route-dibr: $(DIBR)/routed.def
+
+$(DIBR)/routed.sha: $(DIBR)/clocked.def FORCE
+	$(call stamp,$< $(DIBR_SETUP) flow/dibr/route.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(DIBR)/routed.def: $(DIBR)/routed.sha
+	$(DIBR_ENV) $(call layout,flow/dibr/route.tcl,$(@D)/route.log)
+	grep -h '^route:' $(@D)/route.log
+
+# a timing round on the routed layout, from the parasitics of a sign-off run with
+# --only slack,electrical; FINAL_FROM=eco then takes its result to the GDS. The
+# parasitics are order-only, since each later slack run writes them again.
+ECO_PARASITICS ?= $(BUILD)/signoff/dibr-slack/parasitics
+eco-dibr: $(DIBR)/eco.def
+
+$(DIBR)/eco.def: $(DIBR)/routed.def flow/dibr/eco.tcl | $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+	$(DIBR_ENV) ECO_PARASITICS=$(ECO_PARASITICS) $(call layout,flow/dibr/eco.tcl,$(@D)/eco.log)
+	grep -h '^eco:' $(@D)/eco.log
+
+# the GDS takes the engine's own layout in place of its abstract; the engine's
+# files enter the stamps alone, so that no call here rebuilds the engine
+FINAL_FROM ?= routed
+ENGINE_GDS ?= $(VIEW_ENGINE)/final/view_engine.gds
+DIBR_FINAL := $(DIBR)/final
+final-dibr: $(DIBR_FINAL)/dibr.gds
+
+$(DIBR_FINAL)/dibr.sha: $(DIBR)/$(FINAL_FROM).def FORCE
+	$(call stamp,$< $(ENGINE_GDS) $(DIBR_SETUP) flow/dibr/finish.tcl flow/dibr/stream.py flow/dibr/bumps.py,$(VTS) $(TOOL_VERSIONS))
+
+$(DIBR_FINAL)/dibr.gds: $(DIBR_FINAL)/dibr.sha
+	python3 flow/dibr/bumps.py $(DIBR)/$(FINAL_FROM).def $(DIBR) 0.63 > $(DIBR)/bumps.toml
+	$(DIBR_ENV) FINAL_FROM=$(FINAL_FROM) ENGINE_GDS=$(ENGINE_GDS) $(call layout,flow/dibr/finish.tcl,$(DIBR)/finish.log)
+	grep -h -e '^finish:' -e '^stream:' -e 'Worst IR drop' $(DIBR)/finish.log
+
+$(DIBR_FINAL)/dibr.def $(DIBR_FINAL)/dibr.v: $(DIBR_FINAL)/dibr.gds
+
+# slack and limits alone between layouts; the whole sign-off once, on the final layout
+SIGNOFF_JOBS ?= 4
+slack-dibr: $(DIBR_FINAL)/dibr.gds
+	signoff run signoff/dibr.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/dibr-slack
+
+signoff-dibr: $(DIBR_FINAL)/dibr.gds
+	signoff run signoff/dibr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dibr
+
+# flat timing of the top and the eight engines with both levels' extracted
+# parasitics, one session for each mode and corner
+FLAT := $(BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(DIBR_FINAL)/dibr.v
+FLAT_ENGINE_NETLIST ?= $(VIEW_ENGINE)/final/view_engine.v
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/dibr/parasitics
+FLAT_ENGINE_PARASITICS ?= $(BUILD)/signoff/view_engine/parasitics
+flat_session = MODE=$(1) CORNER=$(2) OUT=$(3) TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+  TOP_SPEF=$(4)/$(5).spef ENGINE_SPEF=$(6)/$(5).spef sta -no_splash -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+
+flat-timing:
+	mkdir -p $(FLAT)
+	pids=; \
+	for session in func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF; do \
+	  IFS=: read mode corner kit <<< "$$session"; \
+	  ( $(call flat_session,$${mode},$${corner},$(FLAT),$(FLAT_TOP_PARASITICS),$${kit},$(FLAT_ENGINE_PARASITICS)) ) & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in func_slow func_fast shift_slow shift_fast; do \
+	  cat $(FLAT)/$$session.summary || { tail -5 $(FLAT)/$$session.log; status=1; }; \
+	done; \
+	exit $$status
+
+# the flat timing is seen to fail on an engine SPEF cut off in the middle of a net
+test-flat-timing:
+	mkdir -p $(FLAT)/tests
+	head -c $$(( $$(stat -c %s $(FLAT_ENGINE_PARASITICS)/SS.spef) / 2 )) $(FLAT_ENGINE_PARASITICS)/SS.spef > $(FLAT)/tests/SS.spef
+	! $(call flat_session,func,slow,$(FLAT)/tests,$(FLAT_TOP_PARASITICS),SS,$(FLAT)/tests)
+	grep -F -f tests/cases/flat_timing/truncated_spef.expected $(FLAT)/tests/func_slow.summary
+
 # the spine's cells are drawn only at about 0.2 um a pixel or finer
 image-dibr: doc/images/dibr_placed.png
 doc/images/dibr_placed.png: $(DIBR)/placed.def flow/lib/image.tcl
@@ -36,6 +124,14 @@ doc/images/dibr_placed.png: $(DIBR)/placed.def flow/lib/image.tcl
 	DEF=$< LEFS=$(ENGINE_LEF) WIDTH=2400 IMAGE=$(DIBR)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/lib/image.tcl > $(DIBR)/image.log 2>&1
 	convert $(DIBR)/placed_full.png -colors 32 PNG8:$@
+
+# the routed top with its wires and the engines as abstracts
+image-dibr-routed: doc/images/dibr_routed.png
+doc/images/dibr_routed.png: $(DIBR_FINAL)/dibr.def flow/dibr/image.tcl
+	mkdir -p $(@D)
+	DEF=$< LEFS=$(ENGINE_LEF) IMAGE=$(DIBR)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/dibr/image.tcl > $(DIBR)/image_routed.log 2>&1
+	convert $(DIBR)/routed_full.png -colors 32 PNG8:$@
 
 clean-dibr:
 	rm -rf $(DIBR) $(SYNTH_DIBR)

@@ -71,9 +71,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # engines: the north row mirrored about the x axis, so that each column's two pin edges face each other
 set spine_bottom [expr {$edge_y + $engine_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
+# each column starts on the M5 pitch, so that the engine pins, which lie on the
+# engine's own M5 tracks, fall on the top's tracks too
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-  lappend column_x [expr {$edge_x + $column * ($engine_width + $channel_width)}]
+  lappend column_x [snap_up [expr {$edge_x + $column * ($engine_width + $channel_width)}] $engine_pin_pitch]
 }
 foreach name $engines {
   regexp {(\d+)$} $name -> index

@@ -10,11 +10,31 @@ set engine_lef [expr {[info exists ::env(ENGINE_LEF)] ? $::env(ENGINE_LEF) : "bu
 set engine_lib [expr {[info exists ::env(ENGINE_LIB)] ? $::env(ENGINE_LIB) : "build/view_engine/views/view_engine_slow.lib"}]
 set engine_master view_engine
 
+# setup at the slow corner and hold at the fast one, the engines by their own views
+proc read_corners {} {
+  global lib_dir vts srams dont_use_cells engine_lib
+  define_corners slow fast
+  foreach {corner kit view} {slow SS slow fast FF fast} {
+    foreach vt $vts {
+      foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit}_nldm_2*.lib.gz]] 0]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+    }
+    foreach sram $srams {
+      read_liberty -corner $corner $lib_dir/$sram.lib
+    }
+    read_liberty -corner $corner [regsub {_slow\.lib$} $engine_lib _$view.lib]
+  }
+  set_dont_use $dont_use_cells
+}
+
 # floorplan: channels between the engines of a row hold wires and the grid only; the
 # west and east margins turn the fabric pins, which spread past the spine, into it
 set channel_width 8.0
 set edge_x 13.0
 set edge_y 5.0
+set engine_pin_pitch 0.048
 set spine_height_min 22.0
 set core_margin 1.08
 set row_halo 0.54
@@ -31,3 +51,14 @@ set scan_column_width 1.35
 # placement
 set placement_density 0.6
 set stage_density 0.5
+
+# clock tree and repair; skew stays inside the sign-off bound of 30 ps about the
+# mean for port registers, and hold keeps a little for the flat reading
+set clock_skew 30
+set setup_margin 10
+set hold_margin 5
+set eco_margin 2
+
+# routing
+set layer_adjustment 0.25
+set route_wns_limit 30
