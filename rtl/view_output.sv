@@ -20,6 +20,8 @@ module view_output
   logic [3:0]                 skid_marker;
   logic                       take;
   logic                       mismatch;
+  logic                       popped;
+  logic [VIEWS-1:0][3:0]      popped_marker;
   logic                       head_clk;
   logic                       skid_clk;
 
@@ -76,19 +78,28 @@ module view_output
     skid_marker <= head_marker[0];
   end
 
-  // markers of all views against view 0
+  // markers of all views against view 0, one cycle after the pop: the aligners
+  // stand beside their columns across the whole die, so the compare gets a cycle of its own
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      popped_marker <= head_marker;
+    end
+  end
+
   always_comb begin
     mismatch = 1'b0;
     for (int n = 1; n < VIEWS; n++) begin
-      mismatch = mismatch || (head_marker[n] != head_marker[0]);
+      mismatch = mismatch || (popped_marker[n] != popped_marker[0]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      popped       <= 1'b0;
       marker_error <= 1'b0;
     end else begin
-      marker_error <= pop && mismatch;
+      popped       <= pop;
+      marker_error <= popped && mismatch;
     end
   end
 
