@@ -217,6 +217,32 @@ package dibr_bench;
     return setup;
   endfunction
 
+  // one gain, offset and width for every view, the two occlusion rules alternating
+  function automatic settings uniform_settings(int width, int gain, int offset);
+    settings setup = new();
+    setup.enable = 1;
+    setup.width = width;
+    for (int n = 0; n < VIEWS; n++) begin
+      setup.gain[n] = GAIN_BITS'(gain);
+      setup.offset[n] = OFFSET_BITS'(offset);
+      setup.keep_first[n] = n % 2 == 0;
+    end
+    return setup;
+  endfunction
+
+  // flat depth with runs of other depths, each given as first pixel, length and depth;
+  // red is the pixel index, so that every pixel of a line has its own color
+  function automatic void add_run_line(bench_random rng, picture frame, int background, int runs [$]);
+    picture_line line = frame.add_line();
+    for (int x = 0; x < frame.width; x++) begin
+      line.depth[x] = background;
+      line.color[x] = rgb(x, int'(rng.next()), int'(rng.next()));
+    end
+    for (int r = 0; r + 2 < runs.size(); r += 3)
+      for (int x = runs[r]; x < runs[r] + runs[r+1] && x < frame.width; x++)
+        line.depth[x] = runs[r+2];
+  endfunction
+
   // pairs of a frame with well formed markers
   function automatic void frame_pairs(picture frame, ref bit [PAIR_BITS-1:0] pairs [$]);
     int count = frame.width / 2;

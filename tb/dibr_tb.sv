@@ -1768,6 +1768,26 @@ module dibr_tb;
         ready_low_left = 900;
       wait_idle();
     end
+
+    // one engine at a time meets a bank conflict on every pair, so that its credits run out alone
+    src_percent = 100;
+    ready_percent = 100;
+    for (int n = 0; n < VIEWS; n++) begin
+      picture frame = new(256);
+      setup = uniform_settings(256, 0, 0);
+      setup.gain[n] = GAIN_BITS'(112);
+      for (int y = 0; y < 2; y++) begin
+        picture_line line = frame.add_line();
+        for (int x = 0; x < 256; x++) begin
+          line.depth[x] = 16 * (x % 64);
+          line.color[x] = int'(rng.next() & 32'h3FFF_FFFF);
+        end
+      end
+      wait_frames_started();
+      configure(setup);
+      send_picture(frame);
+    end
+    wait_idle();
     expect_no_loose_lines();
   endtask
 
@@ -1870,6 +1890,50 @@ module dibr_tb;
     send_picture(frame);
   endtask
 
+  // gap table contests, every view at disparity 448 minus depth; a quiet line ahead of each contest
+  // line lets the table empty, so that the line takes its entries in order from entry 0
+  function automatic picture contest_picture();
+    picture frame = new(512);
+    int none [$];
+    int runs [$];
+
+    // short far runs fill the lower half of the table, then a short and a long run nest their holes
+    // across entries 15 and 16, where the smaller end lies in the lower half
+    for (int shorts = 12; shorts <= 13; shorts++) begin
+      add_run_line(rng, frame, 448, none);
+      runs = {};
+      for (int i = 0; i < shorts; i++)
+        runs = {runs, 2 + 6 * i, 4, 320};
+      for (int pair = 0; pair < 2; pair++) begin
+        int x = 42 + 6 * shorts + 200 * pair;
+        runs = {runs, x, 4, 320, x + 6, 90, 320};
+      end
+      add_run_line(rng, frame, 448, runs);
+    end
+
+    // ends one or two positions apart in entries 0 to 3
+    add_run_line(rng, frame, 448, none);
+    add_run_line(rng, frame, 448, '{42, 2, 295, 49, 118, 303});
+    add_run_line(rng, frame, 448, none);
+    add_run_line(rng, frame, 448, '{2, 4, 320, 10, 4, 320, 58, 2, 220, 79, 135, 248});
+
+    // two gaps with the same end, closed by an odd and then an even pixel seven pixels apart
+    add_run_line(rng, frame, 448, none);
+    add_run_line(rng, frame, 698, '{245, 4, 505, 252, 60, 535});
+    return frame;
+  endfunction
+
+  // every pixel up to an odd one lands off the line, first to the left and then to the right, so that
+  // the first gap is clipped to start 448 before its closing pixel, at an odd position behind a hole;
+  // it needs gain 2047, offset -448 and a line of 512
+  function automatic picture clipped_start_picture();
+    picture frame = new(512);
+    int levels [2] = '{20, 5};
+    for (int k = 0; k < 2; k++)
+      add_run_line(rng, frame, 0, '{64, 395 + 2 * k, 1023, 459 + 2 * k, 53 - 2 * k, levels[k]});
+    return frame;
+  endfunction
+
   task automatic test_fill();
     watchdog = 35000;
     start_run(0);
@@ -1885,6 +1949,13 @@ module dibr_tb;
     send_checked(disocclusion_picture(448), disocclusion_settings(448));
     send_checked(curved_edge_picture(), curved_edge_settings());
     ready_low_left = 700;
+    wait_idle();
+
+    // gap table contests at full rate, so that entries are taken and freed in a known order
+    src_percent = 100;
+    ready_percent = 100;
+    send_checked(contest_picture(), uniform_settings(512, -256, 448));
+    send_checked(clipped_start_picture(), uniform_settings(512, 2047, -448));
     wait_idle();
     expect_error_bits(32'h0000_FF03, 0, "fill");
     expect_no_loose_lines();
@@ -1910,7 +1981,7 @@ module dibr_tb;
     settings setup = workload_settings();
     bit [31:0] value;
     bit [31:0] expected;
-    watchdog = 15000;
+    watchdog = 30000;
     start_run(0);
     setup.width = 1024;
     configure(setup);
@@ -1934,6 +2005,38 @@ module dibr_tb;
     wait_idle();
     expect_error_bits(32'h0000_FF03, 0, "frame after the overflow");
     reg_read(ADDR_ERROR, value);
+
+    // every view overflows, and its GAP_FULL bit must survive writes that clear nothing and register resets
+    setup.gain[3] = GAIN_BITS'(48);
+    setup.gain[4] = GAIN_BITS'(-48);
+    configure(setup);
+    send_picture(comb_picture(1024));
+    wait_idle();
+    expected = 0;
+    for (int n = 0; n < VIEWS; n++)
+      if (gap_flag[n] == FLAG_SET)
+        expected[8 + n] = 1;
+    if (expected[15:8] != 8'hFF)
+      fail($sformatf("bench: the comb picture overflowed the gap tables of views %08b only", expected[15:8]));
+    reg_write(ADDR_ERROR, 32'h0000_FF03, 4'h1);
+    reg_write(ADDR_ERROR, 32'h0000_0000);
+    expect_error_bits(32'h0000_FF03, expected, "GAP_FULL after writes that clear nothing");
+
+    // the clear request toggles with each ERROR write, so a register reset finds it at either value
+    for (int writes = 1; writes <= 2; writes++) begin
+      for (int i = 0; i < writes; i++)
+        reg_write(ADDR_ERROR, 32'h0000_00FC);
+      axi_reset(8);
+      check_reset_values();
+      expect_error_bits(32'h0000_FF03, expected, $sformatf("GAP_FULL after %0d ERROR writes and a register reset", writes));
+    end
+
+    // each GAP_FULL bit clears alone
+    for (int n = 0; n < VIEWS; n++) begin
+      reg_write(ADDR_ERROR, 32'h0000_0100 << n);
+      expected[8 + n] = 1'b0;
+      expect_error_bits(32'h0000_FF03, expected, $sformatf("after clearing GAP_FULL[%0d] alone", n));
+    end
   endtask
 
   // source markers
