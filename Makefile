@@ -246,7 +246,7 @@ test-sram-views:
 # what CI runs on every landing: the sign-off command's function groups at both
 # levels, the engine's flow through global placement with its equivalence and
 # floorplan checks, and the early constraint checks of both levels
-SIGNOFF_CI_GROUPS ?= lock,design,bench
+SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants
 
 ci: tool-check sram-views test-sram-views signoff-ci-dibr signoff-ci-view_engine ci-flow early-view_engine early-dibr
 
