@@ -186,6 +186,7 @@ signoff-timing-view_engine: $(FINAL)/view_engine.def
 # equivalence of the placed netlist, scan stitched, with the RTL
 
 $(VIEW_ENGINE)/reference.v: $(SYNTH_VIEW_ENGINE)/inputs.sha
+	@mkdir -p $(@D)
 	$(call reference,view_engine,$@)
 
 $(VIEW_ENGINE)/equivalence.sha: $(VIEW_ENGINE)/placed.v $(VIEW_ENGINE)/reference.v FORCE
