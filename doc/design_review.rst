@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come from the review of the architecture plan before design work, rows DR-16 to DR-19 from a later review of the specification. No requirement was eased. The fixes are part of :doc:`specification`, :doc:`interface` and :doc:`function`. None of the covering runs has been made yet, and each is marked planned.
+Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come from the review of the architecture plan before design work, rows DR-16 to DR-19 from a later review of the specification. No requirement was eased. The fixes are part of :doc:`specification`, :doc:`interface` and :doc:`function`. Each covering run names its state: passed with the run that showed it, or planned where it has not been made on the present design.
 
 .. list-table::
    :header-rows: 1
@@ -16,94 +16,94 @@ Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come
      - At FIFO depth 8 with an 8-cycle credit loop every credit is in flight, so one engine's stall throttles all eight. View 0 stalling 400 times in the left half of a line and view 7 400 times in the right half gives about 4,624 cycles at depth 16, where 4,240 had been predicted.
      - serious
      - Line time is stated as 3,840 cycles plus the throttled cycles. The credit loop is at most 6 cycles, leaving 2 spare credits at depth 8, and a throttle counter is readable. The sustained workload puts near objects in front of opposite views at different places of the line and runs at depths 8, 16 and 32. The depth is chosen among those that meet 4,500.
-     - ``test=workload``, ``scripts/fifo_depths.sh`` (planned)
+     - ``test=workload``, ``scripts/fifo_depths.sh``: 3,881, 3,874 and 3,868 cycles a line at depths 8, 16 and 32 (``runs/fifo_depths.csv``)
    * - DR-02
      - View 7 (gain -112, keep-last), foreground at depth 1,000 ending at *x* = 1,999 over background at 0. The hole from 1,563 to 1,671 has its background 109 positions to the right, past the 32-position look-ahead, and 77 positions take the foreground. At the line start of view 0 with *d* = +100, positions 0 to 67 come out black.
      - serious
      - A gap table written by the warp records each gap wider than 32 positions with the pixel that closed it, which stands in for the right neighbor. A full table sets ``GAP_FULL``. The table size is set by DR-18.
-     - ``test=fill``, ``test=gap_overflow`` (planned)
+     - ``test=fill``, ``test=gap_overflow``: pass
    * - DR-03
      - The ``clk_axi`` divider restarted when the core reset was released, on an even or an odd edge. Against a master on the other parity every AXI4-Lite input had 841.75 - 840 - 25 = -23 ps.
      - serious
      - The phase comes in on ``s_axi_aclken`` from the chip's divider, budgeted at 420 ps on ``clk``. No reset touches the gate or its enable.
-     - ``test=aclken``, sign-off timing of ``s_axi_aclken`` (planned)
+     - ``test=aclken``: pass; sign-off timing of ``s_axi_aclken``: passed in the top's run on the earlier outline
    * - DR-04
      - A read accepted at a ``clk_axi`` edge, with the core reset reaching the AXI4-Lite side one cycle later, never raised ``s_axi_rvalid``, and the master, not reset, waited forever.
      - serious
      - The slave and register file are reset by ``axi_rst_n`` only. During a core reset the slave accepts no new request and completes the responses it owes.
-     - ``test=resets`` (planned)
+     - ``test=resets``: pass
    * - DR-05
      - With ``fab_in_valid`` high in every cycle, a core reset held both valid registers at 0 and beats were lost on a bus that has no ready and whose ends are not reset with the block.
      - serious
      - The two fabric stages have no reset.
-     - ``test=resets``, fabric beats checked at two cycles in every run (planned)
+     - ``test=resets``, fabric beats checked at two cycles in every run: pass
    * - DR-06
      - The locked cell counts (46,000 and 32,000) are twice the estimates, and the size bar that follows from them (69,000 cells per engine) would not fit the engine's core.
      - serious
      - None. The lock is a ceiling, set at twice the estimate because synthesis settings alone move the count by about half. The planned sizes are tracked at every synthesis, the FIFO depth is set to come nearest them, and the outline added to the limits bounds the area.
-     - cell counts in ``runs/`` at each synthesis (planned)
+     - cell counts in ``runs/``: 30,000 per engine and 17,400 in the top after synthesis
    * - DR-07
      - A period limit of 0.8418 ns allowed 841.8 ps, and an SDC at that period makes ``clk_axi`` 1.6836 ns, over its limit of 1.6835 ns.
      - minor
      - The limit is 0.84175 ns.
-     - sign-off timing runs (planned)
+     - sign-off timing runs: pass at the engine; the top's met on the earlier outline
    * - DR-08
      - The AXI4-Lite reset, then named ``s_axi_aresetn``, fell under the ``s_axi_*`` channel budget (840 ps on ``clk_axi``) as well as the one-period reset bound.
      - minor
      - Renamed ``axi_rst_n``, outside the prefix.
-     - sign-off timing runs (planned)
+     - sign-off timing runs: pass at the engine; the top's met on the earlier outline
    * - DR-09
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` stayed high while ``axi_rst_n`` passed its synchronizer, though AXI requires both low during reset.
      - minor
      - Both are gated by the reset pin, under a timing exception with a written reason.
-     - ``test=resets`` (planned)
+     - ``test=resets``: pass
    * - DR-10
      - Register writes took effect in mid-frame. The width returned to 7,680 after an AXI4-Lite reset during a frame 3,840 wide, and a frame could start between a gain write and an offset write.
      - minor
      - One staged set, committed by a single write and taken into the core at the next frame start. Clearing enable stops the source at the end of the frame.
-     - ``test=registers`` (planned)
+     - ``test=registers``: pass
    * - DR-11
      - In the ``shift`` mode the ``func`` definition made ``clk_axi`` a 20 ns clock.
      - minor
      - In ``shift`` ``clk_axi`` is defined equal to ``clk`` (``-edges {1 2 3}``).
-     - sign-off timing in ``shift`` (planned)
+     - sign-off timing in ``shift``: pass at both levels
    * - DR-12
      - Under back-pressure the writer could reach a depth word whose color had been read but which was not read itself. A width that is not a multiple of 16 put two lines in one depth word and held a frame's last pairs until the next frame.
      - minor
      - The window-full rule counts from the oldest word not yet read, and the width is a multiple of 16.
-     - ``test=backpressure``, ``test=registers`` (planned)
+     - ``test=backpressure``, ``test=registers``: pass
    * - DR-13
      - The first pixel of line *n* + 1 with *d* = +432 mapped to a slot still holding position 7,600 of line *n*.
      - minor
      - Bank, word, lane and bitmap index come from the continuous position modulo 1,024.
-     - ``test=fill`` (planned)
+     - ``test=fill``: pass
    * - DR-14
      - The drop along an engine's M6 power pins between two M7 crossings, about 0.3% at 30 mA per engine, fell in neither share and gave 2.3% in total.
      - minor
      - The engine's IR analysis is fed at the points where the top's M7 straps cross its M6 pins, so its 0.6% includes that drop.
-     - IR runs of the engine and the top (planned)
+     - IR runs: engine 0.37% against 0.6%, fed at the top's strap crossings; top 0.31% on the earlier outline without the engines' power (planned again with it)
    * - DR-15
      - The window budget counted the fill's delay line as window space and gave about 90 positions of slack.
      - minor
      - The delay line sits after the read. The slack is about 110 positions.
-     - ``test=backpressure`` (planned)
+     - ``test=backpressure``: pass
    * - DR-16
      - New settings reached the engines while they still processed the previous frame. Old pairs in the FIFOs were warped with the new gain, and the reader ended an old line at the new width.
      - serious
      - Each engine takes the warp settings when the ``sof`` pair leaves its FIFO and keeps each line's width with the line until it is output. The top changes ``cfg_*`` with the ``sof`` broadcast. A frame holds at least 32 pairs and the FIFO at most 32, so the previous ``sof`` pair has left by then.
-     - ``test=registers``, settings changed between frames with no gap (planned)
+     - ``test=registers``, settings changed between frames with no gap: pass
    * - DR-17
      - After a core reset in mid-frame the source stage never reached the next frame start, because the enable was reloaded only at a frame start.
      - serious
      - After a reset or a frame's end the source stage searches for ``sof``. While the committed enable is set it accepts and discards pairs without ``sof``, and the ``sof`` pair loads the committed set.
-     - ``test=resets``, ``test=markers`` (planned)
+     - ``test=resets``, ``test=markers``: pass
    * - DR-18
      - One curved object edge filled the 16-entry gap table, and the holes after it took the foreground.
      - serious
      - The table has 32 entries, and the curved edge of the case opens 19 gaps. Only a line with more than 32 open gaps, such as disparity alternating by hundreds of pixels between neighbors, still overflows, and it sets ``GAP_FULL``.
-     - ``test=fill`` with the curved edge, ``test=gap_overflow`` (planned)
+     - ``test=fill`` with the curved edge, ``test=gap_overflow``: pass
    * - DR-19
      - With four-entry aligner FIFOs and a three-cycle ready loop, a single stall of one view cut the output rate by a third.
      - serious
      - Eight entries, twice the ready loop counted with the top's registered ``out_ready``.
-     - ``test=workload``, ``test=backpressure`` (planned)
+     - ``test=workload``, ``test=backpressure``: pass

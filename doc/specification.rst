@@ -183,7 +183,7 @@ Without conflicts an engine takes and delivers one pair a cycle, so a line of 7,
 FIFO depth
 ~~~~~~~~~~
 
-The input FIFO moves the engine's size more than any other choice, at 84 registers per entry (672 at depth 8, 1,344 at 16, 2,688 at 32). It is planned at 16 entries and may be 8 to 32. After trial synthesis the sustained workload is run at depths 8, 16 and 32 (``scripts/fifo_depths.sh``), and the depth is chosen among those that meet 4,500 cycles, taking the one whose cell count comes nearest the estimate of 23,000. The depth has not been chosen yet.
+The input FIFO moves the engine's size more than any other choice, at 84 registers per entry (672 at depth 8, 1,344 at 16, 2,688 at 32). It is planned at 16 entries and may be 8 to 32. After trial synthesis the sustained workload is run at depths 8, 16 and 32 (``scripts/fifo_depths.sh``), and the depth is chosen among those that meet 4,500 cycles, taking the one whose cell count comes nearest the estimate of 23,000. The workload took 3,881, 3,874 and 3,868 cycles a line at depths 8, 16 and 32 (``runs/fifo_depths.csv``), so every depth meets the bound, and the depth is 8, the nearest to the estimate. At depth 8 the engine synthesizes to about 30,000 cells, 30% over the estimate, mostly in the 32-entry gap table and the 1,024-bit bitmap.
 
 Floorplan
 ---------
@@ -219,7 +219,7 @@ All engine pins lie on the pin edge on M5, inputs in the west half and outputs i
 Sizes
 ~~~~~
 
-All figures in this table are first estimates.
+All figures in this table are first estimates. The first synthesis and layout replaced them: the engine synthesizes to about 30,000 cells at FIFO depth 8 and places 34,800 with scan, clock tree and repair, and at 54% utilization its core is 120.0 x 116.6 um (die 122.2 x 118.8 um). The core is kept 1.03 times as wide as tall, so that four engines, three 8 um channels and 13 um margins across against two engines, a 22 um spine and 5 um margins up give a die of 539 x 270 um, twice as wide as tall. The figures come from the layout runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -15,3 +15,13 @@ view_engine_first_pass,2026-12-25,e410d2a,view_engine,final,34.9,0.0,7.1,,0,5943
 view_engine_first_pass,2026-12-25,e410d2a,view_engine,signoff,42.0,0.0,6.65,,,5943.6,34603,slack and electrical only: both pass; hold TT 15.9 ps
 view_engine_ir,2026-12-25,e8a5ad0,view_engine,signoff-ir,,,,,,5934.6,34692,reshaped 122.2 x 118.8 um; SRAM power corrected; IR VDD 1.17% VSS 1.11%
 view_engine_ir,2026-12-25,e8a5ad0,view_engine,final,46.9,0.0,6.9,0,0,5967.0,34813,M5 every 2.7 um; IR VDD 0.37% VSS 0.30% (power and ir only)
+dibr_first_pass,2026-12-25,e8a5ad0,dibr,place,46.0,0.0,,,,4214.7,21230,placement estimate at SS with ideal clocks; engine views of 107.1 x 135.5 um; area with taps
+dibr_first_pass,2026-12-25,e8a5ad0,dibr,clock,33.3,0.0,7.4,,,4430.7,23456,estimated wires; setup SS and hold over SS and FF; tree skew 30 ps bound
+dibr_first_pass,2026-12-25,e8a5ad0,dibr,global_route,19.0,0.0,-5.5,0,,,,global-route estimate after repair
+dibr_first_pass,2026-12-25,e8a5ad0,dibr,route,7.5,0.0,-9.9,,0,5301.7,32870,extracted by the router's rules; sign-off slack on this layout 22.5 ps setup and -3.4 ps hold at FF (5 ends)
+dibr_first_pass,2026-12-25,e8a5ad0,dibr,eco,7.4,0.0,2.0,,0,5328.7,33228,hold round on the sign-off parasitics; 389 cells new or resized and 741 nets routed again
+dibr_first_pass,2026-12-25,e8a5ad0,dibr,signoff,22.7,0.0,8.2,,0,5302.2,33228,SIGNOFF FAIL: mutants (83.3%); structure and crossings (listed since); levels (engine run partial); record (no row); IR 0.31% without the engines' power
+dibr_first_pass,2026-12-25,e8a5ad0,dibr,flat_timing,22.7,0.0,-5.9,,,,,both levels extracted; hold FF -5.9 ps at src_data and -1.9 ps at fab_in; 10 engine ports over 520 ps outside
+view_engine_reshaped,2026-12-25,473d949,view_engine,signoff,55.8,0.0,3.5,,0,5967.0,34813,full run on the reshaped engine: every check passes but record; IR 0.37%/0.30%; mutants 86.7%
+dibr_reshaped,2026-12-25,473d949,dibr,global_route,-27.5,-850.6,-1.0,0,,,,reshaped die 538.974 x 270.000 um; view_data from the far aligners
+dibr_reshaped,2026-12-25,473d949,dibr,route,-44.2,-1134.2,2.0,,0,,37415,extracted by the router rules; not signed off

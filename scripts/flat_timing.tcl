@@ -1,7 +1,4 @@
-# one session for each mode and corner, run from the repository root: the slow
-# corner judges setup and the fast one hold, and the session exits with 1 on a
-# negative slack, an engine port over its share of the budget, or an input that
-# is missing or not read in full
+# the slow corner judges setup and the fast one hold
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
