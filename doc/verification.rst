@@ -53,11 +53,11 @@ Runs
    * - ``test=aclken``
      - ``s_axi_aclken`` starting on either parity of ``clk``, register traffic on both
    * - ``test=backpressure``
-     - long ``view_ready`` low periods at the window limit, random ready
+     - long ``view_ready`` low periods at the window limit, random ready, and each engine in turn out of credits alone through a bank conflict on every pair
    * - ``test=fill``
-     - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps
+     - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps, holes contested between neighboring gap-table entries, gaps with equal ends, and a span clipped to an odd start
    * - ``test=gap_overflow``
-     - more open gaps than table entries: ``GAP_FULL`` set, every other pair checked
+     - more open gaps than table entries in every view: ``GAP_FULL`` set, every other pair checked, each view's flag kept across writes that clear nothing and across AXI4-Lite resets, then cleared alone
    * - ``test=markers``
      - malformed markers: short and long lines, stray ``sof`` and ``eof``, data before the first ``sof``; ``SRC_MARKER`` and the recovery
    * - ``test=registers``
@@ -66,3 +66,5 @@ Runs
      - random gains, offsets, rules, widths and pictures with random source and sink handshakes
 
 The fabric bus is driven with random beats in every run, and every beat is checked at exactly two cycles.
+
+The runs reach every line and branch of the RTL, and the sign-off command's mutant check catches 29 of 30 mutants at the top level and 26 of 30 in the engine. Of the engine's four survivors, three change no output (a constant compared only at multiples of 16, a bitmap clear four reads late but still ahead of the writer, and a clock gate opened on a free table entry), and one delays the flush of a line's last pairs under back-pressure by a cycle or two, which no rule of :doc:`interface` bounds.
