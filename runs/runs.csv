@@ -22,6 +22,6 @@ dibr_first_pass,2026-12-25,e8a5ad0,dibr,route,7.5,0.0,-9.9,,0,5301.7,32870,extra
 dibr_first_pass,2026-12-25,e8a5ad0,dibr,eco,7.4,0.0,2.0,,0,5328.7,33228,hold round on the sign-off parasitics; 389 cells new or resized and 741 nets routed again
 dibr_first_pass,2026-12-25,e8a5ad0,dibr,signoff,22.7,0.0,8.2,,0,5302.2,33228,SIGNOFF FAIL: mutants (83.3%); structure and crossings (listed since); levels (engine run partial); record (no row); IR 0.31% without the engines' power
 dibr_first_pass,2026-12-25,e8a5ad0,dibr,flat_timing,22.7,0.0,-5.9,,,,,both levels extracted; hold FF -5.9 ps at src_data and -1.9 ps at fab_in; 10 engine ports over 520 ps outside
-view_engine_reshaped,2026-12-25,473d949,view_engine,signoff,55.8,0.0,3.5,,0,5967.0,34813,full run on the reshaped engine: every check passes but record; IR 0.37%/0.30%; mutants 86.7%
+view_engine_reshaped,2026-12-25,de4869f,view_engine,signoff,55.8,0.0,3.5,,0,5967.0,34813,full run on the reshaped engine: every check passes but record; IR 0.37%/0.30%; mutants 86.7%
 dibr_reshaped,2026-12-25,473d949,dibr,global_route,-27.5,-850.6,-1.0,0,,,,reshaped die 538.974 x 270.000 um; view_data from the far aligners
 dibr_reshaped,2026-12-25,473d949,dibr,route,-44.2,-1134.2,2.0,,0,,37415,extracted by the router rules; not signed off
