@@ -25,3 +25,4 @@ dibr_first_pass,2026-12-25,e8a5ad0,dibr,flat_timing,22.7,0.0,-5.9,,,,,both level
 view_engine_reshaped,2026-12-25,de4869f,view_engine,signoff,55.8,0.0,3.5,,0,5967.0,34813,full run on the reshaped engine: every check passes but record; IR 0.37%/0.30%; mutants 86.7%
 dibr_reshaped,2026-12-25,473d949,dibr,global_route,-27.5,-850.6,-1.0,0,,,,reshaped die 538.974 x 270.000 um; view_data from the far aligners
 dibr_reshaped,2026-12-25,473d949,dibr,route,-44.2,-1134.2,2.0,,0,,37415,extracted by the router rules; not signed off
+view_engine_signoff,2026-12-26,aa66843,view_engine,signoff,55.8,0.0,3.5,,0,5967.0,34813,full run with --record on the reshaped engine (layout unchanged since de4869f): SIGNOFF PASS; IR 0.37%/0.30% (estimate); mutants 86.7% and 95%; coverage 100% lines and branches

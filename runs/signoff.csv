@@ -1,0 +1,15 @@
+name,figure,value
+view_engine,bench_line_cycles,3881
+view_engine,bench_throttle_cycles,137
+view_engine,cell_area_um2,5967.04
+view_engine,core_area_um2,14001.7
+view_engine,die_area_um2,14517.6
+view_engine,excepted_endpoints,0
+view_engine,exceptions,2
+view_engine,hold_slack_ns,0.003472
+view_engine,period_ns,0.84175
+view_engine,power_mw,23.0653
+view_engine,setup_slack_ns,0.055791
+view_engine,synth_cells,29998
+view_engine,timed_endpoints,38336
+view_engine,wire_length_um,256131
