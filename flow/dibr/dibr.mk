@@ -1,6 +1,7 @@
 # top level layout
 
 DIBR := $(BUILD)/dibr
+$(DIBR)/%: PNR_THREADS = $(DIBR_THREADS)
 DIBR_NETLIST ?= $(SYNTH_DIBR)/netlist.v
 DIBR_SDC ?= constraints/dibr_func.sdc
 ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
@@ -51,19 +52,20 @@ $(DIBR)/routed.def: $(DIBR)/routed.sha
 	$(DIBR_ENV) $(call layout,flow/dibr/route.tcl,$(@D)/route.log)
 	grep -h '^route:' $(@D)/route.log
 
-# a timing round on the routed layout, from the parasitics of a sign-off run with
-# --only slack,electrical; FINAL_FROM=eco then takes its result to the GDS. The
-# parasitics are order-only, since each later slack run writes them again.
-ECO_PARASITICS ?= $(BUILD)/signoff/dibr-slack/parasitics
+# a timing round on the routed layout from its own extraction; without a failing
+# check it passes the routed database on unchanged
 eco-dibr: $(DIBR)/eco.def
 
-$(DIBR)/eco.def: $(DIBR)/routed.def flow/dibr/eco.tcl | $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
-	$(DIBR_ENV) ECO_PARASITICS=$(ECO_PARASITICS) $(call layout,flow/dibr/eco.tcl,$(@D)/eco.log)
+$(DIBR)/eco.sha: $(DIBR)/routed.def FORCE
+	$(call stamp,$< $(DIBR_SETUP) flow/dibr/eco.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(DIBR)/eco.def: $(DIBR)/eco.sha
+	$(DIBR_ENV) $(call layout,flow/dibr/eco.tcl,$(@D)/eco.log)
 	grep -h '^eco:' $(@D)/eco.log
 
 # the GDS takes the engine's own layout in place of its abstract; the engine's
 # files enter the stamps alone, so that no call here rebuilds the engine
-FINAL_FROM ?= routed
+FINAL_FROM ?= eco
 ENGINE_GDS ?= $(VIEW_ENGINE)/final/view_engine.gds
 DIBR_FINAL := $(DIBR)/final
 final-dibr: $(DIBR_FINAL)/dibr.gds

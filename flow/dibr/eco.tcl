@@ -1,7 +1,10 @@
 source flow/dibr/setup.tcl
+source flow/lib/report.tcl
 set start [clock seconds]
-set parasitics $::env(ECO_PARASITICS)
 
+# A timing round on the routed top, from its own extraction: the routed layout's
+# hold buffers were placed on estimates of the wires, and where extracted wires
+# leave them unneeded, sizing on the setup paths through them wins back the time.
 read_physical
 read_lef $engine_lef
 read_db $build_dir/routed.odb
@@ -11,77 +14,90 @@ read_constraints $sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_parasitic_model
-read_spef -corner slow $parasitics/SS.spef
-read_spef -corner fast $parasitics/FF.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
+read_extraction $build_dir/eco_start.spef
+report_stage eco_start
 
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+set failing 0
+foreach scene [sta::scenes] {
+  foreach side {max min} {
+    if {[sta::worst_slack_scene $scene $side] < 0} { incr failing }
+  }
 }
 
-# only the checks that sign-off failed are repaired, so that few cells move
-remove_fillers
-global_route -start_incremental
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $eco_margin
-}
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin $eco_margin
-}
-
-# cells that were there and kept their size stay where they are; new and resized ones move
-set kept {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
+# what each signal net joins, and where, so that the nets that an edit touches
+# can be found and routed again
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set joined {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend joined [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-  } else {
-    lappend changed $inst
+    dict set pins [$net getName] [lsort $joined]
   }
+  return $pins
 }
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-filler_placement [concat {*}[lmap vt $vts { lmap name {FILLERxp5 FILLER} { format "%s_ASAP7_75t_%s" $name [dict get $vt_suffix $vt] } }]]
 
-# the nets of those cells lose their wires and are routed again
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+# repairs on the extracted parasitics; cells that stay and keep their size are held
+# in place, new and resized ones are legalized, and the nets whose pins changed are
+# routed again. Pins are not swapped: a swap changes no cell, and its nets would keep
+# stale wires.
+if {$failing} {
+  set before [net_pins]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set held [$inst getName] [$inst getMaster] }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $eco_margin -skip_pin_swap
+  }
+  if {[sta::worst_slack_cmd min] < 0} {
+    # only the ends that miss the margin get buffers: padding every end that meets
+    # it narrowly took 1,600 buffers for 37 missing ends
+    repair_timing -hold -hold_margin $eco_margin -hold_missed_only
+  }
+
+  dict for {name master} $held {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] eq $master} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  filler_placement [concat {*}[lmap vt $vts { lmap name {FILLERxp5 FILLER} { format "%s_ASAP7_75t_%s" $name [dict get $vt_suffix $vt] } }]]
+  global_connect
+  check_placement -verbose
+
+  set after [net_pins]
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  set violations [regexp -all -line {^violation type} [read [open $build_dir/eco_drc.rpt]]]
+  puts "eco: $violations violations after detailed routing"
+  check_grid {VDD VSS}
+  write_db $build_dir/eco.odb
+  read_extraction $build_dir/eco.spef
+} else {
+  write_db $build_dir/eco.odb
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route
-global_connect
-
-check_placement -verbose
-check_grid {VDD VSS}
-puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
-write_db $build_dir/eco.odb
+report_stage eco
+puts [format "eco: %d failing checks at the start, %.1f minutes" $failing [expr {([clock seconds] - $start) / 60.0}]]
 write_def $build_dir/eco.def
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
-report_worst_slack -max -digits 1 > $build_dir/eco_wns.txt
-report_worst_slack -min -digits 1 > $build_dir/eco_hold.txt
-report_tns -digits 1 > $build_dir/eco_tns.txt
-puts "eco: [exec cat $build_dir/eco_wns.txt] [exec cat $build_dir/eco_tns.txt] [exec cat $build_dir/eco_hold.txt]"
-write_settings $build_dir/eco.settings [dict create parasitics $parasitics \
+write_settings $build_dir/eco.settings [dict create eco_margin $eco_margin \
   minutes [expr {([clock seconds] - $start) / 60.0}]]

@@ -19,7 +19,14 @@ global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# hold on the placement's wire estimate: on the global routes' estimate the gated
+# branches of the aligners and the view output read far more skew than extraction
+# finds (6,285 hold buffers there, where 37 ends missed hold once extracted); the
+# ECO round repairs what is left on the extracted wires
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+estimate_parasitics -global_routing
 detailed_placement
 check_placement -verbose
 
