@@ -8,17 +8,25 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VTS ?= LVT RVT
 
 include tools/tools.mk
+
+# threads of each level's layout, pinned so that a stage repeats exactly; the engine
+# and the top run side by side on 14 of the machine's 15 cores. A stage takes the
+# count of the level whose folder it writes.
+VIEW_ENGINE_THREADS ?= 6
+DIBR_THREADS ?= 8
+
 include tb/bench.mk
 
 RTL := $(wildcard rtl/*.sv)
 FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 
 # A stage reruns when the content of its inputs changes, not their dates: each
-# stamp holds the inputs' hashes and the command, and is rewritten only on a change.
+# stamp holds the inputs' hashes (not their paths, so that a build folder may move)
+# and the command's settings, and is rewritten only on a change.
 # $(call stamp,FILES,WORDS)
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -59,6 +67,7 @@ $(SYNTH_DIBR)/netlist.v: $(SYNTH_DIBR)/inputs.sha
 # view engine layout, through global placement
 
 VIEW_ENGINE := $(BUILD)/view_engine
+$(VIEW_ENGINE)/%: PNR_THREADS = $(VIEW_ENGINE_THREADS)
 VIEW_ENGINE_SETUP := flow/view_engine/setup.tcl $(FLOW_LIB) constraints/view_engine_func.sdc tools/tools.mk
 export FLOW_VTS := $(VTS)
 
@@ -247,7 +256,7 @@ test-sram-views:
 # what CI runs on every landing: the sign-off command's function groups at both
 # levels, the engine's flow through global placement with its equivalence and
 # floorplan checks, and the early constraint checks of both levels
-SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 ci: tool-check sram-views test-sram-views signoff-ci-dibr signoff-ci-view_engine ci-flow early-view_engine early-dibr
 
