@@ -172,11 +172,12 @@ doc/images/view_engine_routed.png: $(FINAL)/view_engine.def flow/lib/image.tcl
 	convert $(FINAL)/routed_full.png -colors 32 PNG8:$@
 
 # views for the top, one session a corner: with several corners loaded the fast
-# view would take the slow clock-to-output
+# view would take the slow clock-to-output. Each session also states the mean clock
+# arrival at the engine's registers (view_engine_CORNER.clock).
 ABSTRACT_FROM ?= final
 VIEWS := $(VIEW_ENGINE)/views
 abstract-view_engine: $(VIEWS)/view_engine_fast.lib
-$(VIEWS)/view_engine.lef $(VIEWS)/view_engine_slow.lib: $(VIEW_ENGINE)/$(ABSTRACT_FROM).odb flow/view_engine/abstract.tcl
+$(VIEWS)/view_engine.lef $(VIEWS)/view_engine_slow.lib $(VIEWS)/view_engine_slow.clock: $(VIEW_ENGINE)/$(ABSTRACT_FROM).odb flow/view_engine/abstract.tcl
 	BLOCK_DIR=$(VIEW_ENGINE) CORNER=SS ABSTRACT_FROM=$(ABSTRACT_FROM) $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE)/abstract_SS.log)
 $(VIEWS)/view_engine_typical.lib: $(VIEWS)/view_engine_slow.lib
 	BLOCK_DIR=$(VIEW_ENGINE) CORNER=TT ABSTRACT_FROM=$(ABSTRACT_FROM) $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE)/abstract_TT.log)

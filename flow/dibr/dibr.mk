@@ -6,7 +6,7 @@ DIBR_NETLIST ?= $(SYNTH_DIBR)/netlist.v
 DIBR_SDC ?= constraints/dibr_func.sdc
 ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
 ENGINE_LIB ?= $(VIEW_ENGINE)/views/view_engine_slow.lib
-ENGINE_LIBS = $(ENGINE_LIB) $(subst _slow.lib,_fast.lib,$(ENGINE_LIB))
+ENGINE_LIBS = $(ENGINE_LIB) $(subst _slow.lib,_fast.lib,$(ENGINE_LIB)) $(subst _slow.lib,_slow.clock,$(ENGINE_LIB))
 DIBR_SETUP := flow/dibr/setup.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard constraints/dibr_*.sdc)) $(ENGINE_LEF) $(ENGINE_LIBS)
 DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB)
 

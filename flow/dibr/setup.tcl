@@ -53,8 +53,11 @@ set placement_density 0.6
 set stage_density 0.5
 
 # clock tree and repair; skew stays inside the sign-off bound of 30 ps about the
-# mean for port registers, and hold keeps a little for the flat reading
+# mean for port registers, and hold keeps a little for the flat reading. An engine
+# whose registers clock more than clock_balance ps ahead of the top's gets buffers
+# ahead of its clock pin
 set clock_skew 30
+set clock_balance 8
 set setup_margin 10
 set hold_margin 5
 set eco_margin 2

@@ -38,6 +38,27 @@ if {$routed} {
 }
 
 write_timing_model -library_name view_engine_$view $build_dir/views/view_engine_$view.lib
+
+# the mean clock arrival at the registers behind the clock pin, for a range of
+# transitions at that pin, which the top's tree takes to clock the engines'
+# registers with its own
+if {$::clock_tree_built} {
+  set file [open $build_dir/views/view_engine_$view.clock w]
+  foreach transition {0 10 20 40 80} {
+    set_input_transition $transition [get_ports clk]
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set rise [get_property $pin arrival_max_rise]
+      if {$rise ne "" && abs($rise) < 1e20} { lappend arrivals $rise }
+    }
+    if {![llength $arrivals]} { error "abstract: no register with a clock arrival" }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $file [format "%d %.1f" $transition $mean]
+    puts [format "abstract: mean clock arrival %.1f ps at %d registers, %d ps at the clock pin" $mean [llength $arrivals] $transition]
+  }
+  close $file
+}
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/view_engine.lef
 }
