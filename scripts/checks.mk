@@ -29,11 +29,11 @@ CHECK_DIBR_DEF := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),def)
 CHECK_DIBR_NETLIST := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),v)
 CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
 
-.PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check \
-  test-checks test-scan_shift_sim test-x_check test-targets
+.PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources \
+  test-checks test-scan_shift_sim test-x_check test-targets test-check-sources
 
-checks: scan-sim-view_engine scan-sim-dibr x-check targets-check
-test-checks: test-scan_shift_sim test-x_check test-targets
+checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources
+test-checks: test-scan_shift_sim test-x_check test-targets test-check-sources
 
 # scan shift through every chain, at gate level
 
@@ -112,3 +112,15 @@ test-targets:
 	! $(call targets,$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_NETLIST),$(CHECK_TESTS)/targets/cut.def,$(CHECK_DIBR_NETLIST),$(CHECK_TESTS)/targets/cut.txt) \
 	  > $(CHECK_TESTS)/targets/cut.out
 	$(call expect_output,tests/cases/targets/cut.expected,$(CHECK_TESTS)/targets/cut.out)
+
+# the supply feed points pasted into the top's sign-off configuration are those that
+# the final layout's bump file holds
+check-sources:
+	python3 scripts/check_sources.py signoff/dibr.toml $(DIBR)/bumps.toml
+
+# seen to fail on a configuration with one feed point left out
+test-check-sources:
+	mkdir -p $(CHECKS_DIR)/tests
+	sed '0,/\["M9", [0-9.]*, [0-9.]*\], /s///' signoff/dibr.toml > $(CHECKS_DIR)/tests/dropped_point.toml
+	! python3 scripts/check_sources.py $(CHECKS_DIR)/tests/dropped_point.toml $(DIBR)/bumps.toml > $(CHECKS_DIR)/tests/check_sources.log 2>&1
+	grep -F -f tests/cases/check_sources/dropped_point.expected $(CHECKS_DIR)/tests/check_sources.log
