@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth-view_engine synth-dibr floorplan-view_engine place-view_engine \
+.PHONY: all signoff synth-view_engine synth-dibr floorplan-view_engine place-view_engine \
   equivalence-view_engine check-floorplan-view_engine image-view_engine early-view_engine early-dibr abstract-view_engine \
   cts-view_engine global-route-view_engine route-view_engine eco-view_engine final-view_engine \
   image-view_engine-routed signoff-view_engine signoff-timing-view_engine \
@@ -189,6 +189,18 @@ SIGNOFF_CORES ?= 8
 
 signoff-view_engine: $(FINAL)/view_engine.gds $(FINAL)/view_engine.v $(SRAM_VIEWS)
 	signoff run signoff/view_engine.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/view_engine
+
+# the whole sign-off from the checkout: both levels to GDS and the sign-off command
+# on each (the engine first, since the top's GDS step reads the engine's power),
+# flat timing and the project's own checks, one after the other, since the top's
+# sign-off and flat timing side by side ran out of memory. Every step runs; the
+# target fails if any of them does.
+signoff:
+	status=0; \
+	for target in signoff-view_engine signoff-dibr flat-timing checks; do \
+	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 signoff-timing-view_engine: $(FINAL)/view_engine.def
 	signoff run signoff/view_engine.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/timing-view_engine
