@@ -26,7 +26,7 @@ Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come
      - The ``clk_axi`` divider restarted when the core reset was released, on an even or an odd edge. Against a master on the other parity every AXI4-Lite input had 841.75 - 840 - 25 = -23 ps.
      - serious
      - The phase comes in on ``s_axi_aclken`` from the chip's divider, budgeted at 420 ps on ``clk``. No reset touches the gate or its enable.
-     - ``test=aclken``: pass; sign-off timing of ``s_axi_aclken``: passed in the top's run on the earlier outline
+     - ``test=aclken``: pass; sign-off timing of ``s_axi_aclken``: passed in the top's full run on the reshaped die (``runs/dibr_reshaped.rst``)
    * - DR-04
      - A read accepted at a ``clk_axi`` edge, with the core reset reaching the AXI4-Lite side one cycle later, never raised ``s_axi_rvalid``, and the master, not reset, waited forever.
      - serious
@@ -46,12 +46,12 @@ Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come
      - A period limit of 0.8418 ns allowed 841.8 ps, and an SDC at that period makes ``clk_axi`` 1.6836 ns, over its limit of 1.6835 ns.
      - minor
      - The limit is 0.84175 ns.
-     - sign-off timing runs: pass at the engine; the top's met on the earlier outline
+     - sign-off timing runs: pass at both levels (full runs, ``runs/signoff.csv``)
    * - DR-08
      - The AXI4-Lite reset, then named ``s_axi_aresetn``, fell under the ``s_axi_*`` channel budget (840 ps on ``clk_axi``) as well as the one-period reset bound.
      - minor
      - Renamed ``axi_rst_n``, outside the prefix.
-     - sign-off timing runs: pass at the engine; the top's met on the earlier outline
+     - sign-off timing runs: pass at both levels (full runs, ``runs/signoff.csv``)
    * - DR-09
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` stayed high while ``axi_rst_n`` passed its synchronizer, though AXI requires both low during reset.
      - minor
@@ -81,7 +81,7 @@ Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come
      - The drop along an engine's M6 power pins between two M7 crossings, about 0.3% at 30 mA per engine, fell in neither share and gave 2.3% in total.
      - minor
      - The engine's IR analysis is fed at the points where the top's M7 straps cross its M6 pins, so its 0.6% includes that drop.
-     - IR runs: engine 0.37% against 0.6%, fed at the top's strap crossings; top 0.31% on the earlier outline without the engines' power (planned again with it)
+     - IR runs: engine 0.37% against 0.6%, fed at the top's strap crossings; top 0.70% (VDD) and 0.78% (VSS) against 1.4% with the engines' power, in the top's full run on the reshaped die; all estimates, on the typical-only SRAM views
    * - DR-15
      - The window budget counted the fill's delay line as window space and gave about 90 positions of slack.
      - minor

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Pteropod-DIBR is delivered as one hard block, ``dibr``, about 470 × 230 um as first estimated in :doc:`specification` (Floorplan), with eight placed copies of the hardened ``view_engine`` inside. The chip connects its clock, two resets, the AXI4-Lite clock phase, the source and view streams, the register bus, the memory fabric's read return and scan. Behavior at these ports is specified in :doc:`interface`.
+Pteropod-DIBR is delivered as one hard block, ``dibr``, 538.974 × 270.000 um as laid out (the top's flow on the reshaped engine, recorded in ``runs/``), with eight placed copies of the hardened ``view_engine`` inside. The chip connects its clock, two resets, the AXI4-Lite clock phase, the source and view streams, the register bus, the memory fabric's read return and scan. Behavior at these ports is specified in :doc:`interface`.
 
 Clocks
 ------
@@ -133,7 +133,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 
 Hand-off views
 --------------
 
-The hand-off views are planned as outputs of ``make``, built from the checkout. None of them has been built yet.
+The hand-off views are outputs of ``make``, built from the checkout under ``build/``. Each row says whether this checkout builds the view yet.
 
 .. list-table::
    :header-rows: 1
@@ -145,28 +145,28 @@ The hand-off views are planned as outputs of ``make``, built from the checkout. 
    * - GDS
      - ``dibr``
      - assembled layout with the eight engines merged
-     - not built yet
+     - built: ``make final-dibr`` (``build/dibr/final/dibr.gds``)
    * - LEF
      - ``dibr``, ``view_engine``
      - abstracts with pins, blockages and supply pins, the engine's serving as the partition abstract
-     - not built yet
+     - the engine's built (``make abstract-view_engine``); the top's not built yet
    * - Liberty
      - ``dibr``, ``view_engine``
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, each written with one corner loaded
-     - not built yet
+     - the engine's built, with the mean clock arrival at its registers for each corner (``view_engine_CORNER.clock``); the top's not built yet
    * - netlist
      - ``dibr``, ``view_engine``
      - routed Verilog netlist with scan stitched
-     - not built yet
+     - built (``final/dibr.v``, ``final/view_engine.v``)
    * - SPEF
      - ``dibr``, ``view_engine``
      - extracted parasitics of the routed layout
-     - not built yet
+     - built by the layout flow and by each sign-off run (``build/signoff/LEVEL/parasitics``)
    * - SDC
      - ``dibr``, ``view_engine``
      - constraints for ``func`` and ``shift``, the engine's holding the partition port budgets of :doc:`specification`
-     - not built yet
+     - in ``constraints/``
    * - timing reports
      - ``dibr`` flat
      - flat timing across both levels with extracted parasitics, both modes
-     - not built yet
+     - built: ``make flat-timing`` (``build/flat_timing``)

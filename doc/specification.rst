@@ -5,6 +5,8 @@ Pteropod-DIBR renders the eight views of an 8K autostereoscopic panel from one 2
 
 What is seen at the ports and registers is specified in :doc:`interface`, and the rendering function in :doc:`function`. Sizes on this page that no target or limit sets are first estimates, derived below, and will be replaced by the figures of the first synthesis and placement.
 
+The RTL is frozen at commit d4b5e12. Both levels have since been laid out to GDS and run through the whole sign-off, the two levels have been timed flat in both modes, and the coverage check runs with every change. A later change to the RTL needs a reason from a report, a review or a failing test, named with the change.
+
 Levels and names
 ----------------
 
@@ -291,7 +293,7 @@ The horizontal layers are M2, M4 and M6. M4 (48 nm pitch) gives 20.8 tracks per 
 Clock structure
 ---------------
 
-``clk`` enters at the south edge below the spine's center, crosses the south row on M7 and is buffered in the spine. One tree drives the spine's registers, the ``clk_axi`` gate and the ``clk`` pin of each engine. The engines are identical, so their insertion delays match, and the top balances its own registers against the latency given by the engine's timing view. Inside an engine the SRAM clock pins are hung on the register tree, not on a tree of their own. Port budgets count from the mean clock arrival at the registers, so the port registers of each level are kept close to that mean.
+``clk`` enters at the south edge below the spine's center, crosses the south row on M7 and is buffered in the spine. One tree drives the spine's registers, the ``clk_axi`` gate and the ``clk`` pin of each engine. The engines are identical, so their insertion delays match. The tree builder balances an engine's clock pin by the latest register of its timing view, which left the engines' registers about 35 ps ahead of the top's at SS. After the tree, buffers ahead of each engine's clock pin bring the mean clock arrival at the engine's registers, as the engine's layout states it for the transition at that pin, to the mean arrival at the top's registers. Inside an engine the SRAM clock pins are hung on the register tree, not on a tree of their own. Port budgets count from the mean clock arrival at the registers, so the port registers of each level are kept close to that mean.
 
 Power
 -----

@@ -26,3 +26,14 @@ view_engine_reshaped,2026-12-25,de4869f,view_engine,signoff,55.8,0.0,3.5,,0,5967
 dibr_reshaped,2026-12-25,473d949,dibr,global_route,-27.5,-850.6,-1.0,0,,,,reshaped die 538.974 x 270.000 um; view_data from the far aligners
 dibr_reshaped,2026-12-25,473d949,dibr,route,-44.2,-1134.2,2.0,,0,,37415,extracted by the router rules; not signed off
 view_engine_signoff,2026-12-26,aa66843,view_engine,signoff,55.8,0.0,3.5,,0,5967.0,34813,full run with --record on the reshaped engine (layout unchanged since de4869f): SIGNOFF PASS; IR 0.37%/0.30% (estimate); mutants 86.7% and 95%; coverage 100% lines and branches
+dibr_closing,2026-12-26,3855f60,dibr,route,31.1,0.0,-12.4,0,0,5093.7,31189,hold repaired on the placement estimate at the route stage (59 buffers); extracted; hold SS -12.4 ps and FF -9.3 ps before the ECO
+dibr_closing,2026-12-26,3855f60,dibr,eco,31.1,0.0,2.7,,0,5096.4,31219,ECO on extracted parasitics: 30 hold buffers for the missing ends only (padding every narrow end took 1600); 2031 hold buffers in all
+dibr_closing,2026-12-26,3855f60,dibr,signoff,39.8,0.0,4.2,,,5096.4,31219,slack and electrical only: both pass
+dibr_closing,2026-12-26,3855f60,dibr,flat_timing,39.8,0.0,-9.4,,,,,engines' registers 35 ps (SS) and 20 ps (FF) ahead of the top's; hold FF -9.4 ps at src_data and -1.3 ps fab_in to stage0; 167 engine ports over 520 ps outside
+dibr_closing,2026-12-26,3c7dd77,dibr,clock,34.7,0.0,7.4,,,,,one or two buffers ahead of each engine's clock pin; engines' mean arrival within 2 ps of the top's on the estimate
+dibr_closing,2026-12-26,3c7dd77,dibr,route,25.6,0.0,-14.3,0,0,,,global-route estimate 21.2 ps setup; extracted figures
+dibr_closing,2026-12-26,3c7dd77,dibr,eco,25.6,0.0,0.3,,0,5065.6,30200,ECO on extracted parasitics; hold SS 6.7 ps; 1901 hold buffers in all
+dibr_closing,2026-12-26,3c7dd77,dibr,signoff,35.6,0.0,2.4,,,5065.6,30200,slack and electrical only: both pass
+dibr_closing,2026-12-26,3c7dd77,dibr,flat_timing,35.6,0.0,2.4,,,,,engines within -5 to +9 ps of the top's registers; fabric fab_in to stage0 +19.0 ps; 15 engine ports over 520 ps outside (in_pop up to 572.0 ps; in_data up to 542.2 ps)
+dibr_signoff,2026-12-26,3c7dd77,dibr,signoff,35.6,0.0,2.4,,0,5065.6,30200,full run with --record: every check passes but ir (a feed point of the earlier outline beyond the die); not a verdict
+dibr_signoff,2026-12-26,8a554fb,dibr,signoff,35.6,0.0,2.4,,0,5065.6,30200,full run with --record after the feed points were pasted again: SIGNOFF PASS; IR 0.70%/0.78% (estimate); mutants 96.7% and 100%; coverage 100%

@@ -1,4 +1,19 @@
 name,figure,value
+dibr,bench_line_cycles,3881
+dibr,bench_throttle_cycles,137
+dibr,cell_area_um2,5065.63
+dibr,core_area_um2,11305.3
+dibr,die_area_um2,145523
+dibr,excepted_endpoints,20
+dibr,exceptions,5
+dibr,hold_slack_ns,0.002448
+dibr,max_delays_ns,0.84175
+dibr,period_ns,0.84175
+dibr,power_mw,201.427
+dibr,setup_slack_ns,0.035559
+dibr,synth_cells,17418
+dibr,timed_endpoints,36070
+dibr,wire_length_um,481965
 view_engine,bench_line_cycles,3881
 view_engine,bench_throttle_cycles,137
 view_engine,cell_area_um2,5967.04
