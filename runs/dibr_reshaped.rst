@@ -126,3 +126,18 @@ The first full run (``signoff run signoff/dibr.toml --record``) on the balanced 
    SIGNOFF PASS dibr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The whole report's check lines are in ``signoff/reports/dibr.txt``; the engine's full run, SIGNOFF PASS as well, in ``signoff/reports/view_engine.txt``.
+
+An RTL trial on the port budgets
+--------------------------------
+
+Two changes to the top's RTL were tried against the 15 engine ports over budget, and not kept: the credit counter formed both next counts from its register and let ``in_pop`` only select between them (it had entered a ripple adder), and the broadcast register was doubled, one copy for the engines of each half of the die. Both leave every cycle as it was; the bench's ten runs and the coverage check passed on them. Synthesis gave 17,519 cells and the flow 31,022, with setup +27.8 ps and hold +2.4 ps extracted. On that layout:
+
+.. code-block:: text
+
+   sign-off slack: FAIL hold/func/FF -7.0 ps, src_data[71] to u_source_input.port_data[71] (9 ends, -21.8 ps in all)
+   flat_timing func slow: worst setup slack 34.1 ps; 7 engine ports over their share
+     in_pop of u_view0, u_view3, u_view4, u_view7: 541.6 to 552.5 ps outside
+     cfg_line_width[6], [10] and in_data[15] of u_view0: 521.1 to 522.8 ps
+   flat_timing func fast: worst hold slack -8.1 ps
+
+The budget misses fell from 15 to 7, but ``in_pop`` of the four corner engines still crosses half the die to its counter, which only a register beside each engine would cure, at the cost of a spare credit. The hold miss on ``src_data`` shows a weakness of the flow rather than of the change: on paths from input ports the layout's timing credits clock reconvergence against the reference register of the port budget (about 8 ps here), and sign-off does not, so the ECO's hold margin of 2 ps does not cover those paths. The RTL stays as frozen, and the layout of the sign-off runs above stands.

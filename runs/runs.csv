@@ -37,3 +37,6 @@ dibr_closing,2026-12-26,3c7dd77,dibr,signoff,35.6,0.0,2.4,,,5065.6,30200,slack a
 dibr_closing,2026-12-26,3c7dd77,dibr,flat_timing,35.6,0.0,2.4,,,,,engines within -5 to +9 ps of the top's registers; fabric fab_in to stage0 +19.0 ps; 15 engine ports over 520 ps outside (in_pop up to 572.0 ps; in_data up to 542.2 ps)
 dibr_signoff,2026-12-26,3c7dd77,dibr,signoff,35.6,0.0,2.4,,0,5065.6,30200,full run with --record: every check passes but ir (a feed point of the earlier outline beyond the die); not a verdict
 dibr_signoff,2026-12-26,8a554fb,dibr,signoff,35.6,0.0,2.4,,0,5065.6,30200,full run with --record after the feed points were pasted again: SIGNOFF PASS; IR 0.70%/0.78% (estimate); mutants 96.7% and 100%; coverage 100%
+dibr_rtl_trial,2026-12-26,39a1261,dibr,eco,27.8,0.0,2.4,,0,5117.5,31022,trial RTL (not kept): credit counter selects precomputed counts by in_pop; broadcast register doubled per half; bench and coverage pass
+dibr_rtl_trial,2026-12-26,39a1261,dibr,signoff,34.1,0.0,-7.0,,,5117.5,31022,slack and electrical only: hold FF -7.0 ps on src_data (flow credits clock reconvergence on input-port paths; sign-off does not)
+dibr_rtl_trial,2026-12-26,39a1261,dibr,flat_timing,34.1,0.0,-8.1,,,,,7 engine ports over 520 ps outside (in_pop of the corner engines up to 552.5 ps); not kept
