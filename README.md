@@ -32,6 +32,14 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 IR figures rest on the typical-only SRAM views and the specified macro power, so they are estimates.
 
+Known weaknesses, found by the runs and left as they are:
+
+- 15 engine ports take more than their 520 ps outside budget in flat timing (pending, with figures). A trial that cured 8 of them was not kept; `in_pop` of the corner engines needs a register beside each engine, which costs a spare credit (runs/dibr_reshaped.rst).
+- The layout's timing credits clock reconvergence on paths from input ports, and sign-off does not, so the flow reads hold on those paths up to about 8 ps better than sign-off. The present layout meets it at sign-off (+2.4 ps worst hold), but a changed one may not.
+- Hold margins at sign-off are thin: +3.5 ps in the engine and +2.4 ps at the top, at FF.
+- The engine's IR analysis is fed where the top's M7 straps cross its supply pins, taken every 10.8 um; the top's straps stand every 5.4 um, so the engine's figure is on the safe side.
+- Four engine mutants survive sign-off's mutant check (26 of 30 caught): three change no output, and one delays the flush of a line's last pairs under back-pressure, which no interface rule bounds (doc/verification.rst).
+
 ## Building and testing
 
 The tests run with `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the engine's flow through global placement with its equivalence and floorplan checks, and early constraint checks at both levels. `make signoff` rebuilds both levels from the checkout to GDS and runs the sign-off command on each, flat timing and the project's own checks, one after the other. `make final-view_engine final-dibr` builds both levels to GDS, `make signoff-view_engine signoff-dibr` runs the whole sign-off, `make flat-timing` times both levels flat after those runs, and `make checks` runs the project's own scan, four-state and target checks. Run the sign-off and flat timing one after the other: side by side they ran out of the machine's 47 GB. Everything is written under `build/`.
