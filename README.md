@@ -38,7 +38,7 @@ Known weaknesses, found by the runs and left as they are:
 - The layout's timing credits clock reconvergence on paths from input ports, and sign-off does not, so the flow reads hold on those paths up to about 8 ps better than sign-off. The present layout meets it at sign-off (+2.4 ps worst hold), but a changed one may not.
 - Hold margins at sign-off are thin: +3.5 ps in the engine and +2.4 ps at the top, at FF.
 - The engine's IR analysis is fed where the top's M7 straps cross its supply pins, taken every 10.8 um; the top's straps stand every 5.4 um, so the engine's figure is on the safe side.
-- Four engine mutants survive sign-off's mutant check (26 of 30 caught): three change no output, and one delays the flush of a line's last pairs under back-pressure, which no interface rule bounds (doc/verification.rst).
+- Four engine mutants survive sign-off's mutant check (26 of 30 caught): three change no output, and one delays the flush of a line's last pairs under back-pressure, which no interface rule bounds (doc/verification.rst). Of the 20 control mutants one survives (19 caught): `color_read_enable[1]` held at 1 in `rtl/engine_read.sv`, not yet analyzed and without a test that catches it.
 
 ## Building and testing
 
