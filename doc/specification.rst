@@ -293,7 +293,7 @@ The horizontal layers are M2, M4 and M6. M4 (48 nm pitch) gives 20.8 tracks per 
 Clock structure
 ---------------
 
-``clk`` enters at the south edge below the spine's center, crosses the south row on M7 and is buffered in the spine. One tree drives the spine's registers, the ``clk_axi`` gate and the ``clk`` pin of each engine. The engines are identical, so their insertion delays match. The tree builder balances an engine's clock pin by the latest register of its timing view, which left the engines' registers about 35 ps ahead of the top's at SS. After the tree, buffers ahead of each engine's clock pin bring the mean clock arrival at the engine's registers, as the engine's layout states it for the transition at that pin, to the mean arrival at the top's registers. Inside an engine the SRAM clock pins are hung on the register tree, not on a tree of their own. Port budgets count from the mean clock arrival at the registers, so the port registers of each level are kept close to that mean.
+``clk`` enters at the south edge below the spine's center, crosses the south row on M7 and is buffered in the spine. One tree drives the spine's registers, the ``clk_axi`` gate and the ``clk`` pin of each engine. The engines are identical, so their insertion delays match. With the tree builder's balance against the engine's timing view alone, the engines' registers came out about 35 ps ahead of the top's at SS (flat timing). After the tree, buffers ahead of each engine's clock pin bring the mean clock arrival at the engine's registers, as the engine's layout states it for the transition at that pin, to the mean arrival at the top's registers. Inside an engine the SRAM clock pins are hung on the register tree, not on a tree of their own. Port budgets count from the mean clock arrival at the registers, so the port registers of each level are kept close to that mean.
 
 Power
 -----

@@ -24,9 +24,9 @@ unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
 
-# The tree builder balances each engine's clock pin by the latest register in its
-# timing view, so the engines' registers came out about 35 ps ahead of the top's
-# (flat timing at SS), which took the time of the paths into the engines. The
+# With the tree builder's balance against the engines' timing views alone, the
+# engines' registers came out about 35 ps ahead of the top's (flat timing at SS),
+# which took the time of the paths into the engines. The
 # engine's layout states the mean arrival at its registers for each transition
 # at its clock pin; buffers ahead of the pin bring that mean to the top's own.
 proc engine_clock_table {path} {
