@@ -81,3 +81,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_line_cycles"   # FIGURE line_cycles: longest line of the sustained workload at the view outputs
 max = 4500
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 538.974 x 270.000 um, from 54% partition utilization
+max = 145523

@@ -29,3 +29,7 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_line_cycles"   # FIGURE line_cycles: longest line of the sustained workload
 max = 4500
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 122.202 x 118.800 um, 54% partition utilization
+max = 14518
