@@ -21,10 +21,22 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port is registered inside the engine, so the top's wires and its own
-# registers take 520 ps of each cycle and the engine keeps the other 300 ps
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 520 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 520 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# Every port is registered inside the engine. The ports that the spine's center
+# serves (broadcast, credit return, configuration and status) run up to half the
+# die's width on the top's side and take 600 ps of the cycle outside; those served
+# beside each column take 520 ps. The engine keeps the rest, at least 217 ps, for
+# its input buffer or output driver.
+set spine_inputs [get_ports {in_valid in_data[*] cfg_*}]
+set spine_outputs [get_ports {in_pop stat_*}]
+set column_inputs [get_ports {rst_n out_ready scan_in[*] scan_en}]
+set column_outputs [get_ports {out_valid out_data[*] out_marker[*] scan_out[*]}]
+
+set_input_delay {*}$outside -max 600 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 600 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+set_input_delay {*}$outside -max 520 $column_inputs
+set_input_delay {*}$outside -min 0 $column_inputs
+set_output_delay {*}$outside -max 520 $column_outputs
+set_output_delay {*}$outside -min 0 $column_outputs

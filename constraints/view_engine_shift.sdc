@@ -21,8 +21,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# the top's wires from its scan ports to the engines take 1 ns beyond its own 3 ns
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -5,8 +5,6 @@ set out $::env(OUT)
 set engines {u_view0 u_view1 u_view2 u_view3 u_view4 u_view5 u_view6 u_view7}
 set period [dict get {func 841.75 shift 10000.0} $mode]
 set uncertainty 25.0
-set engine_outside [dict get {func 520.0 shift 4000.0} $mode]
-set engine_inside [expr {$period - $uncertainty - $engine_outside}]
 set side [dict get {slow max fast min} $corner]
 file mkdir $out
 set stem $out/${mode}_$corner
@@ -90,6 +88,19 @@ foreach engine $engines {
 }
 
 step "linked"
+
+# each engine port's outside share, as the engine's constraints give it
+source scripts/port_budgets.tcl
+set engine_inputs {}
+set engine_outputs {}
+foreach pin [get_pins u_view0/*] {
+  set port [file tail [get_full_name $pin]]
+  if {$port eq "clk"} continue
+  if {[get_property $pin direction] eq "input"} { lappend engine_inputs $port } else { lappend engine_outputs $port }
+}
+if {[catch {engine_port_budgets constraints/view_engine_$mode.sdc $engine_inputs $engine_outputs clk} budgets]} {
+  stop $budgets
+}
 
 # parasitics of each level, the engine's once for each instance
 foreach {file path} [concat [list $::env(TOP_SPEF) ""] [concat {*}[lmap engine $engines { list $::env(ENGINE_SPEF) $engine }]]] {
@@ -254,22 +265,22 @@ foreach engine $engines {
         set inside [expr {$arrival - $mean}]
         set outside [expr {$period - $uncertainty - $inside - $slack}]
       }
-      if {$outside > $engine_outside || $inside > $engine_inside} { set status over }
-      set budget_outside $engine_outside
-      set budget_inside $engine_inside
+      set budget_outside [dict get $budgets $port max]
+      set budget_inside [expr {$period - $uncertainty - $budget_outside}]
+      if {$outside > $budget_outside || $inside > $budget_inside} { set status over }
     } else {
       # hold: each side keeps to the minimum of 0 that the budget gives the other
       if {$direction eq "input"} {
         set outside [expr {$arrival - $mean}]
         set inside ""
-        if {$outside < 0} { set status over }
+        if {$outside < [dict get $budgets $port min]} { set status over }
       } else {
         set inside [expr {$arrival - $mean}]
         set outside ""
-        if {$inside < 0} { set status over }
+        if {$inside < [dict get $budgets $port min]} { set status over }
       }
-      set budget_outside 0.0
-      set budget_inside 0.0
+      set budget_outside [dict get $budgets $port min]
+      set budget_inside [dict get $budgets $port min]
     }
     if {$slack < 0} { set status negative }
     if {$status ne "ok"} { incr over }
