@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 read_parasitic_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_extraction $build_dir/eco_start.spef
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] [port_hold_ends]
 report_stage eco_start
 
 set failing 0
@@ -97,6 +98,10 @@ if {$failing} {
   write_db $build_dir/eco.odb
 }
 report_stage eco
+
+# the port paths' hold without the margin, to compare with sign-off's
+set_clock_uncertainty -hold $hold_uncertainty [port_hold_ends]
+report_port_hold $build_dir/eco_port_hold.tsv
 puts [format "eco: %d failing checks at the start, %.1f minutes" $failing [expr {([clock seconds] - $start) / 60.0}]]
 write_def $build_dir/eco.def
 write_settings $build_dir/eco.settings [dict create eco_margin $eco_margin \

@@ -62,6 +62,13 @@ set setup_margin 10
 set hold_margin 5
 set eco_margin 2
 
+# Hold from an input port read up to 9.4 ps better in the layout tool than at sign-off,
+# which reckons the port's driving cell and the budget's reference pin otherwise
+# (runs: dibr_port_hold). While hold is repaired, the ends of those paths get that
+# much more than the constraints' 8 ps of hold uncertainty.
+set hold_uncertainty 8
+set port_hold_margin 10
+
 # routing
 set layer_adjustment 0.25
 set route_wns_limit 30

@@ -32,3 +32,32 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_electrical.txt
   report_design_area > $build_dir/${stage}_area.txt
 }
+
+# ends of the hold paths that start at an input port, by their clock pins
+proc port_hold_ends {} {
+  set clock_pins {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    foreach name {CLK clk} {
+      set clock_pin [get_pins -quiet $cell/$name]
+      if {$clock_pin ne ""} {
+        dict set clock_pins [get_full_name $clock_pin] 1
+      }
+    }
+  }
+  if {![dict size $clock_pins]} { error "port_hold_ends: no register behind an input port" }
+  return [dict keys $clock_pins]
+}
+
+# worst hold at each end of a path from an input port, as the fast corner reads it
+proc report_port_hold {file} {
+  set out [open $file w]
+  puts $out "startpoint\tendpoint\tslack_ps"
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -corner fast] {
+    puts $out [format "%s\t%s\t%.1f" [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
+  close $out
+}
