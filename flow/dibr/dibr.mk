@@ -10,7 +10,7 @@ ENGINE_LIBS = $(ENGINE_LIB) $(subst _slow.lib,_fast.lib,$(ENGINE_LIB)) $(subst _
 DIBR_SETUP := flow/dibr/setup.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard constraints/dibr_*.sdc)) $(ENGINE_LEF) $(ENGINE_LIBS)
 DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB)
 
-.PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr slack-dibr signoff-dibr \
+.PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr engine-sources slack-dibr signoff-dibr \
   flat-timing test-flat-timing image-dibr image-dibr-routed clean-dibr
 
 floorplan-dibr: $(DIBR)/floorplan.odb
@@ -77,8 +77,22 @@ $(DIBR_FINAL)/dibr.gds: $(DIBR_FINAL)/dibr.sha
 	python3 flow/dibr/bumps.py $(DIBR)/$(FINAL_FROM).def $(DIBR) 0.63 > $(DIBR)/bumps.toml
 	$(DIBR_ENV) FINAL_FROM=$(FINAL_FROM) ENGINE_GDS=$(ENGINE_GDS) $(call layout,flow/dibr/finish.tcl,$(DIBR)/finish.log)
 	grep -h -e '^finish:' -e '^stream:' -e 'Worst IR drop' $(DIBR)/finish.log
+	$(engine_sources)
 
 $(DIBR_FINAL)/dibr.def $(DIBR_FINAL)/dibr.v: $(DIBR_FINAL)/dibr.gds
+
+# feed points of the engine's own drop analysis, where the M7 straps cross its M6
+# pins. The columns of engines stand 130.224 um apart, not a multiple of the 5.4 um
+# strap pitch, so each column meets the straps at its own offset and the script
+# writes the set of one instance: that of u_view3, which gave the largest drop.
+# engine-sources rewrites the file from the final DEF as it stands, without the
+# stages before it.
+ENGINE_SOURCES_FROM ?= u_view3
+engine_sources = python3 flow/dibr/engine_sources.py $(DIBR_FINAL)/dibr.def $(ENGINE_LEF) $(DIBR)/engine_sources.toml \
+  $(if $(ENGINE_SOURCES_FROM),--instance $(ENGINE_SOURCES_FROM))
+
+engine-sources:
+	$(engine_sources)
 
 # slack and limits alone between layouts; the whole sign-off once, on the final layout
 SIGNOFF_JOBS ?= 4
