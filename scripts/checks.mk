@@ -29,11 +29,11 @@ CHECK_DIBR_DEF := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),def)
 CHECK_DIBR_NETLIST := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),v)
 CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
 
-.PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources \
-  test-checks test-scan_shift_sim test-x_check test-targets test-check-sources
+.PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
+  test-checks test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
-checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources
-test-checks: test-scan_shift_sim test-x_check test-targets test-check-sources
+checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources
+test-checks: test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
 # scan shift through every chain, at gate level
 
@@ -118,9 +118,32 @@ test-targets:
 check-sources:
 	python3 scripts/check_sources.py signoff/dibr.toml $(DIBR)/bumps.toml
 
-# seen to fail on a configuration with one feed point left out
+# and those of the engine's configuration are the crossings that the final layout
+# gives, written afresh from its DEF
+check-engine-sources: engine-sources
+	python3 scripts/check_sources.py signoff/view_engine.toml $(DIBR)/engine_sources.toml
+
+# seen to fail on a configuration with one feed point left out, and on the engine's
+# with every second point left out, as if the straps stood 10.8 um apart
 test-check-sources:
 	mkdir -p $(CHECKS_DIR)/tests
 	sed '0,/\["M9", [0-9.]*, [0-9.]*\], /s///' signoff/dibr.toml > $(CHECKS_DIR)/tests/dropped_point.toml
 	! python3 scripts/check_sources.py $(CHECKS_DIR)/tests/dropped_point.toml $(DIBR)/bumps.toml > $(CHECKS_DIR)/tests/check_sources.log 2>&1
 	grep -F -f tests/cases/check_sources/dropped_point.expected $(CHECKS_DIR)/tests/check_sources.log
+	sed -f tests/cases/check_sources/half_pitch.sed signoff/view_engine.toml > $(CHECKS_DIR)/tests/half_pitch.toml
+	! python3 scripts/check_sources.py $(CHECKS_DIR)/tests/half_pitch.toml $(DIBR)/engine_sources.toml > $(CHECKS_DIR)/tests/half_pitch.log 2>&1
+	$(call expect_output,tests/cases/check_sources/half_pitch.expected,$(CHECKS_DIR)/tests/half_pitch.log)
+
+# the engine's feed points are refused on the final layout without a chosen instance,
+# whose columns meet the straps at different offsets, and on a top DEF without the
+# full M6-to-M7 vias over the engines
+test-engine-sources:
+	mkdir -p $(CHECK_TESTS)/engine_sources
+	! python3 flow/dibr/engine_sources.py $(DIBR)/final/dibr.def $(ENGINE_LEF) $(CHECK_TESTS)/engine_sources/columns.toml \
+	  > $(CHECK_TESTS)/engine_sources/columns.out 2>&1
+	$(call expect_output,tests/cases/engine_sources/columns.expected,$(CHECK_TESTS)/engine_sources/columns.out)
+	sed -f tests/cases/engine_sources/no_vias.sed $(DIBR)/final/dibr.def > $(CHECK_TESTS)/engine_sources/no_vias.def
+	! python3 flow/dibr/engine_sources.py $(CHECK_TESTS)/engine_sources/no_vias.def $(ENGINE_LEF) $(CHECK_TESTS)/engine_sources/no_vias.toml \
+	  --instance u_view3 > $(CHECK_TESTS)/engine_sources/no_vias.out 2>&1
+	$(call expect_output,tests/cases/engine_sources/no_vias.expected,$(CHECK_TESTS)/engine_sources/no_vias.out)
+	rm $(CHECK_TESTS)/engine_sources/no_vias.def
