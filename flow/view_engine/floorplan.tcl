@@ -48,15 +48,17 @@ set color_width [expr {double([$color_master getWidth]) / $dbu}]
 set depth_width [expr {double([$depth_master getWidth]) / $dbu}]
 set pair_width [expr {$color_width + $channel + $depth_width}]
 
-set needed [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 set macro_row [expr {[llength $color] * $pair_width}]
-set core_width [expr {ceil(max($macro_row, sqrt($needed * $core_aspect)) / $site_width) * $site_width}]
-set core_height [expr {ceil($needed / $core_width / $row_height) * $row_height}]
+if {$macro_row > $core_width} {
+  error [format "floorplan: the macro row needs %.3f um of the core's %.3f um" $macro_row $core_width]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set scan_utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, channel %.3f um" \
   $cell_area $scan_growth $macro_area $channel]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, scan netlist %.1f%% of the core" \
+  $core_width $core_height $die_width $die_height [expr {100 * $scan_utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -8,15 +8,14 @@ set build_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/view_engine/netlist.v"}]
 set sdc constraints/view_engine_func.sdc
 
-# floorplan
+# floorplan: the core that 54% of the scan netlist filled at the RTL freeze, kept
+# since as the engine's outline
 set utilization 0.54
+set core_width 120.042
+set core_height 116.640
 set core_margin 1.08
 set macro_halo 1.08
 
-# width over height of the core. The top sets four engines and three 8 um channels
-# across and two engines and a 22 um spine up, with 13 um and 5 um margins, so a
-# die twice as wide as tall needs an engine about 4 um wider than tall
-set core_aspect 1.03
 set tap_distance 25
 set pin_layer M5
 set signal_layers M2-M6
