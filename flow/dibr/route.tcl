@@ -1,4 +1,5 @@
 source flow/dibr/setup.tcl
+source flow/lib/report.tcl
 set start [clock seconds]
 
 read_physical
