@@ -66,9 +66,10 @@ x-check:
 
 TARGETS_REPORT ?= $(BUILD)/targets.txt
 
-# $(call targets,ENGINE DEF,ENGINE NETLIST,TOP DEF,TOP NETLIST,REPORT)
+# $(call targets,ENGINE DEF,ENGINE NETLIST,TOP DEF,TOP NETLIST,REPORT[,ENGINE FLOORPLAN SETTINGS])
 targets = python3 scripts/targets.py --engine-def $(1) --engine-netlist $(2) --top-def $(3) --top-netlist $(4) --engine-lef $(ENGINE_LEF) \
-  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --report $(5)
+  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --engine-floorplan $(or $(6),$(VIEW_ENGINE)/floorplan.settings) \
+  --engine-placed-def $(VIEW_ENGINE)/placed.def --report $(5)
 
 targets-check:
 	$(call targets,$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_NETLIST),$(CHECK_DIBR_DEF),$(CHECK_DIBR_NETLIST),$(TARGETS_REPORT))
@@ -101,7 +102,8 @@ test-x_check:
 	  > $(CHECK_TESTS)/x_check/src_ready_reset.out
 	$(call expect_output,tests/cases/x_check/src_ready_reset.expected,$(CHECK_TESTS)/x_check/src_ready_reset.out)
 
-# the top with its east column of engines moved out, and a top DEF cut short
+# the top with its east column of engines moved out, a top DEF cut short, and an
+# engine netlist that fills 57% of the frozen core
 test-targets:
 	mkdir -p $(CHECK_TESTS)/targets
 	awk -f tests/cases/targets/channel_wide.awk $(CHECK_DIBR_DEF) > $(CHECK_TESTS)/targets/channel_wide.def
@@ -112,6 +114,10 @@ test-targets:
 	! $(call targets,$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_NETLIST),$(CHECK_TESTS)/targets/cut.def,$(CHECK_DIBR_NETLIST),$(CHECK_TESTS)/targets/cut.txt) \
 	  > $(CHECK_TESTS)/targets/cut.out
 	$(call expect_output,tests/cases/targets/cut.expected,$(CHECK_TESTS)/targets/cut.out)
+	sed -f tests/cases/targets/crowded.sed $(VIEW_ENGINE)/floorplan.settings > $(CHECK_TESTS)/targets/crowded.settings
+	! $(call targets,$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_NETLIST),$(CHECK_DIBR_DEF),$(CHECK_DIBR_NETLIST),$(CHECK_TESTS)/targets/crowded.txt,$(CHECK_TESTS)/targets/crowded.settings) \
+	  > $(CHECK_TESTS)/targets/crowded.out
+	$(call expect_output,tests/cases/targets/crowded.expected,$(CHECK_TESTS)/targets/crowded.out)
 
 # the supply feed points pasted into the top's sign-off configuration are those that
 # the final layout's bump file holds

@@ -133,5 +133,6 @@ check_grid {VDD VSS} -floorplanning
 write_settings $build_dir/floorplan.settings [dict create \
   utilization $utilization core_width $core_width core_height $core_height core_margin $core_margin \
   macro_halo $macro_halo channel $channel pin_layer $pin_layer signal_layers $signal_layers \
-  clock_layers $clock_layers scan_chains $scan_chains swapped $swapped]
+  clock_layers $clock_layers scan_chains $scan_chains swapped $swapped \
+  scan_utilization [format %.4f $scan_utilization]]
 write_db $build_dir/floorplan.odb

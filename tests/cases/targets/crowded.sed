@@ -1,0 +1,1 @@
+s/^scan_utilization=.*/scan_utilization=0.5700/
