@@ -315,7 +315,7 @@ The estimates are about 23,000 cells per engine and 16,000 in the top, 39,000 un
 Partition port budgets
 ----------------------
 
-Every engine port is registered inside the engine, so each budget covers one short path on each side of the boundary. Each input and output gets 520 ps outside the engine on ``clk``. Inside, 841.75 - 25 - 520 = 297 ps then remain for the path from the pin to the input register, or from the output register to the pin, which is a buffer and a short wire. Outside, the 520 ps hold the top's register and its wire along the spine to the engine, up to about half the die's width.
+Every engine port is registered inside the engine, so each budget covers one short path on each side of the boundary, and the two shares and the 25 ps of setup uncertainty fill the 841.75 ps period. The split follows where the top serves each port. The broadcast, the credit return, the configuration and the status are served from the spine's center, so their wires run along the spine to the farthest column, up to about 270 um (half the die's width), and into the engine's pin edge. The view outputs and ``out_ready`` are served by the aligner slice beside each column, and the reset and the scan chains come straight up from the south edge. With 520 ps outside for every port, flat timing at SS of the first closed layout measured up to 572.0 ps outside on the center's ports (``in_pop`` of ``u_view6``), and that of a trial top around the same engine at most 211 ps inside on any port and 186 ps on the center's ports. The center's ports therefore take 600 ps outside and leave the engine 216.75 ps, which is 30 ps above what they used inside. The other ports keep 520 ps outside and 296.75 ps inside.
 
 .. list-table::
    :header-rows: 1
@@ -325,15 +325,25 @@ Every engine port is registered inside the engine, so each budget covers one sho
      - ``func``, outside
      - ``func``, inside
      - ``shift``, outside
-   * - ``rst_n``, ``in_valid``, ``in_data``, ``cfg_gain``, ``cfg_offset``, ``cfg_keep_first``, ``cfg_line_width``, ``out_ready``, ``scan_in``
+   * - ``in_valid``, ``in_data``, ``cfg_gain``, ``cfg_offset``, ``cfg_keep_first``, ``cfg_line_width``
+     - in
+     - 0 to 600 ps
+     - 216.75 ps
+     - 0 to 4.0 ns
+   * - ``in_pop``, ``stat_stall``, ``stat_error``
+     - out
+     - 0 to 600 ps
+     - 216.75 ps
+     - 0 to 4.0 ns
+   * - ``rst_n``, ``out_ready``, ``scan_in``
      - in
      - 0 to 520 ps
-     - 297 ps
+     - 296.75 ps
      - 0 to 4.0 ns
-   * - ``in_pop``, ``out_valid``, ``out_data``, ``out_marker``, ``stat_stall``, ``stat_error``, ``scan_out``
+   * - ``out_valid``, ``out_data``, ``out_marker``, ``scan_out``
      - out
      - 0 to 520 ps
-     - 297 ps
+     - 296.75 ps
      - 0 to 4.0 ns
    * - ``scan_en``
      - in
