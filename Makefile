@@ -187,8 +187,11 @@ $(VIEWS)/view_engine_fast.lib: $(VIEWS)/view_engine_typical.lib
 # sign-off of the routed engine: every check, or only timing while working on a layout
 SIGNOFF_CORES ?= 8
 
+# a release run adds --release (its bars) and --record
+SIGNOFF_FLAGS ?=
+
 signoff-view_engine: $(FINAL)/view_engine.gds $(FINAL)/view_engine.v $(SRAM_VIEWS)
-	signoff run signoff/view_engine.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/view_engine
+	signoff run signoff/view_engine.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/view_engine
 
 # the whole sign-off from the checkout: both levels to GDS and the sign-off command
 # on each (the engine first, since the top's GDS step reads the engine's power),
