@@ -1,0 +1,1 @@
+/set_output_delay .*{view_data\[7\]}/d

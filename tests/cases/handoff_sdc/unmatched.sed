@@ -1,0 +1,1 @@
+s/get_ports {src_valid}/get_ports {src_valid_in}/
