@@ -303,3 +303,6 @@ clean-view_engine:
 
 # the project's own checks of what the sign-off command does not measure
 include scripts/checks.mk
+
+# views for the chip's integration
+include flow/handoff.mk

@@ -32,8 +32,8 @@ CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
 .PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
   test-checks test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
-checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources
-test-checks: test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
+checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table
+test-checks: test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources test-handoff
 
 # scan shift through every chain, at gate level
 
