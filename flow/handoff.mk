@@ -21,6 +21,7 @@ HANDOFF_FILES := $(HANDOFF)/dibr.gds $(HANDOFF)/dibr.lef \
   $(foreach level,dibr view_engine,$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_supply.v) \
   $(foreach level,dibr view_engine,$(foreach corner,$(CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
   $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(HANDOFF)/sdc/dibr_$(mode)_$(corner).check)) \
+  $(HANDOFF)/scan/view_engine_chains.tsv $(HANDOFF)/scan/dibr_chains.tsv \
   $(HANDOFF)/ports.tsv $(HANDOFF)/timing/summary.txt
 
 .PHONY: handoff check-port-table port-table-doc test-handoff
@@ -28,7 +29,7 @@ HANDOFF_FILES := $(HANDOFF)/dibr.gds $(HANDOFF)/dibr.lef \
 handoff: $(HANDOFF_FILES)
 	@cat $(HANDOFF)/sdc/*.check
 	@sed -n '3,9p' $(HANDOFF)/timing/summary.txt
-	@cd $(HANDOFF) && find . -path ./work -prune -o -type f -printf '%s\t%p\n' | sort -k 2 > manifest.tsv
+	@cd $(HANDOFF) && find . -path ./work -prune -o -name manifest.tsv -prune -o -type f -printf '%s\t%p\n' | sort -k 2 > manifest.tsv
 	@echo "handoff: $$(( $$(wc -l < $(HANDOFF)/manifest.tsv) )) files in $(HANDOFF), listed in manifest.tsv"
 
 # the final databases' own files; the top's database and netlist come with its GDS
@@ -85,6 +86,15 @@ $(HANDOFF)/netlist/view_engine_supply.v: $(VIEW_ENGINE)/final.odb flow/handoff/s
 	LEVEL=view_engine DB=$< OUT_DIR=$(HANDOFF_WORK) \
 	  $(call layout,flow/handoff/supply_netlist.tcl,$(HANDOFF_WORK)/supply_view_engine.log)
 	mv $(HANDOFF_WORK)/view_engine_supply.v $@
+
+# scan chains as stitched after the first global placement, which the later stages keep
+$(HANDOFF)/scan/view_engine_chains.tsv: $(VIEW_ENGINE)/final.odb
+	@mkdir -p $(@D)
+	cp $(VIEW_ENGINE)/scan_chains.tsv $@
+
+$(HANDOFF)/scan/dibr_chains.tsv: $(TOP_DB)
+	@mkdir -p $(@D)
+	cp $(DIBR)/scan_chains.tsv $@
 
 # the top's timing views, one session a corner, each with the engines' view of its corner
 define top_view
