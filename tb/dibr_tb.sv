@@ -87,6 +87,9 @@ module dibr_tb;
     .scan_out(scan_out)
   );
 
+  // cycles from a frame's last source pair after which its drain runs at one pair a cycle
+  localparam int DRAIN_SETTLE = 64;
+
   // run state
   string test_name;
   int errors;
@@ -117,6 +120,12 @@ module dibr_tb;
   longint last_frame_start;
   bit last_in_frame;
   longint in_frame_changed;
+  longint frame_ends [$];
+  longint drain_start;
+  longint drain_idle;
+  longint drains_checked;
+  bit drain_open;
+  bit ready_last;
 
   // core side counters
   longint throttle_count;
@@ -491,6 +500,8 @@ module dibr_tb;
     if (source.in_frame != last_in_frame) begin
       last_in_frame = source.in_frame;
       in_frame_changed = cycle;
+      if (!source.in_frame)
+        frame_ends.push_back(cycle);
     end
   endfunction
 
@@ -692,6 +703,37 @@ module dibr_tb;
     view_hold = view_valid === 1'b1 && view_ready !== 1'b1;
     view_hold_data = view_data;
     view_hold_marker = view_marker;
+  endtask
+
+  // A drain starts where view_ready rises with view_valid high, at least DRAIN_SETTLE cycles after a
+  // frame's last source pair. From there to the frame's last pair, with view_ready high, no cycle is idle.
+  task automatic monitor_drain();
+    bit transfer = view_valid === 1'b1 && view_ready === 1'b1;
+    if (!core_settled || core_window(4, 3)) begin
+      frame_ends = {};
+      drain_open = 0;
+      ready_last = 0;
+      return;
+    end
+    if (view_ready !== 1'b1)
+      drain_open = 0;
+    else if (!ready_last && view_valid === 1'b1 && frame_ends.size() > 0 && frame_ends[0] + DRAIN_SETTLE <= cycle) begin
+      drain_open = 1;
+      drain_start = cycle;
+      drain_idle = 0;
+    end
+    ready_last = view_ready === 1'b1;
+    if (drain_open && !transfer)
+      drain_idle++;
+    if (transfer && view_marker[3] === 1'b1 && frame_ends.size() > 0) begin
+      void'(frame_ends.pop_front());
+      if (drain_open) begin
+        drains_checked++;
+        if (drain_idle > 0)
+          fail($sformatf("frame drain from cycle %0d: %0d idle cycles before its last pair", drain_start, drain_idle));
+      end
+      drain_open = 0;
+    end
   endtask
 
   // register port, at the edges of clk_axi
@@ -1037,6 +1079,7 @@ module dibr_tb;
     check_fabric_edge();
     monitor_source();
     monitor_view();
+    monitor_drain();
     if (axi_rst_n === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
       fail($sformatf("s_axi_bvalid %b s_axi_rvalid %b while axi_rst_n is low", s_axi_bvalid, s_axi_rvalid));
     if (axi_tick)
@@ -1289,8 +1332,8 @@ module dibr_tb;
   endtask
 
   task automatic end_run();
-    $display("SUMMARY test=%s cycles=%0d pairs_accepted=%0d pairs_checked=%0d lines_checked=%0d loose_lines=%0d cut_line_pairs=%0d",
-             test_name, cycle, pairs_accepted, pairs_checked, lines_checked, loose_lines, partial_pairs);
+    $display("SUMMARY test=%s cycles=%0d pairs_accepted=%0d pairs_checked=%0d lines_checked=%0d loose_lines=%0d cut_line_pairs=%0d drains=%0d",
+             test_name, cycle, pairs_accepted, pairs_checked, lines_checked, loose_lines, partial_pairs, drains_checked);
     $display("SUMMARY gaps=%0d pairs_with_two_gaps=%0d same_target_pairs=%0d holes: near_right=%0d near_left=%0d gap_right=%0d gap_left=%0d left_only=%0d right_only=%0d black=%0d",
              gap_count, double_gaps, same_targets, fill_seen[FILL_NEAR_RIGHT], fill_seen[FILL_NEAR_LEFT], fill_seen[FILL_GAP_RIGHT],
              fill_seen[FILL_GAP_LEFT], fill_seen[FILL_LEFT_ONLY], fill_seen[FILL_RIGHT_ONLY], fill_seen[FILL_BLACK]);
@@ -1788,6 +1831,24 @@ module dibr_tb;
       send_picture(frame);
     end
     wait_idle();
+
+    // frames drained from a full stall, every engine alike; the last is wider than the window
+    for (int round = 0; round < 3; round++) begin
+      int widths [3] = '{256, 1024, 2048};
+      int quiet = 0;
+      setup = uniform_settings(widths[round], 0, 0);
+      wait_frames_started();
+      configure(setup);
+      ready_low_left = 100000;
+      send_picture(random_picture(rng, widths[round], 2, 1, 32));
+      while (quiet < 300) begin
+        longint accepted_before = pairs_accepted;
+        step();
+        quiet = pairs_accepted == accepted_before ? quiet + 1 : 0;
+      end
+      ready_low_left = 0;
+      wait_idle();
+    end
     expect_no_loose_lines();
   endtask
 
