@@ -22,12 +22,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port is registered inside the engine. The ports that the spine's center
-# serves (broadcast, credit return, configuration and status) run up to half the
-# die's width on the top's side and take 600 ps of the cycle outside; those served
-# beside each column take 520 ps. The engine keeps the rest, at least 217 ps, for
-# its input buffer or output driver.
+# serves (broadcast, configuration and status) run up to half the die's width on
+# the top's side and take 600 ps of the cycle outside; those served beside each
+# column take 520 ps. The credit return also passes the top's credit count after
+# that wire and takes 640 ps. The engine keeps the rest for its input buffer or
+# output driver.
 set spine_inputs [get_ports {in_valid in_data[*] cfg_*}]
-set spine_outputs [get_ports {in_pop stat_*}]
+set spine_outputs [get_ports {stat_*}]
+set credit_output [get_ports in_pop]
 set column_inputs [get_ports {rst_n out_ready scan_in[*] scan_en}]
 set column_outputs [get_ports {out_valid out_data[*] out_marker[*] scan_out[*]}]
 
@@ -35,6 +37,9 @@ set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+set_output_delay {*}$outside -max 640 $credit_output
+set_output_delay {*}$outside -min 0 $credit_output
 
 set_input_delay {*}$outside -max 520 $column_inputs
 set_input_delay {*}$outside -min 0 $column_inputs

@@ -317,7 +317,7 @@ The estimates are about 23,000 cells per engine and 16,000 in the top, 39,000 un
 Partition port budgets
 ----------------------
 
-Every engine port is registered inside the engine, so each budget covers one short path on each side of the boundary, and the two shares and the 25 ps of setup uncertainty fill the 841.75 ps period. The split follows where the top serves each port. The broadcast, the credit return, the configuration and the status are served from the spine's center, so their wires run along the spine to the farthest column, up to about 270 um (half the die's width), and into the engine's pin edge. The view outputs and ``out_ready`` are served by the aligner slice beside each column, and the reset and the scan chains come straight up from the south edge. With 520 ps outside for every port, flat timing at SS of the first closed layout measured up to 572.0 ps outside on the center's ports (``in_pop`` of ``u_view6``), and that of a trial top around the same engine at most 211 ps inside on any port and 186 ps on the center's ports. The center's ports therefore take 600 ps outside and leave the engine 216.75 ps, which is 30 ps above what they used inside. The other ports keep 520 ps outside and 296.75 ps inside.
+Every engine port is registered inside the engine, so each budget covers one short path on each side of the boundary, and the two shares and the 25 ps of setup uncertainty fill the 841.75 ps period. The split follows where the top serves each port. The broadcast, the credit return, the configuration and the status are served from the spine's center, so their wires run along the spine to the farthest column, up to about 270 um (half the die's width), and into the engine's pin edge. The view outputs and ``out_ready`` are served by the aligner slice beside each column, and the reset and the scan chains come straight up from the south edge. With 520 ps outside for every port, flat timing at SS of the first closed layout measured up to 572.0 ps outside on the center's ports (``in_pop`` of ``u_view6``), and that of a trial top around the same engine at most 211 ps inside on any port and 186 ps on the center's ports. The center's ports therefore take 600 ps outside and leave the engine 216.75 ps, which is 30 ps above what they used inside. The other ports keep 520 ps outside and 296.75 ps inside. The credit return passes the top's credit count after its wire, and a layout closed on 600 ps still measured up to 617.7 ps outside on ``in_pop`` (``u_view3``), where the engine used at most 150 ps inside, so ``in_pop`` takes 640 ps outside and leaves the engine 176.75 ps.
 
 .. list-table::
    :header-rows: 1
@@ -332,10 +332,15 @@ Every engine port is registered inside the engine, so each budget covers one sho
      - 0 to 600 ps
      - 216.75 ps
      - 0 to 4.0 ns
-   * - ``in_pop``, ``stat_stall``, ``stat_error``
+   * - ``stat_stall``, ``stat_error``
      - out
      - 0 to 600 ps
      - 216.75 ps
+     - 0 to 4.0 ns
+   * - ``in_pop``
+     - out
+     - 0 to 640 ps
+     - 176.75 ps
      - 0 to 4.0 ns
    * - ``rst_n``, ``out_ready``, ``scan_in``
      - in

@@ -1,5 +1,4 @@
 source flow/dibr/setup.tcl
-source flow/lib/report.tcl
 set start [clock seconds]
 
 read_physical
@@ -105,7 +104,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 repair_timing -setup -setup_margin $setup_margin
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] [port_hold_ends]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

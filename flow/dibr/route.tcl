@@ -1,5 +1,4 @@
 source flow/dibr/setup.tcl
-source flow/lib/report.tcl
 set start [clock seconds]
 
 read_physical
@@ -26,7 +25,6 @@ repair_timing -setup -setup_margin $setup_margin
 # finds (6,285 hold buffers there, where 37 ends missed hold once extracted); the
 # ECO round repairs what is left on the extracted wires
 estimate_parasitics -placement
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] [port_hold_ends]
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -global_routing
 detailed_placement

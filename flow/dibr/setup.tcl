@@ -64,8 +64,8 @@ set eco_margin 2
 
 # Hold from an input port read up to 9.4 ps better in the layout tool than at sign-off,
 # which reckons the port's driving cell and the budget's reference pin otherwise
-# (runs: dibr_port_hold). While hold is repaired, the ends of those paths get that
-# much more than the constraints' 8 ps of hold uncertainty.
+# (runs: dibr_closure). When the ECO round repairs hold on the extracted layout, the
+# ends of those paths get that much more than the constraints' 8 ps of uncertainty.
 set hold_uncertainty 8
 set port_hold_margin 10
 
