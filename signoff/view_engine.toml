@@ -21,519 +21,983 @@ model = ["macros/fakeregfile_64x64.sv"]
 # the kit's view with its own power set to zero: the specification's macro power stands alone
 lib = { typical = "$build/kit/fakeregfile_64x64.lib" }
 
-# The top feeds each supply where its M7 straps (0.544 um at a 10.8 um pitch)
-# cross the engine's M6 supply pins; these are the crossings over u_view0,
-# as flow/view_engine/finish.tcl writes them for the final layout
+# The top feeds each supply where its M7 straps (0.544 um every 5.4 um) cross the
+# engine's M6 supply pins. Each column of engines meets the straps at its own offset;
+# these are the crossings over u_view3 and u_view7, whose set gave the largest drop
+# (runs/view_engine_ir.rst). Written by flow/dibr/engine_sources.py from the top's
+# final DEF and the engine's LEF (make engine-sources).
 [power]
 sources.VDD = [
-  ["M6", 2.468, 115.377],
-  ["M6", 13.268, 115.377],
-  ["M6", 24.068, 115.377],
-  ["M6", 34.868, 115.377],
-  ["M6", 45.668, 115.377],
-  ["M6", 56.468, 115.377],
-  ["M6", 67.268, 115.377],
-  ["M6", 78.068, 115.377],
-  ["M6", 88.868, 115.377],
-  ["M6", 99.668, 115.377],
-  ["M6", 110.468, 115.377],
-  ["M6", 2.468, 109.977],
-  ["M6", 13.268, 109.977],
-  ["M6", 24.068, 109.977],
-  ["M6", 34.868, 109.977],
-  ["M6", 45.668, 109.977],
-  ["M6", 56.468, 109.977],
-  ["M6", 67.268, 109.977],
-  ["M6", 78.068, 109.977],
-  ["M6", 88.868, 109.977],
-  ["M6", 99.668, 109.977],
-  ["M6", 110.468, 109.977],
-  ["M6", 2.468, 104.577],
-  ["M6", 13.268, 104.577],
-  ["M6", 24.068, 104.577],
-  ["M6", 34.868, 104.577],
-  ["M6", 45.668, 104.577],
-  ["M6", 56.468, 104.577],
-  ["M6", 67.268, 104.577],
-  ["M6", 78.068, 104.577],
-  ["M6", 88.868, 104.577],
-  ["M6", 99.668, 104.577],
-  ["M6", 110.468, 104.577],
-  ["M6", 2.468, 99.177],
-  ["M6", 13.268, 99.177],
-  ["M6", 24.068, 99.177],
-  ["M6", 34.868, 99.177],
-  ["M6", 45.668, 99.177],
-  ["M6", 56.468, 99.177],
-  ["M6", 67.268, 99.177],
-  ["M6", 78.068, 99.177],
-  ["M6", 88.868, 99.177],
-  ["M6", 99.668, 99.177],
-  ["M6", 110.468, 99.177],
-  ["M6", 2.468, 93.777],
-  ["M6", 13.268, 93.777],
-  ["M6", 24.068, 93.777],
-  ["M6", 34.868, 93.777],
-  ["M6", 45.668, 93.777],
-  ["M6", 56.468, 93.777],
-  ["M6", 67.268, 93.777],
-  ["M6", 78.068, 93.777],
-  ["M6", 88.868, 93.777],
-  ["M6", 99.668, 93.777],
-  ["M6", 110.468, 93.777],
-  ["M6", 2.468, 88.377],
-  ["M6", 13.268, 88.377],
-  ["M6", 24.068, 88.377],
-  ["M6", 34.868, 88.377],
-  ["M6", 45.668, 88.377],
-  ["M6", 56.468, 88.377],
-  ["M6", 67.268, 88.377],
-  ["M6", 78.068, 88.377],
-  ["M6", 88.868, 88.377],
-  ["M6", 99.668, 88.377],
-  ["M6", 110.468, 88.377],
-  ["M6", 2.468, 82.977],
-  ["M6", 13.268, 82.977],
-  ["M6", 24.068, 82.977],
-  ["M6", 34.868, 82.977],
-  ["M6", 45.668, 82.977],
-  ["M6", 56.468, 82.977],
-  ["M6", 67.268, 82.977],
-  ["M6", 78.068, 82.977],
-  ["M6", 88.868, 82.977],
-  ["M6", 99.668, 82.977],
-  ["M6", 110.468, 82.977],
-  ["M6", 2.468, 77.577],
-  ["M6", 13.268, 77.577],
-  ["M6", 24.068, 77.577],
-  ["M6", 34.868, 77.577],
-  ["M6", 45.668, 77.577],
-  ["M6", 56.468, 77.577],
-  ["M6", 67.268, 77.577],
-  ["M6", 78.068, 77.577],
-  ["M6", 88.868, 77.577],
-  ["M6", 99.668, 77.577],
-  ["M6", 110.468, 77.577],
-  ["M6", 2.468, 72.177],
-  ["M6", 13.268, 72.177],
-  ["M6", 24.068, 72.177],
-  ["M6", 34.868, 72.177],
-  ["M6", 45.668, 72.177],
-  ["M6", 56.468, 72.177],
-  ["M6", 67.268, 72.177],
-  ["M6", 78.068, 72.177],
-  ["M6", 88.868, 72.177],
-  ["M6", 99.668, 72.177],
-  ["M6", 110.468, 72.177],
-  ["M6", 2.468, 66.777],
-  ["M6", 13.268, 66.777],
-  ["M6", 24.068, 66.777],
-  ["M6", 34.868, 66.777],
-  ["M6", 45.668, 66.777],
-  ["M6", 56.468, 66.777],
-  ["M6", 67.268, 66.777],
-  ["M6", 78.068, 66.777],
-  ["M6", 88.868, 66.777],
-  ["M6", 99.668, 66.777],
-  ["M6", 110.468, 66.777],
-  ["M6", 2.468, 61.377],
-  ["M6", 13.268, 61.377],
-  ["M6", 24.068, 61.377],
-  ["M6", 34.868, 61.377],
-  ["M6", 45.668, 61.377],
-  ["M6", 56.468, 61.377],
-  ["M6", 67.268, 61.377],
-  ["M6", 78.068, 61.377],
-  ["M6", 88.868, 61.377],
-  ["M6", 99.668, 61.377],
-  ["M6", 110.468, 61.377],
-  ["M6", 2.468, 55.977],
-  ["M6", 13.268, 55.977],
-  ["M6", 24.068, 55.977],
-  ["M6", 34.868, 55.977],
-  ["M6", 45.668, 55.977],
-  ["M6", 56.468, 55.977],
-  ["M6", 67.268, 55.977],
-  ["M6", 78.068, 55.977],
-  ["M6", 88.868, 55.977],
-  ["M6", 99.668, 55.977],
-  ["M6", 110.468, 55.977],
-  ["M6", 2.468, 50.577],
-  ["M6", 13.268, 50.577],
-  ["M6", 24.068, 50.577],
-  ["M6", 34.868, 50.577],
-  ["M6", 45.668, 50.577],
-  ["M6", 56.468, 50.577],
-  ["M6", 67.268, 50.577],
-  ["M6", 78.068, 50.577],
-  ["M6", 88.868, 50.577],
-  ["M6", 99.668, 50.577],
-  ["M6", 110.468, 50.577],
-  ["M6", 2.468, 45.177],
-  ["M6", 13.268, 45.177],
-  ["M6", 24.068, 45.177],
-  ["M6", 34.868, 45.177],
-  ["M6", 45.668, 45.177],
-  ["M6", 56.468, 45.177],
-  ["M6", 67.268, 45.177],
-  ["M6", 78.068, 45.177],
-  ["M6", 88.868, 45.177],
-  ["M6", 99.668, 45.177],
-  ["M6", 110.468, 45.177],
-  ["M6", 2.468, 39.777],
-  ["M6", 13.268, 39.777],
-  ["M6", 24.068, 39.777],
-  ["M6", 34.868, 39.777],
-  ["M6", 45.668, 39.777],
-  ["M6", 56.468, 39.777],
-  ["M6", 67.268, 39.777],
-  ["M6", 78.068, 39.777],
-  ["M6", 88.868, 39.777],
-  ["M6", 99.668, 39.777],
-  ["M6", 110.468, 39.777],
-  ["M6", 2.468, 34.377],
-  ["M6", 13.268, 34.377],
-  ["M6", 24.068, 34.377],
-  ["M6", 34.868, 34.377],
-  ["M6", 45.668, 34.377],
-  ["M6", 56.468, 34.377],
-  ["M6", 67.268, 34.377],
-  ["M6", 78.068, 34.377],
-  ["M6", 88.868, 34.377],
-  ["M6", 99.668, 34.377],
-  ["M6", 110.468, 34.377],
-  ["M6", 2.468, 28.977],
-  ["M6", 13.268, 28.977],
-  ["M6", 24.068, 28.977],
-  ["M6", 34.868, 28.977],
-  ["M6", 45.668, 28.977],
-  ["M6", 56.468, 28.977],
-  ["M6", 67.268, 28.977],
-  ["M6", 78.068, 28.977],
-  ["M6", 88.868, 28.977],
-  ["M6", 99.668, 28.977],
-  ["M6", 110.468, 28.977],
-  ["M6", 2.468, 23.577],
-  ["M6", 13.268, 23.577],
-  ["M6", 24.068, 23.577],
-  ["M6", 34.868, 23.577],
-  ["M6", 45.668, 23.577],
-  ["M6", 56.468, 23.577],
-  ["M6", 67.268, 23.577],
-  ["M6", 78.068, 23.577],
-  ["M6", 88.868, 23.577],
-  ["M6", 99.668, 23.577],
-  ["M6", 110.468, 23.577],
-  ["M6", 2.468, 18.177],
-  ["M6", 13.268, 18.177],
-  ["M6", 24.068, 18.177],
-  ["M6", 34.868, 18.177],
-  ["M6", 45.668, 18.177],
-  ["M6", 56.468, 18.177],
-  ["M6", 67.268, 18.177],
-  ["M6", 78.068, 18.177],
-  ["M6", 88.868, 18.177],
-  ["M6", 99.668, 18.177],
-  ["M6", 110.468, 18.177],
-  ["M6", 2.468, 12.777],
-  ["M6", 13.268, 12.777],
-  ["M6", 24.068, 12.777],
-  ["M6", 34.868, 12.777],
-  ["M6", 45.668, 12.777],
-  ["M6", 56.468, 12.777],
-  ["M6", 67.268, 12.777],
-  ["M6", 78.068, 12.777],
-  ["M6", 88.868, 12.777],
-  ["M6", 99.668, 12.777],
-  ["M6", 110.468, 12.777],
-  ["M6", 2.468, 7.377],
-  ["M6", 13.268, 7.377],
-  ["M6", 24.068, 7.377],
-  ["M6", 34.868, 7.377],
-  ["M6", 45.668, 7.377],
-  ["M6", 56.468, 7.377],
-  ["M6", 67.268, 7.377],
-  ["M6", 78.068, 7.377],
-  ["M6", 88.868, 7.377],
-  ["M6", 99.668, 7.377],
-  ["M6", 110.468, 7.377],
-  ["M6", 2.468, 1.977],
-  ["M6", 13.268, 1.977],
-  ["M6", 24.068, 1.977],
-  ["M6", 34.868, 1.977],
-  ["M6", 45.668, 1.977],
-  ["M6", 56.468, 1.977],
-  ["M6", 67.268, 1.977],
-  ["M6", 78.068, 1.977],
-  ["M6", 88.868, 1.977],
-  ["M6", 99.668, 1.977],
-  ["M6", 110.468, 1.977]
+  ["M6", 5.948, 115.377],
+  ["M6", 11.348, 115.377],
+  ["M6", 16.748, 115.377],
+  ["M6", 22.148, 115.377],
+  ["M6", 27.548, 115.377],
+  ["M6", 32.948, 115.377],
+  ["M6", 38.348, 115.377],
+  ["M6", 43.748, 115.377],
+  ["M6", 49.148, 115.377],
+  ["M6", 54.548, 115.377],
+  ["M6", 59.948, 115.377],
+  ["M6", 65.348, 115.377],
+  ["M6", 70.748, 115.377],
+  ["M6", 76.148, 115.377],
+  ["M6", 81.548, 115.377],
+  ["M6", 86.948, 115.377],
+  ["M6", 92.348, 115.377],
+  ["M6", 97.748, 115.377],
+  ["M6", 103.148, 115.377],
+  ["M6", 108.548, 115.377],
+  ["M6", 113.948, 115.377],
+  ["M6", 119.348, 115.377],
+  ["M6", 5.948, 109.977],
+  ["M6", 11.348, 109.977],
+  ["M6", 16.748, 109.977],
+  ["M6", 22.148, 109.977],
+  ["M6", 27.548, 109.977],
+  ["M6", 32.948, 109.977],
+  ["M6", 38.348, 109.977],
+  ["M6", 43.748, 109.977],
+  ["M6", 49.148, 109.977],
+  ["M6", 54.548, 109.977],
+  ["M6", 59.948, 109.977],
+  ["M6", 65.348, 109.977],
+  ["M6", 70.748, 109.977],
+  ["M6", 76.148, 109.977],
+  ["M6", 81.548, 109.977],
+  ["M6", 86.948, 109.977],
+  ["M6", 92.348, 109.977],
+  ["M6", 97.748, 109.977],
+  ["M6", 103.148, 109.977],
+  ["M6", 108.548, 109.977],
+  ["M6", 113.948, 109.977],
+  ["M6", 119.348, 109.977],
+  ["M6", 5.948, 104.577],
+  ["M6", 11.348, 104.577],
+  ["M6", 16.748, 104.577],
+  ["M6", 22.148, 104.577],
+  ["M6", 27.548, 104.577],
+  ["M6", 32.948, 104.577],
+  ["M6", 38.348, 104.577],
+  ["M6", 43.748, 104.577],
+  ["M6", 49.148, 104.577],
+  ["M6", 54.548, 104.577],
+  ["M6", 59.948, 104.577],
+  ["M6", 65.348, 104.577],
+  ["M6", 70.748, 104.577],
+  ["M6", 76.148, 104.577],
+  ["M6", 81.548, 104.577],
+  ["M6", 86.948, 104.577],
+  ["M6", 92.348, 104.577],
+  ["M6", 97.748, 104.577],
+  ["M6", 103.148, 104.577],
+  ["M6", 108.548, 104.577],
+  ["M6", 113.948, 104.577],
+  ["M6", 119.348, 104.577],
+  ["M6", 5.948, 99.177],
+  ["M6", 11.348, 99.177],
+  ["M6", 16.748, 99.177],
+  ["M6", 22.148, 99.177],
+  ["M6", 27.548, 99.177],
+  ["M6", 32.948, 99.177],
+  ["M6", 38.348, 99.177],
+  ["M6", 43.748, 99.177],
+  ["M6", 49.148, 99.177],
+  ["M6", 54.548, 99.177],
+  ["M6", 59.948, 99.177],
+  ["M6", 65.348, 99.177],
+  ["M6", 70.748, 99.177],
+  ["M6", 76.148, 99.177],
+  ["M6", 81.548, 99.177],
+  ["M6", 86.948, 99.177],
+  ["M6", 92.348, 99.177],
+  ["M6", 97.748, 99.177],
+  ["M6", 103.148, 99.177],
+  ["M6", 108.548, 99.177],
+  ["M6", 113.948, 99.177],
+  ["M6", 119.348, 99.177],
+  ["M6", 5.948, 93.777],
+  ["M6", 11.348, 93.777],
+  ["M6", 16.748, 93.777],
+  ["M6", 22.148, 93.777],
+  ["M6", 27.548, 93.777],
+  ["M6", 32.948, 93.777],
+  ["M6", 38.348, 93.777],
+  ["M6", 43.748, 93.777],
+  ["M6", 49.148, 93.777],
+  ["M6", 54.548, 93.777],
+  ["M6", 59.948, 93.777],
+  ["M6", 65.348, 93.777],
+  ["M6", 70.748, 93.777],
+  ["M6", 76.148, 93.777],
+  ["M6", 81.548, 93.777],
+  ["M6", 86.948, 93.777],
+  ["M6", 92.348, 93.777],
+  ["M6", 97.748, 93.777],
+  ["M6", 103.148, 93.777],
+  ["M6", 108.548, 93.777],
+  ["M6", 113.948, 93.777],
+  ["M6", 119.348, 93.777],
+  ["M6", 5.948, 88.377],
+  ["M6", 11.348, 88.377],
+  ["M6", 16.748, 88.377],
+  ["M6", 22.148, 88.377],
+  ["M6", 27.548, 88.377],
+  ["M6", 32.948, 88.377],
+  ["M6", 38.348, 88.377],
+  ["M6", 43.748, 88.377],
+  ["M6", 49.148, 88.377],
+  ["M6", 54.548, 88.377],
+  ["M6", 59.948, 88.377],
+  ["M6", 65.348, 88.377],
+  ["M6", 70.748, 88.377],
+  ["M6", 76.148, 88.377],
+  ["M6", 81.548, 88.377],
+  ["M6", 86.948, 88.377],
+  ["M6", 92.348, 88.377],
+  ["M6", 97.748, 88.377],
+  ["M6", 103.148, 88.377],
+  ["M6", 108.548, 88.377],
+  ["M6", 113.948, 88.377],
+  ["M6", 119.348, 88.377],
+  ["M6", 5.948, 82.977],
+  ["M6", 11.348, 82.977],
+  ["M6", 16.748, 82.977],
+  ["M6", 22.148, 82.977],
+  ["M6", 27.548, 82.977],
+  ["M6", 32.948, 82.977],
+  ["M6", 38.348, 82.977],
+  ["M6", 43.748, 82.977],
+  ["M6", 49.148, 82.977],
+  ["M6", 54.548, 82.977],
+  ["M6", 59.948, 82.977],
+  ["M6", 65.348, 82.977],
+  ["M6", 70.748, 82.977],
+  ["M6", 76.148, 82.977],
+  ["M6", 81.548, 82.977],
+  ["M6", 86.948, 82.977],
+  ["M6", 92.348, 82.977],
+  ["M6", 97.748, 82.977],
+  ["M6", 103.148, 82.977],
+  ["M6", 108.548, 82.977],
+  ["M6", 113.948, 82.977],
+  ["M6", 119.348, 82.977],
+  ["M6", 5.948, 77.577],
+  ["M6", 11.348, 77.577],
+  ["M6", 16.748, 77.577],
+  ["M6", 22.148, 77.577],
+  ["M6", 27.548, 77.577],
+  ["M6", 32.948, 77.577],
+  ["M6", 38.348, 77.577],
+  ["M6", 43.748, 77.577],
+  ["M6", 49.148, 77.577],
+  ["M6", 54.548, 77.577],
+  ["M6", 59.948, 77.577],
+  ["M6", 65.348, 77.577],
+  ["M6", 70.748, 77.577],
+  ["M6", 76.148, 77.577],
+  ["M6", 81.548, 77.577],
+  ["M6", 86.948, 77.577],
+  ["M6", 92.348, 77.577],
+  ["M6", 97.748, 77.577],
+  ["M6", 103.148, 77.577],
+  ["M6", 108.548, 77.577],
+  ["M6", 113.948, 77.577],
+  ["M6", 119.348, 77.577],
+  ["M6", 5.948, 72.177],
+  ["M6", 11.348, 72.177],
+  ["M6", 16.748, 72.177],
+  ["M6", 22.148, 72.177],
+  ["M6", 27.548, 72.177],
+  ["M6", 32.948, 72.177],
+  ["M6", 38.348, 72.177],
+  ["M6", 43.748, 72.177],
+  ["M6", 49.148, 72.177],
+  ["M6", 54.548, 72.177],
+  ["M6", 59.948, 72.177],
+  ["M6", 65.348, 72.177],
+  ["M6", 70.748, 72.177],
+  ["M6", 76.148, 72.177],
+  ["M6", 81.548, 72.177],
+  ["M6", 86.948, 72.177],
+  ["M6", 92.348, 72.177],
+  ["M6", 97.748, 72.177],
+  ["M6", 103.148, 72.177],
+  ["M6", 108.548, 72.177],
+  ["M6", 113.948, 72.177],
+  ["M6", 119.348, 72.177],
+  ["M6", 5.948, 66.777],
+  ["M6", 11.348, 66.777],
+  ["M6", 16.748, 66.777],
+  ["M6", 22.148, 66.777],
+  ["M6", 27.548, 66.777],
+  ["M6", 32.948, 66.777],
+  ["M6", 38.348, 66.777],
+  ["M6", 43.748, 66.777],
+  ["M6", 49.148, 66.777],
+  ["M6", 54.548, 66.777],
+  ["M6", 59.948, 66.777],
+  ["M6", 65.348, 66.777],
+  ["M6", 70.748, 66.777],
+  ["M6", 76.148, 66.777],
+  ["M6", 81.548, 66.777],
+  ["M6", 86.948, 66.777],
+  ["M6", 92.348, 66.777],
+  ["M6", 97.748, 66.777],
+  ["M6", 103.148, 66.777],
+  ["M6", 108.548, 66.777],
+  ["M6", 113.948, 66.777],
+  ["M6", 119.348, 66.777],
+  ["M6", 5.948, 61.377],
+  ["M6", 11.348, 61.377],
+  ["M6", 16.748, 61.377],
+  ["M6", 22.148, 61.377],
+  ["M6", 27.548, 61.377],
+  ["M6", 32.948, 61.377],
+  ["M6", 38.348, 61.377],
+  ["M6", 43.748, 61.377],
+  ["M6", 49.148, 61.377],
+  ["M6", 54.548, 61.377],
+  ["M6", 59.948, 61.377],
+  ["M6", 65.348, 61.377],
+  ["M6", 70.748, 61.377],
+  ["M6", 76.148, 61.377],
+  ["M6", 81.548, 61.377],
+  ["M6", 86.948, 61.377],
+  ["M6", 92.348, 61.377],
+  ["M6", 97.748, 61.377],
+  ["M6", 103.148, 61.377],
+  ["M6", 108.548, 61.377],
+  ["M6", 113.948, 61.377],
+  ["M6", 119.348, 61.377],
+  ["M6", 5.948, 55.977],
+  ["M6", 11.348, 55.977],
+  ["M6", 16.748, 55.977],
+  ["M6", 22.148, 55.977],
+  ["M6", 27.548, 55.977],
+  ["M6", 32.948, 55.977],
+  ["M6", 38.348, 55.977],
+  ["M6", 43.748, 55.977],
+  ["M6", 49.148, 55.977],
+  ["M6", 54.548, 55.977],
+  ["M6", 59.948, 55.977],
+  ["M6", 65.348, 55.977],
+  ["M6", 70.748, 55.977],
+  ["M6", 76.148, 55.977],
+  ["M6", 81.548, 55.977],
+  ["M6", 86.948, 55.977],
+  ["M6", 92.348, 55.977],
+  ["M6", 97.748, 55.977],
+  ["M6", 103.148, 55.977],
+  ["M6", 108.548, 55.977],
+  ["M6", 113.948, 55.977],
+  ["M6", 119.348, 55.977],
+  ["M6", 5.948, 50.577],
+  ["M6", 11.348, 50.577],
+  ["M6", 16.748, 50.577],
+  ["M6", 22.148, 50.577],
+  ["M6", 27.548, 50.577],
+  ["M6", 32.948, 50.577],
+  ["M6", 38.348, 50.577],
+  ["M6", 43.748, 50.577],
+  ["M6", 49.148, 50.577],
+  ["M6", 54.548, 50.577],
+  ["M6", 59.948, 50.577],
+  ["M6", 65.348, 50.577],
+  ["M6", 70.748, 50.577],
+  ["M6", 76.148, 50.577],
+  ["M6", 81.548, 50.577],
+  ["M6", 86.948, 50.577],
+  ["M6", 92.348, 50.577],
+  ["M6", 97.748, 50.577],
+  ["M6", 103.148, 50.577],
+  ["M6", 108.548, 50.577],
+  ["M6", 113.948, 50.577],
+  ["M6", 119.348, 50.577],
+  ["M6", 5.948, 45.177],
+  ["M6", 11.348, 45.177],
+  ["M6", 16.748, 45.177],
+  ["M6", 22.148, 45.177],
+  ["M6", 27.548, 45.177],
+  ["M6", 32.948, 45.177],
+  ["M6", 38.348, 45.177],
+  ["M6", 43.748, 45.177],
+  ["M6", 49.148, 45.177],
+  ["M6", 54.548, 45.177],
+  ["M6", 59.948, 45.177],
+  ["M6", 65.348, 45.177],
+  ["M6", 70.748, 45.177],
+  ["M6", 76.148, 45.177],
+  ["M6", 81.548, 45.177],
+  ["M6", 86.948, 45.177],
+  ["M6", 92.348, 45.177],
+  ["M6", 97.748, 45.177],
+  ["M6", 103.148, 45.177],
+  ["M6", 108.548, 45.177],
+  ["M6", 113.948, 45.177],
+  ["M6", 119.348, 45.177],
+  ["M6", 5.948, 39.777],
+  ["M6", 11.348, 39.777],
+  ["M6", 16.748, 39.777],
+  ["M6", 22.148, 39.777],
+  ["M6", 27.548, 39.777],
+  ["M6", 32.948, 39.777],
+  ["M6", 38.348, 39.777],
+  ["M6", 43.748, 39.777],
+  ["M6", 49.148, 39.777],
+  ["M6", 54.548, 39.777],
+  ["M6", 59.948, 39.777],
+  ["M6", 65.348, 39.777],
+  ["M6", 70.748, 39.777],
+  ["M6", 76.148, 39.777],
+  ["M6", 81.548, 39.777],
+  ["M6", 86.948, 39.777],
+  ["M6", 92.348, 39.777],
+  ["M6", 97.748, 39.777],
+  ["M6", 103.148, 39.777],
+  ["M6", 108.548, 39.777],
+  ["M6", 113.948, 39.777],
+  ["M6", 119.348, 39.777],
+  ["M6", 5.948, 34.377],
+  ["M6", 11.348, 34.377],
+  ["M6", 16.748, 34.377],
+  ["M6", 22.148, 34.377],
+  ["M6", 27.548, 34.377],
+  ["M6", 32.948, 34.377],
+  ["M6", 38.348, 34.377],
+  ["M6", 43.748, 34.377],
+  ["M6", 49.148, 34.377],
+  ["M6", 54.548, 34.377],
+  ["M6", 59.948, 34.377],
+  ["M6", 65.348, 34.377],
+  ["M6", 70.748, 34.377],
+  ["M6", 76.148, 34.377],
+  ["M6", 81.548, 34.377],
+  ["M6", 86.948, 34.377],
+  ["M6", 92.348, 34.377],
+  ["M6", 97.748, 34.377],
+  ["M6", 103.148, 34.377],
+  ["M6", 108.548, 34.377],
+  ["M6", 113.948, 34.377],
+  ["M6", 119.348, 34.377],
+  ["M6", 5.948, 28.977],
+  ["M6", 11.348, 28.977],
+  ["M6", 16.748, 28.977],
+  ["M6", 22.148, 28.977],
+  ["M6", 27.548, 28.977],
+  ["M6", 32.948, 28.977],
+  ["M6", 38.348, 28.977],
+  ["M6", 43.748, 28.977],
+  ["M6", 49.148, 28.977],
+  ["M6", 54.548, 28.977],
+  ["M6", 59.948, 28.977],
+  ["M6", 65.348, 28.977],
+  ["M6", 70.748, 28.977],
+  ["M6", 76.148, 28.977],
+  ["M6", 81.548, 28.977],
+  ["M6", 86.948, 28.977],
+  ["M6", 92.348, 28.977],
+  ["M6", 97.748, 28.977],
+  ["M6", 103.148, 28.977],
+  ["M6", 108.548, 28.977],
+  ["M6", 113.948, 28.977],
+  ["M6", 119.348, 28.977],
+  ["M6", 5.948, 23.577],
+  ["M6", 11.348, 23.577],
+  ["M6", 16.748, 23.577],
+  ["M6", 22.148, 23.577],
+  ["M6", 27.548, 23.577],
+  ["M6", 32.948, 23.577],
+  ["M6", 38.348, 23.577],
+  ["M6", 43.748, 23.577],
+  ["M6", 49.148, 23.577],
+  ["M6", 54.548, 23.577],
+  ["M6", 59.948, 23.577],
+  ["M6", 65.348, 23.577],
+  ["M6", 70.748, 23.577],
+  ["M6", 76.148, 23.577],
+  ["M6", 81.548, 23.577],
+  ["M6", 86.948, 23.577],
+  ["M6", 92.348, 23.577],
+  ["M6", 97.748, 23.577],
+  ["M6", 103.148, 23.577],
+  ["M6", 108.548, 23.577],
+  ["M6", 113.948, 23.577],
+  ["M6", 119.348, 23.577],
+  ["M6", 5.948, 18.177],
+  ["M6", 11.348, 18.177],
+  ["M6", 16.748, 18.177],
+  ["M6", 22.148, 18.177],
+  ["M6", 27.548, 18.177],
+  ["M6", 32.948, 18.177],
+  ["M6", 38.348, 18.177],
+  ["M6", 43.748, 18.177],
+  ["M6", 49.148, 18.177],
+  ["M6", 54.548, 18.177],
+  ["M6", 59.948, 18.177],
+  ["M6", 65.348, 18.177],
+  ["M6", 70.748, 18.177],
+  ["M6", 76.148, 18.177],
+  ["M6", 81.548, 18.177],
+  ["M6", 86.948, 18.177],
+  ["M6", 92.348, 18.177],
+  ["M6", 97.748, 18.177],
+  ["M6", 103.148, 18.177],
+  ["M6", 108.548, 18.177],
+  ["M6", 113.948, 18.177],
+  ["M6", 119.348, 18.177],
+  ["M6", 5.948, 12.777],
+  ["M6", 11.348, 12.777],
+  ["M6", 16.748, 12.777],
+  ["M6", 22.148, 12.777],
+  ["M6", 27.548, 12.777],
+  ["M6", 32.948, 12.777],
+  ["M6", 38.348, 12.777],
+  ["M6", 43.748, 12.777],
+  ["M6", 49.148, 12.777],
+  ["M6", 54.548, 12.777],
+  ["M6", 59.948, 12.777],
+  ["M6", 65.348, 12.777],
+  ["M6", 70.748, 12.777],
+  ["M6", 76.148, 12.777],
+  ["M6", 81.548, 12.777],
+  ["M6", 86.948, 12.777],
+  ["M6", 92.348, 12.777],
+  ["M6", 97.748, 12.777],
+  ["M6", 103.148, 12.777],
+  ["M6", 108.548, 12.777],
+  ["M6", 113.948, 12.777],
+  ["M6", 119.348, 12.777],
+  ["M6", 5.948, 7.377],
+  ["M6", 11.348, 7.377],
+  ["M6", 16.748, 7.377],
+  ["M6", 22.148, 7.377],
+  ["M6", 27.548, 7.377],
+  ["M6", 32.948, 7.377],
+  ["M6", 38.348, 7.377],
+  ["M6", 43.748, 7.377],
+  ["M6", 49.148, 7.377],
+  ["M6", 54.548, 7.377],
+  ["M6", 59.948, 7.377],
+  ["M6", 65.348, 7.377],
+  ["M6", 70.748, 7.377],
+  ["M6", 76.148, 7.377],
+  ["M6", 81.548, 7.377],
+  ["M6", 86.948, 7.377],
+  ["M6", 92.348, 7.377],
+  ["M6", 97.748, 7.377],
+  ["M6", 103.148, 7.377],
+  ["M6", 108.548, 7.377],
+  ["M6", 113.948, 7.377],
+  ["M6", 119.348, 7.377],
+  ["M6", 5.948, 1.977],
+  ["M6", 11.348, 1.977],
+  ["M6", 16.748, 1.977],
+  ["M6", 22.148, 1.977],
+  ["M6", 27.548, 1.977],
+  ["M6", 32.948, 1.977],
+  ["M6", 38.348, 1.977],
+  ["M6", 43.748, 1.977],
+  ["M6", 49.148, 1.977],
+  ["M6", 54.548, 1.977],
+  ["M6", 59.948, 1.977],
+  ["M6", 65.348, 1.977],
+  ["M6", 70.748, 1.977],
+  ["M6", 76.148, 1.977],
+  ["M6", 81.548, 1.977],
+  ["M6", 86.948, 1.977],
+  ["M6", 92.348, 1.977],
+  ["M6", 97.748, 1.977],
+  ["M6", 103.148, 1.977],
+  ["M6", 108.548, 1.977],
+  ["M6", 113.948, 1.977],
+  ["M6", 119.348, 1.977],
 ]
 sources.VSS = [
-  ["M6", 1.524, 114.993],
-  ["M6", 12.324, 114.993],
-  ["M6", 23.124, 114.993],
-  ["M6", 33.924, 114.993],
-  ["M6", 44.724, 114.993],
-  ["M6", 55.524, 114.993],
-  ["M6", 66.324, 114.993],
-  ["M6", 77.124, 114.993],
-  ["M6", 87.924, 114.993],
-  ["M6", 98.724, 114.993],
-  ["M6", 109.524, 114.993],
-  ["M6", 120.324, 114.993],
-  ["M6", 1.524, 109.593],
-  ["M6", 12.324, 109.593],
-  ["M6", 23.124, 109.593],
-  ["M6", 33.924, 109.593],
-  ["M6", 44.724, 109.593],
-  ["M6", 55.524, 109.593],
-  ["M6", 66.324, 109.593],
-  ["M6", 77.124, 109.593],
-  ["M6", 87.924, 109.593],
-  ["M6", 98.724, 109.593],
-  ["M6", 109.524, 109.593],
-  ["M6", 120.324, 109.593],
-  ["M6", 1.524, 104.193],
-  ["M6", 12.324, 104.193],
-  ["M6", 23.124, 104.193],
-  ["M6", 33.924, 104.193],
-  ["M6", 44.724, 104.193],
-  ["M6", 55.524, 104.193],
-  ["M6", 66.324, 104.193],
-  ["M6", 77.124, 104.193],
-  ["M6", 87.924, 104.193],
-  ["M6", 98.724, 104.193],
-  ["M6", 109.524, 104.193],
-  ["M6", 120.324, 104.193],
-  ["M6", 1.524, 98.793],
-  ["M6", 12.324, 98.793],
-  ["M6", 23.124, 98.793],
-  ["M6", 33.924, 98.793],
-  ["M6", 44.724, 98.793],
-  ["M6", 55.524, 98.793],
-  ["M6", 66.324, 98.793],
-  ["M6", 77.124, 98.793],
-  ["M6", 87.924, 98.793],
-  ["M6", 98.724, 98.793],
-  ["M6", 109.524, 98.793],
-  ["M6", 120.324, 98.793],
-  ["M6", 1.524, 93.393],
-  ["M6", 12.324, 93.393],
-  ["M6", 23.124, 93.393],
-  ["M6", 33.924, 93.393],
-  ["M6", 44.724, 93.393],
-  ["M6", 55.524, 93.393],
-  ["M6", 66.324, 93.393],
-  ["M6", 77.124, 93.393],
-  ["M6", 87.924, 93.393],
-  ["M6", 98.724, 93.393],
-  ["M6", 109.524, 93.393],
-  ["M6", 120.324, 93.393],
-  ["M6", 1.524, 87.993],
-  ["M6", 12.324, 87.993],
-  ["M6", 23.124, 87.993],
-  ["M6", 33.924, 87.993],
-  ["M6", 44.724, 87.993],
-  ["M6", 55.524, 87.993],
-  ["M6", 66.324, 87.993],
-  ["M6", 77.124, 87.993],
-  ["M6", 87.924, 87.993],
-  ["M6", 98.724, 87.993],
-  ["M6", 109.524, 87.993],
-  ["M6", 120.324, 87.993],
-  ["M6", 1.524, 82.593],
-  ["M6", 12.324, 82.593],
-  ["M6", 23.124, 82.593],
-  ["M6", 33.924, 82.593],
-  ["M6", 44.724, 82.593],
-  ["M6", 55.524, 82.593],
-  ["M6", 66.324, 82.593],
-  ["M6", 77.124, 82.593],
-  ["M6", 87.924, 82.593],
-  ["M6", 98.724, 82.593],
-  ["M6", 109.524, 82.593],
-  ["M6", 120.324, 82.593],
-  ["M6", 1.524, 77.193],
-  ["M6", 12.324, 77.193],
-  ["M6", 23.124, 77.193],
-  ["M6", 33.924, 77.193],
-  ["M6", 44.724, 77.193],
-  ["M6", 55.524, 77.193],
-  ["M6", 66.324, 77.193],
-  ["M6", 77.124, 77.193],
-  ["M6", 87.924, 77.193],
-  ["M6", 98.724, 77.193],
-  ["M6", 109.524, 77.193],
-  ["M6", 120.324, 77.193],
-  ["M6", 1.524, 71.793],
-  ["M6", 12.324, 71.793],
-  ["M6", 23.124, 71.793],
-  ["M6", 33.924, 71.793],
-  ["M6", 44.724, 71.793],
-  ["M6", 55.524, 71.793],
-  ["M6", 66.324, 71.793],
-  ["M6", 77.124, 71.793],
-  ["M6", 87.924, 71.793],
-  ["M6", 98.724, 71.793],
-  ["M6", 109.524, 71.793],
-  ["M6", 120.324, 71.793],
-  ["M6", 1.524, 66.393],
-  ["M6", 12.324, 66.393],
-  ["M6", 23.124, 66.393],
-  ["M6", 33.924, 66.393],
-  ["M6", 44.724, 66.393],
-  ["M6", 55.524, 66.393],
-  ["M6", 66.324, 66.393],
-  ["M6", 77.124, 66.393],
-  ["M6", 87.924, 66.393],
-  ["M6", 98.724, 66.393],
-  ["M6", 109.524, 66.393],
-  ["M6", 120.324, 66.393],
-  ["M6", 1.524, 60.993],
-  ["M6", 12.324, 60.993],
-  ["M6", 23.124, 60.993],
-  ["M6", 33.924, 60.993],
-  ["M6", 44.724, 60.993],
-  ["M6", 55.524, 60.993],
-  ["M6", 66.324, 60.993],
-  ["M6", 77.124, 60.993],
-  ["M6", 87.924, 60.993],
-  ["M6", 98.724, 60.993],
-  ["M6", 109.524, 60.993],
-  ["M6", 120.324, 60.993],
-  ["M6", 1.524, 55.593],
-  ["M6", 12.324, 55.593],
-  ["M6", 23.124, 55.593],
-  ["M6", 33.924, 55.593],
-  ["M6", 44.724, 55.593],
-  ["M6", 55.524, 55.593],
-  ["M6", 66.324, 55.593],
-  ["M6", 77.124, 55.593],
-  ["M6", 87.924, 55.593],
-  ["M6", 98.724, 55.593],
-  ["M6", 109.524, 55.593],
-  ["M6", 120.324, 55.593],
-  ["M6", 1.524, 50.193],
-  ["M6", 12.324, 50.193],
-  ["M6", 23.124, 50.193],
-  ["M6", 33.924, 50.193],
-  ["M6", 44.724, 50.193],
-  ["M6", 55.524, 50.193],
-  ["M6", 66.324, 50.193],
-  ["M6", 77.124, 50.193],
-  ["M6", 87.924, 50.193],
-  ["M6", 98.724, 50.193],
-  ["M6", 109.524, 50.193],
-  ["M6", 120.324, 50.193],
-  ["M6", 1.524, 44.793],
-  ["M6", 12.324, 44.793],
-  ["M6", 23.124, 44.793],
-  ["M6", 33.924, 44.793],
-  ["M6", 44.724, 44.793],
-  ["M6", 55.524, 44.793],
-  ["M6", 66.324, 44.793],
-  ["M6", 77.124, 44.793],
-  ["M6", 87.924, 44.793],
-  ["M6", 98.724, 44.793],
-  ["M6", 109.524, 44.793],
-  ["M6", 120.324, 44.793],
-  ["M6", 1.524, 39.393],
-  ["M6", 12.324, 39.393],
-  ["M6", 23.124, 39.393],
-  ["M6", 33.924, 39.393],
-  ["M6", 44.724, 39.393],
-  ["M6", 55.524, 39.393],
-  ["M6", 66.324, 39.393],
-  ["M6", 77.124, 39.393],
-  ["M6", 87.924, 39.393],
-  ["M6", 98.724, 39.393],
-  ["M6", 109.524, 39.393],
-  ["M6", 120.324, 39.393],
-  ["M6", 1.524, 33.993],
-  ["M6", 12.324, 33.993],
-  ["M6", 23.124, 33.993],
-  ["M6", 33.924, 33.993],
-  ["M6", 44.724, 33.993],
-  ["M6", 55.524, 33.993],
-  ["M6", 66.324, 33.993],
-  ["M6", 77.124, 33.993],
-  ["M6", 87.924, 33.993],
-  ["M6", 98.724, 33.993],
-  ["M6", 109.524, 33.993],
-  ["M6", 120.324, 33.993],
-  ["M6", 1.524, 28.593],
-  ["M6", 12.324, 28.593],
-  ["M6", 23.124, 28.593],
-  ["M6", 33.924, 28.593],
-  ["M6", 44.724, 28.593],
-  ["M6", 55.524, 28.593],
-  ["M6", 66.324, 28.593],
-  ["M6", 77.124, 28.593],
-  ["M6", 87.924, 28.593],
-  ["M6", 98.724, 28.593],
-  ["M6", 109.524, 28.593],
-  ["M6", 120.324, 28.593],
-  ["M6", 1.524, 23.193],
-  ["M6", 12.324, 23.193],
-  ["M6", 23.124, 23.193],
-  ["M6", 33.924, 23.193],
-  ["M6", 44.724, 23.193],
-  ["M6", 55.524, 23.193],
-  ["M6", 66.324, 23.193],
-  ["M6", 77.124, 23.193],
-  ["M6", 87.924, 23.193],
-  ["M6", 98.724, 23.193],
-  ["M6", 109.524, 23.193],
-  ["M6", 120.324, 23.193],
-  ["M6", 1.524, 17.793],
-  ["M6", 12.324, 17.793],
-  ["M6", 23.124, 17.793],
-  ["M6", 33.924, 17.793],
-  ["M6", 44.724, 17.793],
-  ["M6", 55.524, 17.793],
-  ["M6", 66.324, 17.793],
-  ["M6", 77.124, 17.793],
-  ["M6", 87.924, 17.793],
-  ["M6", 98.724, 17.793],
-  ["M6", 109.524, 17.793],
-  ["M6", 120.324, 17.793],
-  ["M6", 1.524, 12.393],
-  ["M6", 12.324, 12.393],
-  ["M6", 23.124, 12.393],
-  ["M6", 33.924, 12.393],
-  ["M6", 44.724, 12.393],
-  ["M6", 55.524, 12.393],
-  ["M6", 66.324, 12.393],
-  ["M6", 77.124, 12.393],
-  ["M6", 87.924, 12.393],
-  ["M6", 98.724, 12.393],
-  ["M6", 109.524, 12.393],
-  ["M6", 120.324, 12.393],
-  ["M6", 1.524, 6.993],
-  ["M6", 12.324, 6.993],
-  ["M6", 23.124, 6.993],
-  ["M6", 33.924, 6.993],
-  ["M6", 44.724, 6.993],
-  ["M6", 55.524, 6.993],
-  ["M6", 66.324, 6.993],
-  ["M6", 77.124, 6.993],
-  ["M6", 87.924, 6.993],
-  ["M6", 98.724, 6.993],
-  ["M6", 109.524, 6.993],
-  ["M6", 120.324, 6.993],
-  ["M6", 1.524, 1.593],
-  ["M6", 12.324, 1.593],
-  ["M6", 23.124, 1.593],
-  ["M6", 33.924, 1.593],
-  ["M6", 44.724, 1.593],
-  ["M6", 55.524, 1.593],
-  ["M6", 66.324, 1.593],
-  ["M6", 77.124, 1.593],
-  ["M6", 87.924, 1.593],
-  ["M6", 98.724, 1.593],
-  ["M6", 109.524, 1.593],
-  ["M6", 120.324, 1.593]
+  ["M6", 5.004, 114.993],
+  ["M6", 10.404, 114.993],
+  ["M6", 15.804, 114.993],
+  ["M6", 21.204, 114.993],
+  ["M6", 26.604, 114.993],
+  ["M6", 32.004, 114.993],
+  ["M6", 37.404, 114.993],
+  ["M6", 42.804, 114.993],
+  ["M6", 48.204, 114.993],
+  ["M6", 53.604, 114.993],
+  ["M6", 59.004, 114.993],
+  ["M6", 64.404, 114.993],
+  ["M6", 69.804, 114.993],
+  ["M6", 75.204, 114.993],
+  ["M6", 80.604, 114.993],
+  ["M6", 86.004, 114.993],
+  ["M6", 91.404, 114.993],
+  ["M6", 96.804, 114.993],
+  ["M6", 102.204, 114.993],
+  ["M6", 107.604, 114.993],
+  ["M6", 113.004, 114.993],
+  ["M6", 118.404, 114.993],
+  ["M6", 5.004, 109.593],
+  ["M6", 10.404, 109.593],
+  ["M6", 15.804, 109.593],
+  ["M6", 21.204, 109.593],
+  ["M6", 26.604, 109.593],
+  ["M6", 32.004, 109.593],
+  ["M6", 37.404, 109.593],
+  ["M6", 42.804, 109.593],
+  ["M6", 48.204, 109.593],
+  ["M6", 53.604, 109.593],
+  ["M6", 59.004, 109.593],
+  ["M6", 64.404, 109.593],
+  ["M6", 69.804, 109.593],
+  ["M6", 75.204, 109.593],
+  ["M6", 80.604, 109.593],
+  ["M6", 86.004, 109.593],
+  ["M6", 91.404, 109.593],
+  ["M6", 96.804, 109.593],
+  ["M6", 102.204, 109.593],
+  ["M6", 107.604, 109.593],
+  ["M6", 113.004, 109.593],
+  ["M6", 118.404, 109.593],
+  ["M6", 5.004, 104.193],
+  ["M6", 10.404, 104.193],
+  ["M6", 15.804, 104.193],
+  ["M6", 21.204, 104.193],
+  ["M6", 26.604, 104.193],
+  ["M6", 32.004, 104.193],
+  ["M6", 37.404, 104.193],
+  ["M6", 42.804, 104.193],
+  ["M6", 48.204, 104.193],
+  ["M6", 53.604, 104.193],
+  ["M6", 59.004, 104.193],
+  ["M6", 64.404, 104.193],
+  ["M6", 69.804, 104.193],
+  ["M6", 75.204, 104.193],
+  ["M6", 80.604, 104.193],
+  ["M6", 86.004, 104.193],
+  ["M6", 91.404, 104.193],
+  ["M6", 96.804, 104.193],
+  ["M6", 102.204, 104.193],
+  ["M6", 107.604, 104.193],
+  ["M6", 113.004, 104.193],
+  ["M6", 118.404, 104.193],
+  ["M6", 5.004, 98.793],
+  ["M6", 10.404, 98.793],
+  ["M6", 15.804, 98.793],
+  ["M6", 21.204, 98.793],
+  ["M6", 26.604, 98.793],
+  ["M6", 32.004, 98.793],
+  ["M6", 37.404, 98.793],
+  ["M6", 42.804, 98.793],
+  ["M6", 48.204, 98.793],
+  ["M6", 53.604, 98.793],
+  ["M6", 59.004, 98.793],
+  ["M6", 64.404, 98.793],
+  ["M6", 69.804, 98.793],
+  ["M6", 75.204, 98.793],
+  ["M6", 80.604, 98.793],
+  ["M6", 86.004, 98.793],
+  ["M6", 91.404, 98.793],
+  ["M6", 96.804, 98.793],
+  ["M6", 102.204, 98.793],
+  ["M6", 107.604, 98.793],
+  ["M6", 113.004, 98.793],
+  ["M6", 118.404, 98.793],
+  ["M6", 5.004, 93.393],
+  ["M6", 10.404, 93.393],
+  ["M6", 15.804, 93.393],
+  ["M6", 21.204, 93.393],
+  ["M6", 26.604, 93.393],
+  ["M6", 32.004, 93.393],
+  ["M6", 37.404, 93.393],
+  ["M6", 42.804, 93.393],
+  ["M6", 48.204, 93.393],
+  ["M6", 53.604, 93.393],
+  ["M6", 59.004, 93.393],
+  ["M6", 64.404, 93.393],
+  ["M6", 69.804, 93.393],
+  ["M6", 75.204, 93.393],
+  ["M6", 80.604, 93.393],
+  ["M6", 86.004, 93.393],
+  ["M6", 91.404, 93.393],
+  ["M6", 96.804, 93.393],
+  ["M6", 102.204, 93.393],
+  ["M6", 107.604, 93.393],
+  ["M6", 113.004, 93.393],
+  ["M6", 118.404, 93.393],
+  ["M6", 5.004, 87.993],
+  ["M6", 10.404, 87.993],
+  ["M6", 15.804, 87.993],
+  ["M6", 21.204, 87.993],
+  ["M6", 26.604, 87.993],
+  ["M6", 32.004, 87.993],
+  ["M6", 37.404, 87.993],
+  ["M6", 42.804, 87.993],
+  ["M6", 48.204, 87.993],
+  ["M6", 53.604, 87.993],
+  ["M6", 59.004, 87.993],
+  ["M6", 64.404, 87.993],
+  ["M6", 69.804, 87.993],
+  ["M6", 75.204, 87.993],
+  ["M6", 80.604, 87.993],
+  ["M6", 86.004, 87.993],
+  ["M6", 91.404, 87.993],
+  ["M6", 96.804, 87.993],
+  ["M6", 102.204, 87.993],
+  ["M6", 107.604, 87.993],
+  ["M6", 113.004, 87.993],
+  ["M6", 118.404, 87.993],
+  ["M6", 5.004, 82.593],
+  ["M6", 10.404, 82.593],
+  ["M6", 15.804, 82.593],
+  ["M6", 21.204, 82.593],
+  ["M6", 26.604, 82.593],
+  ["M6", 32.004, 82.593],
+  ["M6", 37.404, 82.593],
+  ["M6", 42.804, 82.593],
+  ["M6", 48.204, 82.593],
+  ["M6", 53.604, 82.593],
+  ["M6", 59.004, 82.593],
+  ["M6", 64.404, 82.593],
+  ["M6", 69.804, 82.593],
+  ["M6", 75.204, 82.593],
+  ["M6", 80.604, 82.593],
+  ["M6", 86.004, 82.593],
+  ["M6", 91.404, 82.593],
+  ["M6", 96.804, 82.593],
+  ["M6", 102.204, 82.593],
+  ["M6", 107.604, 82.593],
+  ["M6", 113.004, 82.593],
+  ["M6", 118.404, 82.593],
+  ["M6", 5.004, 77.193],
+  ["M6", 10.404, 77.193],
+  ["M6", 15.804, 77.193],
+  ["M6", 21.204, 77.193],
+  ["M6", 26.604, 77.193],
+  ["M6", 32.004, 77.193],
+  ["M6", 37.404, 77.193],
+  ["M6", 42.804, 77.193],
+  ["M6", 48.204, 77.193],
+  ["M6", 53.604, 77.193],
+  ["M6", 59.004, 77.193],
+  ["M6", 64.404, 77.193],
+  ["M6", 69.804, 77.193],
+  ["M6", 75.204, 77.193],
+  ["M6", 80.604, 77.193],
+  ["M6", 86.004, 77.193],
+  ["M6", 91.404, 77.193],
+  ["M6", 96.804, 77.193],
+  ["M6", 102.204, 77.193],
+  ["M6", 107.604, 77.193],
+  ["M6", 113.004, 77.193],
+  ["M6", 118.404, 77.193],
+  ["M6", 5.004, 71.793],
+  ["M6", 10.404, 71.793],
+  ["M6", 15.804, 71.793],
+  ["M6", 21.204, 71.793],
+  ["M6", 26.604, 71.793],
+  ["M6", 32.004, 71.793],
+  ["M6", 37.404, 71.793],
+  ["M6", 42.804, 71.793],
+  ["M6", 48.204, 71.793],
+  ["M6", 53.604, 71.793],
+  ["M6", 59.004, 71.793],
+  ["M6", 64.404, 71.793],
+  ["M6", 69.804, 71.793],
+  ["M6", 75.204, 71.793],
+  ["M6", 80.604, 71.793],
+  ["M6", 86.004, 71.793],
+  ["M6", 91.404, 71.793],
+  ["M6", 96.804, 71.793],
+  ["M6", 102.204, 71.793],
+  ["M6", 107.604, 71.793],
+  ["M6", 113.004, 71.793],
+  ["M6", 118.404, 71.793],
+  ["M6", 5.004, 66.393],
+  ["M6", 10.404, 66.393],
+  ["M6", 15.804, 66.393],
+  ["M6", 21.204, 66.393],
+  ["M6", 26.604, 66.393],
+  ["M6", 32.004, 66.393],
+  ["M6", 37.404, 66.393],
+  ["M6", 42.804, 66.393],
+  ["M6", 48.204, 66.393],
+  ["M6", 53.604, 66.393],
+  ["M6", 59.004, 66.393],
+  ["M6", 64.404, 66.393],
+  ["M6", 69.804, 66.393],
+  ["M6", 75.204, 66.393],
+  ["M6", 80.604, 66.393],
+  ["M6", 86.004, 66.393],
+  ["M6", 91.404, 66.393],
+  ["M6", 96.804, 66.393],
+  ["M6", 102.204, 66.393],
+  ["M6", 107.604, 66.393],
+  ["M6", 113.004, 66.393],
+  ["M6", 118.404, 66.393],
+  ["M6", 5.004, 60.993],
+  ["M6", 10.404, 60.993],
+  ["M6", 15.804, 60.993],
+  ["M6", 21.204, 60.993],
+  ["M6", 26.604, 60.993],
+  ["M6", 32.004, 60.993],
+  ["M6", 37.404, 60.993],
+  ["M6", 42.804, 60.993],
+  ["M6", 48.204, 60.993],
+  ["M6", 53.604, 60.993],
+  ["M6", 59.004, 60.993],
+  ["M6", 64.404, 60.993],
+  ["M6", 69.804, 60.993],
+  ["M6", 75.204, 60.993],
+  ["M6", 80.604, 60.993],
+  ["M6", 86.004, 60.993],
+  ["M6", 91.404, 60.993],
+  ["M6", 96.804, 60.993],
+  ["M6", 102.204, 60.993],
+  ["M6", 107.604, 60.993],
+  ["M6", 113.004, 60.993],
+  ["M6", 118.404, 60.993],
+  ["M6", 5.004, 55.593],
+  ["M6", 10.404, 55.593],
+  ["M6", 15.804, 55.593],
+  ["M6", 21.204, 55.593],
+  ["M6", 26.604, 55.593],
+  ["M6", 32.004, 55.593],
+  ["M6", 37.404, 55.593],
+  ["M6", 42.804, 55.593],
+  ["M6", 48.204, 55.593],
+  ["M6", 53.604, 55.593],
+  ["M6", 59.004, 55.593],
+  ["M6", 64.404, 55.593],
+  ["M6", 69.804, 55.593],
+  ["M6", 75.204, 55.593],
+  ["M6", 80.604, 55.593],
+  ["M6", 86.004, 55.593],
+  ["M6", 91.404, 55.593],
+  ["M6", 96.804, 55.593],
+  ["M6", 102.204, 55.593],
+  ["M6", 107.604, 55.593],
+  ["M6", 113.004, 55.593],
+  ["M6", 118.404, 55.593],
+  ["M6", 5.004, 50.193],
+  ["M6", 10.404, 50.193],
+  ["M6", 15.804, 50.193],
+  ["M6", 21.204, 50.193],
+  ["M6", 26.604, 50.193],
+  ["M6", 32.004, 50.193],
+  ["M6", 37.404, 50.193],
+  ["M6", 42.804, 50.193],
+  ["M6", 48.204, 50.193],
+  ["M6", 53.604, 50.193],
+  ["M6", 59.004, 50.193],
+  ["M6", 64.404, 50.193],
+  ["M6", 69.804, 50.193],
+  ["M6", 75.204, 50.193],
+  ["M6", 80.604, 50.193],
+  ["M6", 86.004, 50.193],
+  ["M6", 91.404, 50.193],
+  ["M6", 96.804, 50.193],
+  ["M6", 102.204, 50.193],
+  ["M6", 107.604, 50.193],
+  ["M6", 113.004, 50.193],
+  ["M6", 118.404, 50.193],
+  ["M6", 5.004, 44.793],
+  ["M6", 10.404, 44.793],
+  ["M6", 15.804, 44.793],
+  ["M6", 21.204, 44.793],
+  ["M6", 26.604, 44.793],
+  ["M6", 32.004, 44.793],
+  ["M6", 37.404, 44.793],
+  ["M6", 42.804, 44.793],
+  ["M6", 48.204, 44.793],
+  ["M6", 53.604, 44.793],
+  ["M6", 59.004, 44.793],
+  ["M6", 64.404, 44.793],
+  ["M6", 69.804, 44.793],
+  ["M6", 75.204, 44.793],
+  ["M6", 80.604, 44.793],
+  ["M6", 86.004, 44.793],
+  ["M6", 91.404, 44.793],
+  ["M6", 96.804, 44.793],
+  ["M6", 102.204, 44.793],
+  ["M6", 107.604, 44.793],
+  ["M6", 113.004, 44.793],
+  ["M6", 118.404, 44.793],
+  ["M6", 5.004, 39.393],
+  ["M6", 10.404, 39.393],
+  ["M6", 15.804, 39.393],
+  ["M6", 21.204, 39.393],
+  ["M6", 26.604, 39.393],
+  ["M6", 32.004, 39.393],
+  ["M6", 37.404, 39.393],
+  ["M6", 42.804, 39.393],
+  ["M6", 48.204, 39.393],
+  ["M6", 53.604, 39.393],
+  ["M6", 59.004, 39.393],
+  ["M6", 64.404, 39.393],
+  ["M6", 69.804, 39.393],
+  ["M6", 75.204, 39.393],
+  ["M6", 80.604, 39.393],
+  ["M6", 86.004, 39.393],
+  ["M6", 91.404, 39.393],
+  ["M6", 96.804, 39.393],
+  ["M6", 102.204, 39.393],
+  ["M6", 107.604, 39.393],
+  ["M6", 113.004, 39.393],
+  ["M6", 118.404, 39.393],
+  ["M6", 5.004, 33.993],
+  ["M6", 10.404, 33.993],
+  ["M6", 15.804, 33.993],
+  ["M6", 21.204, 33.993],
+  ["M6", 26.604, 33.993],
+  ["M6", 32.004, 33.993],
+  ["M6", 37.404, 33.993],
+  ["M6", 42.804, 33.993],
+  ["M6", 48.204, 33.993],
+  ["M6", 53.604, 33.993],
+  ["M6", 59.004, 33.993],
+  ["M6", 64.404, 33.993],
+  ["M6", 69.804, 33.993],
+  ["M6", 75.204, 33.993],
+  ["M6", 80.604, 33.993],
+  ["M6", 86.004, 33.993],
+  ["M6", 91.404, 33.993],
+  ["M6", 96.804, 33.993],
+  ["M6", 102.204, 33.993],
+  ["M6", 107.604, 33.993],
+  ["M6", 113.004, 33.993],
+  ["M6", 118.404, 33.993],
+  ["M6", 5.004, 28.593],
+  ["M6", 10.404, 28.593],
+  ["M6", 15.804, 28.593],
+  ["M6", 21.204, 28.593],
+  ["M6", 26.604, 28.593],
+  ["M6", 32.004, 28.593],
+  ["M6", 37.404, 28.593],
+  ["M6", 42.804, 28.593],
+  ["M6", 48.204, 28.593],
+  ["M6", 53.604, 28.593],
+  ["M6", 59.004, 28.593],
+  ["M6", 64.404, 28.593],
+  ["M6", 69.804, 28.593],
+  ["M6", 75.204, 28.593],
+  ["M6", 80.604, 28.593],
+  ["M6", 86.004, 28.593],
+  ["M6", 91.404, 28.593],
+  ["M6", 96.804, 28.593],
+  ["M6", 102.204, 28.593],
+  ["M6", 107.604, 28.593],
+  ["M6", 113.004, 28.593],
+  ["M6", 118.404, 28.593],
+  ["M6", 5.004, 23.193],
+  ["M6", 10.404, 23.193],
+  ["M6", 15.804, 23.193],
+  ["M6", 21.204, 23.193],
+  ["M6", 26.604, 23.193],
+  ["M6", 32.004, 23.193],
+  ["M6", 37.404, 23.193],
+  ["M6", 42.804, 23.193],
+  ["M6", 48.204, 23.193],
+  ["M6", 53.604, 23.193],
+  ["M6", 59.004, 23.193],
+  ["M6", 64.404, 23.193],
+  ["M6", 69.804, 23.193],
+  ["M6", 75.204, 23.193],
+  ["M6", 80.604, 23.193],
+  ["M6", 86.004, 23.193],
+  ["M6", 91.404, 23.193],
+  ["M6", 96.804, 23.193],
+  ["M6", 102.204, 23.193],
+  ["M6", 107.604, 23.193],
+  ["M6", 113.004, 23.193],
+  ["M6", 118.404, 23.193],
+  ["M6", 5.004, 17.793],
+  ["M6", 10.404, 17.793],
+  ["M6", 15.804, 17.793],
+  ["M6", 21.204, 17.793],
+  ["M6", 26.604, 17.793],
+  ["M6", 32.004, 17.793],
+  ["M6", 37.404, 17.793],
+  ["M6", 42.804, 17.793],
+  ["M6", 48.204, 17.793],
+  ["M6", 53.604, 17.793],
+  ["M6", 59.004, 17.793],
+  ["M6", 64.404, 17.793],
+  ["M6", 69.804, 17.793],
+  ["M6", 75.204, 17.793],
+  ["M6", 80.604, 17.793],
+  ["M6", 86.004, 17.793],
+  ["M6", 91.404, 17.793],
+  ["M6", 96.804, 17.793],
+  ["M6", 102.204, 17.793],
+  ["M6", 107.604, 17.793],
+  ["M6", 113.004, 17.793],
+  ["M6", 118.404, 17.793],
+  ["M6", 5.004, 12.393],
+  ["M6", 10.404, 12.393],
+  ["M6", 15.804, 12.393],
+  ["M6", 21.204, 12.393],
+  ["M6", 26.604, 12.393],
+  ["M6", 32.004, 12.393],
+  ["M6", 37.404, 12.393],
+  ["M6", 42.804, 12.393],
+  ["M6", 48.204, 12.393],
+  ["M6", 53.604, 12.393],
+  ["M6", 59.004, 12.393],
+  ["M6", 64.404, 12.393],
+  ["M6", 69.804, 12.393],
+  ["M6", 75.204, 12.393],
+  ["M6", 80.604, 12.393],
+  ["M6", 86.004, 12.393],
+  ["M6", 91.404, 12.393],
+  ["M6", 96.804, 12.393],
+  ["M6", 102.204, 12.393],
+  ["M6", 107.604, 12.393],
+  ["M6", 113.004, 12.393],
+  ["M6", 118.404, 12.393],
+  ["M6", 5.004, 6.993],
+  ["M6", 10.404, 6.993],
+  ["M6", 15.804, 6.993],
+  ["M6", 21.204, 6.993],
+  ["M6", 26.604, 6.993],
+  ["M6", 32.004, 6.993],
+  ["M6", 37.404, 6.993],
+  ["M6", 42.804, 6.993],
+  ["M6", 48.204, 6.993],
+  ["M6", 53.604, 6.993],
+  ["M6", 59.004, 6.993],
+  ["M6", 64.404, 6.993],
+  ["M6", 69.804, 6.993],
+  ["M6", 75.204, 6.993],
+  ["M6", 80.604, 6.993],
+  ["M6", 86.004, 6.993],
+  ["M6", 91.404, 6.993],
+  ["M6", 96.804, 6.993],
+  ["M6", 102.204, 6.993],
+  ["M6", 107.604, 6.993],
+  ["M6", 113.004, 6.993],
+  ["M6", 118.404, 6.993],
+  ["M6", 5.004, 1.593],
+  ["M6", 10.404, 1.593],
+  ["M6", 15.804, 1.593],
+  ["M6", 21.204, 1.593],
+  ["M6", 26.604, 1.593],
+  ["M6", 32.004, 1.593],
+  ["M6", 37.404, 1.593],
+  ["M6", 42.804, 1.593],
+  ["M6", 48.204, 1.593],
+  ["M6", 53.604, 1.593],
+  ["M6", 59.004, 1.593],
+  ["M6", 64.404, 1.593],
+  ["M6", 69.804, 1.593],
+  ["M6", 75.204, 1.593],
+  ["M6", 80.604, 1.593],
+  ["M6", 86.004, 1.593],
+  ["M6", 91.404, 1.593],
+  ["M6", 96.804, 1.593],
+  ["M6", 102.204, 1.593],
+  ["M6", 107.604, 1.593],
+  ["M6", 113.004, 1.593],
+  ["M6", 118.404, 1.593],
 ]
 
 [[mode]]
