@@ -16,7 +16,8 @@ DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=
 floorplan-dibr: $(DIBR)/floorplan.odb
 place-dibr: $(DIBR)/placed.def
 
-$(DIBR)/floorplan.sha: $(DIBR_NETLIST) FORCE
+# the engine's abstract is built first, so that a clean build reaches the top
+$(DIBR)/floorplan.sha: $(DIBR_NETLIST) $(ENGINE_LEF) $(ENGINE_LIBS) FORCE
 	$(call stamp,$< $(DIBR_SETUP) flow/dibr/floorplan.tcl flow/dibr/pdn.tcl,$(VTS) $(TOOL_VERSIONS))
 
 $(DIBR)/floorplan.odb: $(DIBR)/floorplan.sha
