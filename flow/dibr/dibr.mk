@@ -83,9 +83,9 @@ $(DIBR_FINAL)/dibr.gds: $(DIBR_FINAL)/dibr.sha
 $(DIBR_FINAL)/dibr.def $(DIBR_FINAL)/dibr.v: $(DIBR_FINAL)/dibr.gds
 
 # feed points of the engine's own drop analysis, where the M7 straps cross its M6
-# pins. The columns of engines stand 130.224 um apart, not a multiple of the 5.4 um
+# pins. The columns of engines stand about 130.2 um apart, not a multiple of the 5.4 um
 # strap pitch, so each column meets the straps at its own offset and the script
-# writes the set of one instance: that of u_view3, which gave the largest drop.
+# writes the set of one instance: that of u_view3, which gave the largest drop on VDD.
 # engine-sources rewrites the file from the final DEF as it stands, without the
 # stages before it.
 ENGINE_SOURCES_FROM ?= u_view3
