@@ -40,3 +40,4 @@ dibr_signoff,2026-12-26,8a554fb,dibr,signoff,35.6,0.0,2.4,,0,5065.6,30200,full r
 dibr_rtl_trial,2026-12-26,39a1261,dibr,eco,27.8,0.0,2.4,,0,5117.5,31022,trial RTL (not kept): credit counter selects precomputed counts by in_pop; broadcast register doubled per half; bench and coverage pass
 dibr_rtl_trial,2026-12-26,39a1261,dibr,signoff,34.1,0.0,-7.0,,,5117.5,31022,slack and electrical only: hold FF -7.0 ps on src_data (flow credits clock reconvergence on input-port paths; sign-off does not)
 dibr_rtl_trial,2026-12-26,39a1261,dibr,flat_timing,34.1,0.0,-8.1,,,,,7 engine ports over 520 ps outside (in_pop of the corner engines up to 552.5 ps); not kept
+view_engine_ir,2026-12-26,021b749,view_engine,ir,,,,,,,,power and ir only; fed at the top's M7 crossings over u_view3 (484 VDD and 484 VSS points); VDD 0.358% (2.50 mV) and VSS 0.275% (1.92 mV) (estimate); the 10.8 um feed read 0.373% and 0.299%; other columns' sets within 0.003 points

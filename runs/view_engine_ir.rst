@@ -48,3 +48,60 @@ The same round reshaped the engine. At 34,600 cells the first floorplan, sized f
      - 6.9 (flow)
 
 The drop figures come from sign-off runs of ``power`` and ``ir`` only. They rest on the typical-only SRAM views and the specified macro power, so they are estimates. Setup and hold marked (flow) are the flow's own extracted figures, not sign-off's.
+
+Feed points at the top's strap pitch
+------------------------------------
+
+Up to this run the engine's drop analysis was fed where M7 straps every 10.8 um would cross its M6 supply pins, 242 points on VDD and 264 on VSS. The top's grid sets its M7 straps every 5.4 um (0.544 um wide, 0.4 um from VSS to VDD), so each engine pin is fed twice as often in the layout. The feed points are now taken from the top's final DEF by ``flow/dibr/engine_sources.py``. It intersects the top's M7 straps with the M6 supply pins of the engine's LEF at each of the eight instances, requires an M6-to-M7 via at every crossing, and gives the middle of each crossing in the engine's own coordinates. The north row is placed FS and the south row N, and the two engines of a column give the same points.
+
+The columns stand 130.224, 130.272 and 130.224 um apart, none a multiple of 5.4 um, so each column meets the straps 0.62 to 0.67 um further left than the one before it, and the four columns give four different sets. The engine is signed off once for all eight, so each set was run through sign-off's ``power`` and ``ir`` checks on the engine's final layout, and the configuration now holds the set of u_view3 and u_view7, which gave the largest drop on VDD. On VSS the set of u_view0 reads 0.003 points more. Every set leaves more than 0.24 points of the 0.6% limit.
+
+.. code-block:: text
+
+   pass drop/VDD: 0.35757 % (at most 0.6), 2.5 mV at g_bank_3__u_color_u_macro_clock_buffer (89.748, 32.67)
+   pass drop/VSS: 0.27486 % (at most 0.6), 1.92 mV at _47286_ (89.775, 32.94)
+   note: static, with ideal supplies: VDD at the 484 points of power.sources; VSS at the 484 points of power.sources
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed points
+     - VDD points
+     - VSS points
+     - drop VDD
+     - drop VSS
+     - run
+   * - straps every 10.8 um, over u_view0
+     - 242
+     - 264
+     - 0.373% (2.61 mV)
+     - 0.299% (2.09 mV)
+     - ``build/signoff/view_engine``, full sign-off
+   * - u_view0 and u_view4
+     - 506
+     - 506
+     - 0.357% (2.50 mV)
+     - 0.278% (1.94 mV)
+     - ``build/signoff/ir-view_engine-u_view0``
+   * - u_view1 and u_view5
+     - 506
+     - 506
+     - 0.355% (2.49 mV)
+     - 0.277% (1.94 mV)
+     - ``build/signoff/ir-view_engine-u_view1``
+   * - u_view2 and u_view6
+     - 506
+     - 484
+     - 0.357% (2.50 mV)
+     - 0.277% (1.94 mV)
+     - ``build/signoff/ir-view_engine-u_view2``
+   * - u_view3 and u_view7, signed off
+     - 484
+     - 484
+     - 0.358% (2.50 mV)
+     - 0.275% (1.92 mV)
+     - ``build/signoff/ir-view_engine``
+
+All five runs judged the same engine layout (the DEF that sign-off exports is the same, byte for byte), and the points came from the top's final DEF in the shared build. The u_view3 run used ``signoff/view_engine.toml`` of 021b749, and the other three ran copies of it that differed only in their sources. The engine draws 23.07 mW in each run, 8 mW of it the macros' specified power. The figures rest on the typical-only SRAM views and that specified power, so they are estimates. Only the ``power`` and ``ir`` checks ran, with the checks they need, so no verdict was reached.
+
+The four sets differ by less than 0.003 points on either rail, so the choice of column matters little at this power. The gain over the 10.8 um feed is also small, 0.015 points on VDD and 0.024 on VSS. The worst VDD node is the same SRAM clock buffer in all five runs, which suggests that most of its drop arises below the M6 pins, where the feed points change nothing.
