@@ -86,9 +86,9 @@ The static IR drop limit is 2% of the supply per rail at TT (0.70 V), 1.4% in th
      - 0.70% ``VDD``, 0.78% ``VSS``
      - top sign-off (reshaped top, 3c7dd77)
    * - ``view_engine``
-     - the crossings of the top's M7 straps with the engine's M6 supply pins, taken every 10.8 um (the top's straps stand every 5.4 um)
-     - 0.37%
-     - engine sign-off (55ed60f)
+     - the crossings of the top's M7 straps, every 5.4 um, with the engine's M6 supply pins over u_view3 and u_view7 (the other columns meet the straps at other offsets and read within 0.003 points)
+     - 0.36% ``VDD``, 0.27% ``VSS``
+     - engine power and IR runs (View engine: IR drop and outline, 021b749)
 
 Both figures are estimates. The SRAM macros have typical views only, and their power is the specification's fixed figure (1.2 mW for each ``fakeregfile_128x64`` and 0.8 mW for each ``fakeregfile_64x64``, 8 mW per engine) rather than the views' own. The SRAM arcs are derated by 10% for the same reason, so every timing figure that runs through a macro is an estimate too.
 

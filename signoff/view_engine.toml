@@ -24,9 +24,9 @@ lib = { typical = "$build/kit/fakeregfile_64x64.lib" }
 # The top feeds each supply where its M7 straps (0.544 um every 5.4 um) cross the
 # engine's M6 supply pins. Each column of engines meets the straps at its own offset;
 # these are the crossings over u_view3 and u_view7, whose set gave the largest drop on
-# VDD (runs/view_engine_ir.rst). Written by flow/dibr/engine_sources.py from the top's
-# final DEF and the engine's LEF (make engine-sources), and held to that file by
-# make check-engine-sources.
+# VDD (run record View engine: IR drop and outline). Written by flow/dibr/engine_sources.py
+# from the top's final DEF and the engine's LEF (make engine-sources), and held to that
+# file by make check-engine-sources.
 [power]
 sources.VDD = [
   ["M6", 5.948, 115.377],

@@ -24,7 +24,7 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 | die | about twice as wide as tall | 538.974 x 270.000 um (1.996) | top flow |
 | channels between engines | at most 12 um | 8.05 um | top flow |
 | SLVT cells | at most 32% a level | 0% | synthesis (LVT and RVT only) |
-| static IR drop at TT | 0.6% in each engine, 1.4% in the top | engine 0.37% (estimate); top 0.70% VDD, 0.78% VSS (estimate) | engine and top sign-off |
+| static IR drop at TT | 0.6% in each engine, 1.4% in the top | engine 0.36% VDD, 0.27% VSS (estimate); top 0.70% VDD, 0.78% VSS (estimate) | engine power and IR runs (View engine: IR drop and outline), top sign-off |
 | routing layers | engines M1 to M6, top to M7, power on M8 and M9 | routing checks pass at both levels | sign-off |
 | coverage | 90% of lines and branches | engine 100% and 100%; top 100% and 100% | sign-off, and `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95%; top 96.7% and 100% | sign-off, and `make ci` |
@@ -37,7 +37,7 @@ Known weaknesses, found by the runs and left as they are:
 - 15 engine ports take more than their 520 ps outside budget in flat timing (pending, with figures). A trial that cured 8 of them was not kept; `in_pop` of the corner engines needs a register beside each engine, which costs a spare credit (runs/dibr_reshaped.rst).
 - The layout's timing credits clock reconvergence on paths from input ports, and sign-off does not, so the flow reads hold on those paths up to about 8 ps better than sign-off. The present layout meets it at sign-off (+2.4 ps worst hold), but a changed one may not.
 - Hold margins at sign-off are thin: +3.5 ps in the engine and +2.4 ps at the top, at FF.
-- The engine's IR analysis is fed where the top's M7 straps cross its supply pins, taken every 10.8 um; the top's straps stand every 5.4 um, so the engine's figure is on the safe side.
+- The engine's IR analysis is fed where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The columns stand about 130.2 um apart, not a multiple of the 5.4 um strap pitch, so each meets the straps at another offset. The other columns' points read within 0.003 points of the figure, and the engine's full sign-off has not yet run on these points.
 - Four engine mutants survive sign-off's mutant check (26 of 30 caught): three change no output, and one delays the flush of a line's last pairs under back-pressure, which no interface rule bounds (doc/verification.rst). Of the 20 control mutants one survives (19 caught): `color_read_enable[1]` held at 1 in `rtl/engine_read.sv`, not yet analyzed and without a test that catches it.
 
 ## Building and testing
