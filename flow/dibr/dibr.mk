@@ -58,7 +58,7 @@ $(DIBR)/routed.def: $(DIBR)/routed.sha
 eco-dibr: $(DIBR)/eco.def
 
 $(DIBR)/eco.sha: $(DIBR)/routed.def FORCE
-	$(call stamp,$< $(DIBR_SETUP) flow/dibr/eco.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+	$(call stamp,$< $(DIBR_SETUP) flow/dibr/eco.tcl flow/dibr/hold_reading.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
 
 $(DIBR)/eco.def: $(DIBR)/eco.sha
 	$(DIBR_ENV) $(call layout,flow/dibr/eco.tcl,$(@D)/eco.log)

@@ -2,9 +2,70 @@ source flow/dibr/setup.tcl
 source flow/lib/report.tcl
 set start [clock seconds]
 
-# A timing round on the routed top, from its own extraction: the routed layout's
-# hold buffers were placed on estimates of the wires, and where extracted wires
-# leave them unneeded, sizing on the setup paths through them wins back the time.
+# hold from sign-off's timer on the layout written to STEM.def: each end of an input
+# port's path, and each end with little slack. The functional mode alone, as the
+# layout tool times it: in the shift mode the timer takes clk_axi's latency off at
+# the clock gate that scan_en holds open, which sign-off puts back.
+proc hold_reading {stem table} {
+  global engine_lef engine_lib build_dir near_ps
+  set ports {}
+  set near {}
+  foreach mode {func} {
+    exec env BLOCK_DIR=$build_dir ENGINE_LEF=$engine_lef ENGINE_LIB=$engine_lib DEF=$stem.def \
+      OUT=$stem.$mode.hold.tsv MODE_SDC=constraints/dibr_$mode.sdc NEAR_PS=$near_ps \
+      openroad -no_splash -threads 4 -exit flow/dibr/hold_reading.tcl > $stem.$mode.hold.log 2>@1
+    foreach {file name} [list $stem.$mode.hold.tsv ports $stem.$mode.hold.tsv.near near] {
+      set in [open $file]
+      gets $in
+      while {[gets $in line] >= 0} {
+        lassign [split $line \t] from end slack
+        if {![dict exists [set $name] $end] || $slack < [lindex [dict get [set $name] $end] 1]} {
+          dict set $name $end [list $from $slack $mode]
+        }
+      }
+      close $in
+    }
+  }
+  if {![dict size $ports]} { error "hold_reading: no end of an input port's path read from $stem" }
+  set out [open $table w]
+  puts $out "startpoint\tendpoint\tslack_ps\tmode"
+  set worst ""
+  dict for {end entry} $ports {
+    lassign $entry from slack mode
+    puts $out "$from\t$end\t$slack\t$mode"
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  close $out
+  puts [format "hold_reading: worst hold %.1f ps over %d ends of input-port paths, see %s" $worst [dict size $ports] $table]
+  return [dict merge $ports $near]
+}
+
+# the margin of each register with an end read: how much better the layout tool
+# reads its hold than sign-off's timer, at least 0
+proc hold_margins {stem} {
+  set reading [hold_reading $stem $stem.port_hold.tsv]
+  set margins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -corner fast] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name $pin]
+    if {![dict exists $reading $name]} continue
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin eq ""} continue
+    set margin [expr {max(0.0, [get_property $end slack] - [lindex [dict get $reading $name] 1])}]
+    set clock_name [get_full_name $clock_pin]
+    if {![dict exists $margins $clock_name] || $margin > [dict get $margins $clock_name]} {
+      dict set margins $clock_name $margin
+    }
+  }
+  if {![dict size $margins]} { error "hold_margins: no register among the ends read" }
+  set out [open $stem.hold_margins.tsv w]
+  puts $out "clock_pin\tmargin_ps"
+  dict for {clock_pin margin} $margins { puts $out [format "%s\t%.1f" $clock_pin $margin] }
+  close $out
+  return $margins
+}
+
 read_physical
 read_lef $engine_lef
 read_db $build_dir/routed.odb
@@ -16,7 +77,18 @@ set_propagated_clock [all_clocks]
 read_parasitic_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_extraction $build_dir/eco_start.spef
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] [port_hold_ends]
+
+# hold as sign-off's timer reads it: each register that it reads with little slack,
+# or behind an input port, gets the difference to the layout tool's reading as hold
+# uncertainty
+write_def $build_dir/eco_start.def
+set margins [hold_margins $build_dir/eco_start]
+dict for {clock_pin margin} $margins {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] [get_pins $clock_pin]
+}
+puts [format "eco: %d registers read, %d of them with a hold margin, the largest %.1f ps" \
+  [dict size $margins] [llength [lmap margin [dict values $margins] { if {$margin <= 0} continue; set margin }]] \
+  [tcl::mathfunc::max 0 {*}[dict values $margins]]]
 report_stage eco_start
 
 set failing 0
@@ -98,11 +170,10 @@ if {$failing} {
   write_db $build_dir/eco.odb
 }
 report_stage eco
-
-# the port paths' hold without the margin, to compare with sign-off's
-set_clock_uncertainty -hold $hold_uncertainty [port_hold_ends]
-report_port_hold $build_dir/eco_port_hold.tsv
-puts [format "eco: %d failing checks at the start, %.1f minutes" $failing [expr {([clock seconds] - $start) / 60.0}]]
 write_def $build_dir/eco.def
+
+# the input ports' paths as sign-off's timer reads them on the result
+hold_reading $build_dir/eco $build_dir/eco_port_hold.tsv
+puts [format "eco: %d failing checks at the start, %.1f minutes" $failing [expr {([clock seconds] - $start) / 60.0}]]
 write_settings $build_dir/eco.settings [dict create eco_margin $eco_margin \
   minutes [expr {([clock seconds] - $start) / 60.0}]]

@@ -62,12 +62,11 @@ set setup_margin 10
 set hold_margin 5
 set eco_margin 2
 
-# Hold from an input port read up to 9.4 ps better in the layout tool than at sign-off,
-# which reckons the port's driving cell and the budget's reference pin otherwise
-# (runs: dibr_closure). When the ECO round repairs hold on the extracted layout, the
-# ends of those paths get that much more than the constraints' 8 ps of uncertainty.
+# the constraints' hold uncertainty, which the ECO round raises where the layout tool
+# reads hold better than sign-off's timer, at every end that the timer reads with
+# less than near_ps of slack
 set hold_uncertainty 8
-set port_hold_margin 10
+set near_ps 30
 
 # routing
 set layer_adjustment 0.25

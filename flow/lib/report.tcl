@@ -33,33 +33,3 @@ proc report_stage {stage} {
   report_design_area > $build_dir/${stage}_area.txt
 }
 
-# registers at the ends of the hold paths that start at an input port, by their clock
-# pins. scan_en is left out, since every mode holds it constant, and so are the
-# engines, whose inputs the top's registers feed.
-proc port_hold_ends {} {
-  set starts [lmap port [all_inputs -no_clocks] { if {[get_name $port] eq "scan_en"} continue; set port }]
-  set clock_pins {}
-  foreach end [find_timing_paths -from $starts -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
-    set pin [get_property $end endpoint]
-    if {[get_property $pin is_port]} continue
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-    if {$clock_pin ne ""} {
-      dict set clock_pins [get_full_name $clock_pin] 1
-    }
-  }
-  if {![dict size $clock_pins]} { error "port_hold_ends: no register behind an input port" }
-  puts "port_hold_ends: [dict size $clock_pins] registers behind input ports"
-  return [dict keys $clock_pins]
-}
-
-# worst hold at each end of a path from an input port, as the fast corner reads it
-proc report_port_hold {file} {
-  set out [open $file w]
-  puts $out "startpoint\tendpoint\tslack_ps"
-  set starts [lmap port [all_inputs -no_clocks] { if {[get_name $port] eq "scan_en"} continue; set port }]
-  foreach end [find_timing_paths -from $starts -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -corner fast] {
-    puts $out [format "%s\t%s\t%.1f" [get_full_name [get_property $end startpoint]] \
-      [get_full_name [get_property $end endpoint]] [get_property $end slack]]
-  }
-  close $out
-}
