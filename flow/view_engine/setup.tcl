@@ -57,14 +57,6 @@ foreach vt $vts {
   }
 }
 
-# supply pins, and the top's M7 straps that cross them over u_view0, in this
-# block's coordinates: in the top they start 2.7 um into its core (x = 1.08 um),
-# ground first and each 0.544 um wide with 0.4 um between, repeat every 10.8 um,
-# and u_view0 stands at x = 13.056 um
-set supply_pin_layer M6
-set top_strap_pitch 10.8
-set top_strap_x {VSS 1.524 VDD 2.468}
-
 # timing behind the clock tree: port budgets count from the tree's mean arrival.
 # For repair, scan_en is freed so that the shift paths into SI get hold repair too;
 # its setup belongs to the shift mode, at a tenth of the speed, and is left out.
