@@ -306,3 +306,6 @@ include scripts/checks.mk
 
 # views for the chip's integration
 include flow/handoff.mk
+
+# proofs that surviving mutants change no output
+include tests/mutants/mutants.mk

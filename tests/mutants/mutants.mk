@@ -1,0 +1,29 @@
+# proofs that a surviving mutant changes no output: each runs a miter of the RTL with and
+# without the mutant, written by make_mutant.py into the proof's own folder
+
+MUTANT_PROOFS := warp_target disparity_position
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+
+.PHONY: prove-mutants test-prove-mutants $(addprefix prove-mutant-,$(MUTANT_PROOFS))
+
+# $(call prove_mutant,PROOF,MUTATION,FOLDER): the proof's miter on the given mutation
+prove_mutant = (rm -rf $(3) && mkdir -p $(3) && \
+  python3 tests/mutants/make_mutant.py $(2) $(CURDIR) $(3) && \
+  sed 's|@ROOT@|$(CURDIR)|' tests/mutants/$(1).sby > $(3)/$(1).sby || exit 1; \
+  cd $(3) && sby -f $(1).sby > $(1).out 2>&1; status=$$?; grep -h 'DONE' $(1).out; exit $$status)
+
+prove-mutants: $(addprefix prove-mutant-,$(MUTANT_PROOFS))
+
+$(addprefix prove-mutant-,$(MUTANT_PROOFS)): prove-mutant-%:
+	$(call prove_mutant,$*,tests/mutants/$*.mutant,$(MUTANT_PROOF_DIR)/$*)
+
+# each miter is seen to fail on a mutant that does change an output
+MUTANT_PROOF_CASES := warp_target:warp_target_bit4 disparity_position:disparity_position_bit1
+
+test-prove-mutants:
+	for entry in $(MUTANT_PROOF_CASES); do \
+	  proof=$${entry%%:*}; case=$${entry##*:}; folder=$(MUTANT_PROOF_DIR)/tests/$$case; \
+	  if $(call prove_mutant,$$proof,tests/cases/mutant_proofs/$$case.mutant,$$folder); then \
+	    echo "$$case: proved, but the mutant changes an output"; exit 1; fi; \
+	  grep -F -f tests/cases/mutant_proofs/$$case.expected $$folder/$$proof.out || exit 1; \
+	done
