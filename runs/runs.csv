@@ -41,3 +41,14 @@ dibr_rtl_trial,2026-12-26,39a1261,dibr,eco,27.8,0.0,2.4,,0,5117.5,31022,trial RT
 dibr_rtl_trial,2026-12-26,39a1261,dibr,signoff,34.1,0.0,-7.0,,,5117.5,31022,slack and electrical only: hold FF -7.0 ps on src_data (flow credits clock reconvergence on input-port paths; sign-off does not)
 dibr_rtl_trial,2026-12-26,39a1261,dibr,flat_timing,34.1,0.0,-8.1,,,,,7 engine ports over 520 ps outside (in_pop of the corner engines up to 552.5 ps); not kept
 view_engine_ir,2026-12-26,021b749,view_engine,ir,,,,,,,,power and ir only; fed at the top's M7 crossings over u_view3 (484 VDD and 484 VSS points); VDD 0.358% (2.50 mV) and VSS 0.275% (1.92 mV) (estimate); the 10.8 um feed read 0.373% and 0.299%; other columns' sets within 0.003 points
+view_engine_closure,2026-12-26,593a1a7,view_engine,final,19.1,0.0,4.0,,0,6016.4,35345,ports of the spine's center at 600 ps outside; frozen outline 122.202 x 118.800 um; scan netlist 54.1% of the core
+view_engine_closure,2026-12-26,593a1a7,view_engine,signoff,25.3,0.0,4.7,,,6016.4,35345,slack and electrical only
+dibr_closure,2026-12-26,63b1a1d,dibr,eco,18.2,0.0,2.1,,0,5170.4,32061,10 ps hold margin at the registers behind input ports from the clock tree on; over the ceiling of 32000 cells
+dibr_closure,2026-12-26,63b1a1d,dibr,signoff,30.0,0.0,4.8,,,5170.4,32061,slack and electrical only; port paths read up to 7.3 ps better in the flow than at sign-off
+dibr_closure,2026-12-26,63b1a1d,dibr,flat_timing,30.0,0.0,5.7,,,,,2 engine ports over: in_pop of u_view3 617.7 ps and u_view7 612.1 ps against 600 ps
+dibr_closure,2026-12-26,5f7241e,dibr,eco,36.3,0.0,2.1,,0,5291.1,31976,10 ps port hold margin in the ECO round only
+dibr_closure,2026-12-26,5f7241e,dibr,signoff,18.7,0.0,0.7,,,5291.1,31976,slack and electrical only
+view_engine_closure,2026-12-26,76c3f01,view_engine,signoff,24.3,0.0,7.9,,,5983.6,34779,in_pop at 640 ps outside; slack and electrical only
+dibr_closure,2026-12-26,76c3f01,dibr,eco,30.4,0.0,2.3,,0,5173.0,31438,ECO hold margins from OpenSTA's reading (7471 registers; largest 7.7 ps)
+dibr_closure,2026-12-26,76c3f01,dibr,signoff,39.8,0.0,2.7,,,5173.0,31438,slack and electrical only; port-path hold +10.6 ps in the flow's reading and at sign-off
+dibr_closure,2026-12-26,76c3f01,dibr,flat_timing,38.3,0.0,2.7,,,,,every engine port inside its budget in both modes; shift +172.8 / +2.7 ps; fabric +68.0 / +21.8 ps
