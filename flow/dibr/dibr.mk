@@ -11,7 +11,7 @@ DIBR_SETUP := flow/dibr/setup.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard cons
 DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB)
 
 .PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr engine-sources slack-dibr signoff-dibr \
-  flat-timing test-flat-timing image-dibr image-dibr-routed clean-dibr
+  flat-timing test-flat-timing image-dibr image-dibr-routed image-dibr-assembled clean-dibr
 
 floorplan-dibr: $(DIBR)/floorplan.odb
 place-dibr: $(DIBR)/placed.def
@@ -149,6 +149,14 @@ doc/images/dibr_routed.png: $(DIBR_FINAL)/dibr.def flow/dibr/image.tcl
 	DEF=$< LEFS=$(ENGINE_LEF) IMAGE=$(DIBR)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/dibr/image.tcl > $(DIBR)/image_routed.log 2>&1
 	convert $(DIBR)/routed_full.png -colors 32 PNG8:$@
+
+# the assembled top from its GDS, in which the engines' own layout shows
+image-dibr-assembled: doc/images/dibr_assembled.png
+doc/images/dibr_assembled.png: $(DIBR_FINAL)/dibr.gds flow/dibr/assembled_image.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd image=$(DIBR)/assembled_full.png -rd width=1000 \
+	  -r flow/dibr/assembled_image.py > $(DIBR)/image_assembled.log 2>&1 || { tail -5 $(DIBR)/image_assembled.log; exit 1; }
+	convert $(DIBR)/assembled_full.png -colors 32 PNG8:$@
 
 clean-dibr:
 	rm -rf $(DIBR) $(SYNTH_DIBR)
