@@ -210,6 +210,8 @@ View port
 
 With ``view_ready`` high, ``src_valid`` high and no engine stalling, the view port delivers one pair per cycle once the pipeline is full. Its first pair of a frame leaves several hundred cycles after the source's first pair, because a position is output only once no later pixel can reach it.
 
+The end of a frame drains without a gap. Let ``view_ready`` rise while ``view_valid`` is high, at least 64 cycles after the frame's last pair was accepted at the source port, and then stay high. From that cycle on a pair is transferred in every cycle up to and including the frame's last pair, so that pair leaves *P* - 1 cycles after the rise, where *P* is the number of pairs still owed at the rise (the frame's and any earlier frame's). The view interleaver may rely on this latency. Before the 64 cycles have passed, the engines may still be writing the frame's last pairs, and gaps may occur.
+
 Registers
 ---------
 
