@@ -4,6 +4,11 @@ SHELL := /bin/bash
 BUILD := build
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# the SRAM macros' views for sign-off, with the specification's macro power; named
+# here, ahead of every rule that needs them
+KIT := $(BUILD)/kit
+SRAM_VIEWS := $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeregfile_64x64.lib
+
 # thresholds for synthesis and repair; SLVT only where timing needs it
 VTS ?= LVT RVT
 
@@ -256,8 +261,6 @@ tool-check:
 
 # SRAM views for power: the specification gives each macro a fixed power, which
 # the sign-off configuration adds, so the copies carry no power of their own
-KIT := $(BUILD)/kit
-SRAM_VIEWS := $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeregfile_64x64.lib
 sram-views: $(SRAM_VIEWS)
 $(KIT)/%.lib: $(LIB_DIR)/%.lib scripts/sram_power_view.py
 	@mkdir -p $(@D)

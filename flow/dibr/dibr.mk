@@ -97,10 +97,10 @@ engine-sources:
 
 # slack and limits alone between layouts; the whole sign-off once, on the final layout
 SIGNOFF_JOBS ?= 4
-slack-dibr: $(DIBR_FINAL)/dibr.gds
+slack-dibr: $(DIBR_FINAL)/dibr.gds $(SRAM_VIEWS)
 	signoff run signoff/dibr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/dibr-slack
 
-signoff-dibr: $(DIBR_FINAL)/dibr.gds
+signoff-dibr: $(DIBR_FINAL)/dibr.gds $(SRAM_VIEWS)
 	signoff run signoff/dibr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dibr
 
 # flat timing of the top and the eight engines with both levels' extracted
