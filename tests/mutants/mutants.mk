@@ -4,7 +4,7 @@
 MUTANT_PROOFS := warp_target disparity_position
 MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
 
-.PHONY: prove-mutants test-prove-mutants $(addprefix prove-mutant-,$(MUTANT_PROOFS))
+.PHONY: prove-mutants test-prove-mutants prove-mutant-read_enable $(addprefix prove-mutant-,$(MUTANT_PROOFS))
 
 # $(call prove_mutant,PROOF,MUTATION,FOLDER): the proof's miter on the given mutation
 prove_mutant = (rm -rf $(3) && mkdir -p $(3) && \
@@ -16,6 +16,11 @@ prove-mutants: $(addprefix prove-mutant-,$(MUTANT_PROOFS))
 
 $(addprefix prove-mutant-,$(MUTANT_PROOFS)): prove-mutant-%:
 	$(call prove_mutant,$*,tests/mutants/$*.mutant,$(MUTANT_PROOF_DIR)/$*)
+
+# the read side's miter is kept apart: with scan_en low it has given no verdict yet, nor on
+# tests/cases/mutant_proofs/read_enable_stuck0.mutant, which does change an output
+prove-mutant-read_enable:
+	$(call prove_mutant,read_enable,tests/mutants/read_enable.mutant,$(MUTANT_PROOF_DIR)/read_enable)
 
 # each miter is seen to fail on a mutant that does change an output
 MUTANT_PROOF_CASES := warp_target:warp_target_bit4 disparity_position:disparity_position_bit1
