@@ -53,7 +53,7 @@ Runs
    * - ``test=aclken``
      - ``s_axi_aclken`` starting on either parity of ``clk``, register traffic on both
    * - ``test=backpressure``
-     - long ``view_ready`` low periods at the window limit, random ready, and each engine in turn out of credits alone through a bank conflict on every pair
+     - long ``view_ready`` low periods at the window limit, random ready, each engine in turn out of credits alone through a bank conflict on every pair, and frames of 256, 1,024 and 2,048 pixels with every engine alike, drained after a full stall
    * - ``test=fill``
      - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps, holes contested between neighboring gap-table entries, gaps with equal ends, and a span clipped to an odd start
    * - ``test=gap_overflow``
@@ -67,4 +67,63 @@ Runs
 
 The fabric bus is driven with random beats in every run, and every beat is checked at exactly two cycles.
 
-The runs reach every line and branch of the RTL (the sign-off command's coverage check, which ``make ci`` runs at both levels: 488 of 488 lines and 148 of 148 branches in the engine's run), and the sign-off command's mutant check catches 29 of 30 mutants at the top level and 26 of 30 in the engine. Of the engine's four survivors, three change no output (a constant compared only at multiples of 16, a bitmap clear four reads late but still ahead of the writer, and a clock gate opened on a free table entry), and one delays the flush of a line's last pairs under back-pressure by a cycle or two, which no rule of :doc:`interface` bounds.
+Every run also checks the frame drain of :doc:`interface` (View port): from a rise of ``view_ready`` that qualifies to the frame's last pair, a pair must be transferred in every cycle. The runs of build/signoff/bench-view_engine met 43 such drains (24 in ``test=random``, 8 in ``test=random_start``, 6 in ``test=fill`` and 5 in ``test=backpressure``), none with an idle cycle.
+
+Coverage and mutants
+--------------------
+
+The runs reach every line and branch of the RTL. The sign-off command's coverage check, run alone at each level, gives 488 of 488 lines and 148 of 148 branches in the engine (build/signoff/bench-view_engine) and 788 of 788 lines and 287 of 287 branches at the top (build/signoff/bench-dibr). Every run of both benches passed there.
+
+The command's mutant check was run alone at each level with this testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+   * - build/signoff/mut-dibr
+     - 29 of 30 (96.7%), none proved equivalent
+     - 20 of 20, 1 proved equivalent
+   * - build/signoff/mut-view_engine
+     - 25 of 30 (83.3%, below the bar of 85%), 1 proved equivalent
+     - 19 of 20 (95%)
+   * - build/signoff/mut-view_engine-2
+     - 25 of 30 (83.3%), 1 proved equivalent
+     - 19 of 20 (95%)
+   * - build/signoff/mut-view_engine-3
+     - 24 of 30 (80%), none proved equivalent
+     - 19 of 20 (95%)
+
+The engine's check failed its bar in all three runs, and the testbench catches every mutant that it caught in the full sign-off run (build/signoff/view_engine, 26 of 30 with mutants 1 and 14 proved equivalent). The difference lies in the command's own proofs. Engine mutant 1 (bit 0 of the constant in ``$signed(behind0) > 0``, ``rtl/engine_gap_table.sv`` line 133) was proved equivalent in the full run in under a second, and in these runs its proof stopped before a verdict, so it counted as a survivor. In mut-view_engine-3 the same happened to mutant 14 (bit 3 of the clamp's sum, ``rtl/engine_disparity_clamp.sv`` line 14), a purely combinational proof. Other jobs were running on the machine during all three runs. Neither mutant can be caught by a test, since the command has proved both to change no output, and the engine's figure stays open until a run lets both proofs finish.
+
+The survivors and what stands against each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - status
+   * - top 5, ``rtl/engine_disparity.sv`` line 117 (``u_view5``)
+     - bit 0 of the disparity stage's ``position`` register stuck at 0
+     - proved to change no output. Positions are even from the issue stage on, so the bit is always 0. Miter of the disparity stage, fed by the issue stage, with and without the mutant (``make prove-mutant-disparity_position``)
+   * - engine 10, ``rtl/engine_warp.sv`` line 47
+     - bit 3 of ``line_target0`` stuck at 1
+     - proved to change no output. The target is compared only with 0 and with the line end, a multiple of 16, and setting bit 3 moves neither result. Miter of the warp stage with and without the mutant (``make prove-mutant-warp_target``)
+   * - engine 95 (control), ``rtl/engine_read.sv`` line 100
+     - ``color_read_enable[1]`` held at 1
+     - unproved claim that it changes no output in the functional mode. The macro then reads the word at the reader's position in every cycle instead of about one in four, which costs read power, and a read can now meet a write of the same word in the same cycle, which the design never does, because a word is read only once it is final. The macro model returns the old word on such a collision and the write is unharmed. The fill stage takes the read register's word only in the cycle after a read (arrival), when it holds the word of that read with or without the mutant. A flush or a reset shifts a bubble into the delay line with whatever the register holds, and a bubble's colors reach no output while ``scan_en`` is low. With ``scan_en`` high every clock gate opens and the output entries take bubbles, so the outputs differ in the ``shift`` mode.
+
+       The read side's miter (``make prove-mutant-read_enable``) found the ``shift``-mode difference when ``scan_en`` was free. With ``scan_en`` low, PDR gave no verdict in 16 minutes, and none either on the same miter with the enable stuck at 0, a mutant that does change an output, so the miter is kept out of ``make prove-mutants``
+   * - engine 21, ``rtl/engine_bitmap.sv`` line 44
+     - the clear of pair 18's bits (window positions 36 and 37) compared with pair 22
+     - unproved claim that it changes no output. The bits are cleared at the read of pair 22 instead of pair 18, four reads late. While the reader is between those pairs the oldest unread word is at position 36 or earlier, the writer stays below 575 positions beyond it and a target lies at most 448 beyond its pixel, so no write or test reaches position 1,060 (36 of the next pass) before the late clear. Every target also lies beyond the pair being read, so the bits left set are never tested again
+   * - engine 25, ``rtl/engine_gap_table.sv`` line 182
+     - the clock gate of gap entry 16 opened whenever that entry is the lowest free one
+     - unproved claim that it changes no output. A free entry is then loaded with the gap on offer, which the original does only when it records the gap. A free entry's fields are read only through ``used``, ``holding`` and ``beginning``, all clear for it, or through a fetch by the index of an earlier search. An entry is freed only by a search at least 36 positions past its end, so at least 19 arrivals after any search that found it. The pair that found it reaches the head of the 17-slot delay line, where its entry is fetched, within 16 shifts, so at most 15 further searches, 30 positions on, come before the fetch
+   * - engine 6, ``rtl/engine_output.sv`` line 99
+     - bit 1 of ``credits`` read as 0 in ``credits > 1``
+     - not caught. The fill stage then flushes a line's last pairs only with four credits or more, where the design needs two. Four credits cover the flush loop, so with ``view_ready`` high the engine still flushes a pair in every cycle, and the mutant meets the frame drain rule. Under random back-pressure it moves the timing of the view port by a cycle either way (three frames of ``test=random_start`` ended one cycle earlier with it, in the mutant check's bench rebuilt with this testbench), and every pair stays correct. No rule at the ports separates it from the design, so it stays a listed survivor
+
+The miters start from a state of zeros, as the command's own proof does, and model each clock gate by the cell's latch. The warp and disparity miters leave the clock and every input free, and SBY proves each with PDR, which is unbounded. ``make test-prove-mutants`` runs them on mutants that do change an output (bit 4 of the same target, bit 1 of the same position) and expects each to fail with a counterexample. The read side's miter holds its inputs to a synchronous environment in the functional mode: the clock toggles in every step, the inputs change only as it rises, and ``scan_en`` is low. Each macro's read register there loads a word that both copies share, which stands for whatever the memory holds at the address both copies read.

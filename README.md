@@ -38,7 +38,7 @@ Known weaknesses, found by the runs and left as they are:
 - The layout's timing credits clock reconvergence on paths from input ports, and sign-off does not, so the flow reads hold on those paths up to about 8 ps better than sign-off. The present layout meets it at sign-off (+2.4 ps worst hold), but a changed one may not.
 - Hold margins at sign-off are thin: +3.5 ps in the engine and +2.4 ps at the top, at FF.
 - The engine's IR analysis is fed where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The columns stand about 130.2 um apart, not a multiple of the 5.4 um strap pitch, so each meets the straps at another offset. The other columns' points read within 0.003 points of the figure, and the engine's full sign-off has not yet run on these points.
-- Four engine mutants survive sign-off's mutant check (26 of 30 caught): three change no output, and one delays the flush of a line's last pairs under back-pressure, which no interface rule bounds (doc/verification.rst). Of the 20 control mutants one survives (19 caught): `color_read_enable[1]` held at 1 in `rtl/engine_read.sv`, not yet analyzed and without a test that catches it.
+- Engine mutants that survive sign-off's mutant check (doc/verification.rst, Coverage and mutants): the warp target bit (engine) and the disparity position bit (top) are proved to change no output; the late bitmap clear and the clock gate of a free gap entry rest on unproved claims; the output stage's credit mutant moves the view port's timing by a cycle and no rule at the ports catches it; `color_read_enable[1]` held at 1 costs read power and lets a read meet a write of the same word, and changes an output only with `scan_en` high; that it changes none in the functional mode is an unproved claim. Run alone, the engine's check fell below its bar (25 of 30 caught) because the command's own proofs of mutants it had proved equivalent in the full run did not finish.
 
 ## Building and testing
 
