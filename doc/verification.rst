@@ -115,7 +115,7 @@ The survivors and what stands against each:
      - ``color_read_enable[1]`` held at 1
      - unproved claim that it changes no output in the functional mode. The macro then reads the word at the reader's position in every cycle instead of about one in four, which costs read power, and a read can now meet a write of the same word in the same cycle, which the design never does, because a word is read only once it is final. The macro model returns the old word on such a collision and the write is unharmed. The fill stage takes the read register's word only in the cycle after a read (arrival), when it holds the word of that read with or without the mutant. A flush or a reset shifts a bubble into the delay line with whatever the register holds, and a bubble's colors reach no output while ``scan_en`` is low. With ``scan_en`` high every clock gate opens and the output entries take bubbles, so the outputs differ in the ``shift`` mode.
 
-       The read side's miter (``make prove-mutant-read_enable``) found the ``shift``-mode difference when ``scan_en`` was free. With ``scan_en`` low, PDR gave no verdict in 16 minutes, and none either on the same miter with the enable stuck at 0, a mutant that does change an output, so the miter is kept out of ``make prove-mutants``
+       The read side's miter (``make prove-mutant-read_enable``) found the ``shift``-mode difference when ``scan_en`` was free. With ``scan_en`` low, PDR gave no verdict in 24 minutes, and none in 22 minutes on the same miter with the enable stuck at 0, a mutant that does change an output, so the miter is kept out of ``make prove-mutants``
    * - engine 21, ``rtl/engine_bitmap.sv`` line 44
      - the clear of pair 18's bits (window positions 36 and 37) compared with pair 22
      - unproved claim that it changes no output. The bits are cleared at the read of pair 22 instead of pair 18, four reads late. While the reader is between those pairs the oldest unread word is at position 36 or earlier, the writer stays below 575 positions beyond it and a target lies at most 448 beyond its pixel, so no write or test reaches position 1,060 (36 of the next pass) before the late clear. Every target also lies beyond the pair being read, so the bits left set are never tested again
