@@ -1,6 +1,11 @@
 include = "signoff/view_engine.limits.toml"
 design = "designs/view_engine.json"
 
+# The mutant check's own proofs that a mutant changes no output stop after about a
+# minute. With other jobs on the machine those of mutants 1 and 14 stopped before a
+# verdict and the check fell to 24 or 25 of 30; at four times the time both finish.
+patience = 4
+
 [vars]
 build = "build"
 
