@@ -63,6 +63,21 @@ proc driver {net} {
 # Each macro gets a buffer of its own beside its clock pins, fed from the net that
 # feeds the nearest leaf buffer, so that it sits at the leaves' depth in the tree.
 # The pins take 25 fF each, more than a leaf buffer can drive on top of its registers.
+# The buffer draws the SRAM clock's current from rails that, in a channel row
+# beside the macros, meet the grid only at the M5 columns. At the end of a row
+# that stops short of a column it drew 4.4 mV of drop, so it is centred on the
+# nearest VDD column that crosses its row with room on both sides.
+set supply_columns {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      lappend supply_columns [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+if {![llength $supply_columns]} { error "clock: no M5 column of VDD" }
+set supply_columns [lsort -integer -unique $supply_columns]
+
 set buffer_masters {}
 set leaves_of {}
 set macro_nets {}
@@ -97,7 +112,21 @@ foreach {iterm root} $macro_clock_pins {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  $buffer setLocation $x $y
+  set width [[$buffer getMaster] getWidth]
+  set column ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    foreach candidate $supply_columns {
+      if {$candidate - $width < [$box xMin] || $candidate + $width > [$box xMax]} continue
+      if {$column eq "" || abs($candidate - $x) < abs($column - $x)} {
+        set column $candidate
+        set row_y [$box yMin]
+      }
+    }
+  }
+  if {$column eq ""} { error "clock: no row with a VDD column near [$inst getName]" }
+  $buffer setLocation [expr {$column - $width / 2}] $row_y
   $buffer setPlacementStatus PLACED
   foreach buffer_pin [$buffer getITerms] {
     if {[$buffer_pin isInputSignal]} { $buffer_pin connect $feed }
