@@ -12,3 +12,4 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
    verification
    integration
    design_review
+   release_notes

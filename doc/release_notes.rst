@@ -1,0 +1,60 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that records its run in ``runs/release_1.0.rst``. The run built release candidate c4e6fcb from a clean checkout with an empty build folder: ``make signoff`` with the sign-off command's ``--record``, then ``signoff run --release`` at both levels on that build, then ``make handoff``. The hand-off views listed in :doc:`integration` come from that build.
+
+Neither level is signed off in this release. The top passed every check of the sign-off command but ``levels``, which fails because the engine's own run failed. The engine failed two checks:
+
+- Static IR drop on VDD read 0.635% against the engine's share of 0.6%, at the clock buffer of one SRAM macro, placed at the end of a channel row where its rails reach the grid 2.5 um away.
+- The mutant check caught 25 of 30 mutants against its bar of 26. The command's own proof that one of the survivors changes no output finished in some runs and not in others, so the figure moved between 24 and 26 of 30 on the same RTL, testbench and draw.
+
+Flat timing of both levels with the release build's parasitics passed in both modes, with every one of the 1,584 engine ports inside its budget, and the project's own checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - view engine
+     - top
+   * - sign-off verdict (``make signoff``, ``--record``)
+     - FAIL: ``ir``, ``mutants``
+     - FAIL: ``levels`` only
+   * - setup at SS, hold at FF
+     - +24.3 ps, +7.9 ps
+     - +39.8 ps, +2.7 ps
+   * - static IR drop at TT (estimate)
+     - 0.635% VDD, 0.595% VSS (limit 0.6%)
+     - 0.702% VDD, 0.787% VSS (limit 1.4%)
+   * - mutants, all and control
+     - 25 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100% (788 of 788), 100% (287 of 287)
+   * - cells, synthesized and routed
+     - 29,947 and 34,779
+     - 17,418 and 31,438
+   * - power at TT
+     - 23.3 mW
+     - 203.0 mW
+
+The ``--release`` runs and the hand-off build are recorded with their verdicts in ``runs/release_1.0.rst``.
+
+After the release
+-----------------
+
+The IR failure is mended on main after the release: the clock tree step centres each SRAM clock buffer on a VDD column that crosses its row (c325e2b). An engine-only run of the power and IR checks on that engine read 0.338% (VDD) and 0.298% (VSS). The engine has not had a full sign-off with it, and no clean ``make signoff`` has run since; the top and flat timing were not laid out or timed around the mended engine in a clean build.
+
+What stays open
+---------------
+
+- The engine's mutant check at its bar, as above. doc/verification.rst lists each survivor with its test, proof or unproved claim.
+- The open items and weaknesses listed in the README.
+
+Tools
+-----
+
+The synthesis, layout, simulation and equivalence tools, their versions and the steps that each one runs are listed in ``tools/README.rst``. Open tools do the rest, and the sign-off command is ``signoff`` 1.6d.
