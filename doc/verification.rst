@@ -97,6 +97,8 @@ The command's mutant check was run alone at each level with this testbench:
 
 The engine's check failed its bar in all three runs, and the testbench catches every mutant that it caught in the full sign-off run (build/signoff/view_engine, 26 of 30 with mutants 1 and 14 proved equivalent). The difference lies in the command's own proofs. Engine mutant 1 (bit 0 of the constant in ``$signed(behind0) > 0``, ``rtl/engine_gap_table.sv`` line 133) was proved equivalent in the full run in under a second, and in these runs its proof stopped before a verdict, so it counted as a survivor. In mut-view_engine-3 the same happened to mutant 14 (bit 3 of the clamp's sum, ``rtl/engine_disparity_clamp.sv`` line 14), a purely combinational proof. Other jobs were running on the machine during all three runs. Neither mutant can be caught by a test, since the command has proved both to change no output, and the engine's figure stays open until a run lets both proofs finish.
 
+The command's proofs are given more time since then: the engine's configuration sets ``patience = 4``, which multiplies its time-outs. Run alone on a quiet machine with that setting, the engine's check caught 26 of 30 (mutants 1 and 14 proved equivalent) and 19 of 20 in control, and passed. Beside other jobs it read 24 of 30, with neither proof finished, and in the full sign-off of release 1.0 (c4e6fcb, clean build) it read 25 of 30, with mutant 14 proved and mutant 1 not, and failed. The top's check read 29 of 30 and 20 of 20 in that run. The engine's figure therefore rests on the command's proofs and stays at its bar.
+
 The survivors and what stands against each:
 
 .. list-table::
