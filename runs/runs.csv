@@ -52,3 +52,7 @@ view_engine_closure,2026-12-26,76c3f01,view_engine,signoff,24.3,0.0,7.9,,,5983.6
 dibr_closure,2026-12-26,76c3f01,dibr,eco,30.4,0.0,2.3,,0,5173.0,31438,ECO hold margins from OpenSTA's reading (7471 registers; largest 7.7 ps)
 dibr_closure,2026-12-26,76c3f01,dibr,signoff,39.8,0.0,2.7,,,5173.0,31438,slack and electrical only; port-path hold +10.6 ps in the flow's reading and at sign-off
 dibr_closure,2026-12-26,76c3f01,dibr,flat_timing,38.3,0.0,2.7,,,,,every engine port inside its budget in both modes; shift +172.8 / +2.7 ps; fabric +68.0 / +21.8 ps
+release_1.0,2026-12-26,c4e6fcb,view_engine,signoff,24.3,0.0,7.9,,0,5983.6,34779,clean checkout and empty build; make signoff with --record: SIGNOFF FAIL (ir 0.635% VDD; mutants 25 of 30); every other check passes
+release_1.0,2026-12-26,c4e6fcb,dibr,signoff,39.8,0.0,2.7,,0,5173.0,31438,same run: SIGNOFF FAIL on levels alone (the engine's report fails); IR 0.70%/0.79%; mutants 29 of 30 and 20 of 20; coverage 100%
+release_1.0,2026-12-26,c4e6fcb,dibr,flat_timing,38.3,0.0,2.7,,,,,same run: PASS in both modes; all 1584 engine ports inside their budgets; shift +172.8 / +2.7 ps; fabric +68.0 / +21.8 ps
+view_engine_ir_fix,2026-12-26,c325e2b,view_engine,final,23.1,0.0,8.0,,0,5981.2,34804,SRAM clock buffers on a VDD column; power and IR only: 0.338% VDD 0.298% VSS
