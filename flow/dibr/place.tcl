@@ -49,6 +49,9 @@ puts "place: $stitched scan flops in $scan_chains chains"
 global_connect
 
 buffer_ports
+# Repair may take a port's buffer out where it adds no speed, and sign-off then
+# finds the port meeting logic directly (rst_n, in one rebuild), so they stay.
+set_dont_touch [get_cells {input* output*}]
 global_placement -timing_driven -incremental -density $placement_density
 
 estimate_parasitics -placement
