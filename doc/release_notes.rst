@@ -41,12 +41,12 @@ Flat timing of both levels with the release build's parasitics passed in both mo
      - 23.3 mW
      - 203.0 mW
 
-The ``--release`` runs and the hand-off build are recorded with their verdicts in ``runs/release_1.0.rst``.
+The ``--release`` run of the engine failed on IR alone; its mutant check caught 26 of 30 there. The ``--release`` run of the top and the hand-off build are recorded with their verdicts in ``runs/release_1.0.rst``.
 
 After the release
 -----------------
 
-The IR failure is mended on main after the release: the clock tree step centres each SRAM clock buffer on a VDD column that crosses its row (c325e2b). An engine-only run of the power and IR checks on that engine read 0.338% (VDD) and 0.298% (VSS). The engine has not had a full sign-off with it, and no clean ``make signoff`` has run since; the top and flat timing were not laid out or timed around the mended engine in a clean build.
+Two changes on main follow the release. The clock tree step centres each SRAM clock buffer on a VDD column that crosses its row (c325e2b), which brought the engine's IR drop to 0.338% (VDD) and 0.298% (VSS) in a run of the power and IR checks alone. The top built around that engine lost the buffer of ``rst_n`` in timing repair, so the top's port buffers are now kept (e540250). With both, the slack and electrical checks passed at both levels (engine +23.4 ps setup and +8.0 ps hold, top +37.9 ps and +2.2 ps), and flat timing passed in both modes with every engine port inside its budget. No clean ``make signoff`` and no full sign-off of either level has run on this state; runs/release_1.0.rst gives the figures.
 
 What stays open
 ---------------

@@ -56,3 +56,7 @@ release_1.0,2026-12-26,c4e6fcb,view_engine,signoff,24.3,0.0,7.9,,0,5983.6,34779,
 release_1.0,2026-12-26,c4e6fcb,dibr,signoff,39.8,0.0,2.7,,0,5173.0,31438,same run: SIGNOFF FAIL on levels alone (the engine's report fails); IR 0.70%/0.79%; mutants 29 of 30 and 20 of 20; coverage 100%
 release_1.0,2026-12-26,c4e6fcb,dibr,flat_timing,38.3,0.0,2.7,,,,,same run: PASS in both modes; all 1584 engine ports inside their budgets; shift +172.8 / +2.7 ps; fabric +68.0 / +21.8 ps
 view_engine_ir_fix,2026-12-26,c325e2b,view_engine,final,23.1,0.0,8.0,,0,5981.2,34804,SRAM clock buffers on a VDD column; power and IR only: 0.338% VDD 0.298% VSS
+release_1.0,2026-12-26,c4e6fcb,view_engine,signoff,24.3,0.0,7.9,,0,5983.6,34779,signoff run --release on the release build: SIGNOFF FAIL (ir alone); mutants 26 of 30 with two proved equivalent; record equal
+after_release,2026-12-26,e540250,view_engine,signoff,23.4,0.0,8.0,,,5981.2,34804,engine of c325e2b: slack and electrical only; power and IR 0.338%/0.298%
+after_release,2026-12-26,e540250,dibr,signoff,37.9,0.0,2.2,,,,30522,port buffers kept: slack and electrical only; port-path hold 9.9 ps in the flow and at sign-off
+after_release,2026-12-26,e540250,dibr,flat_timing,36.0,0.0,2.2,,,,,PASS in both modes; all 1584 engine ports inside their budgets; in_pop 604.8 of 640 ps; fabric +81.6 / +14.9 ps

@@ -4,7 +4,7 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 ![the assembled top from its GDS: two rows of four view engines, whose cells, SRAM macros and wires show, around the spine (M1 to M5)](doc/images/dibr_assembled.png)
 
-**Not signed off.** Release 1.0 ran from a clean checkout of c4e6fcb (runs/release_1.0.rst, doc/release_notes.rst). The top passed every check of the sign-off command but `levels`, which fails because the engine's run failed. The engine failed two checks: static IR drop on VDD (0.635% against its 0.6% share) and the mutant check (25 of 30 caught against a bar of 26). Flat timing of both levels passed in both modes with every engine port inside its budget, and the project's own checks passed. The IR failure is mended on main after the release (c325e2b, 0.338% in an engine-only run), but no full sign-off has run on the mended engine. Excerpts of both sign-off reports are in [signoff/reports](signoff/reports).
+**Not signed off.** Release 1.0 ran from a clean checkout of c4e6fcb (runs/release_1.0.rst, doc/release_notes.rst). The top passed every check of the sign-off command but `levels`, which fails because the engine's run failed. The engine failed two checks: static IR drop on VDD (0.635% against its 0.6% share) and the mutant check (25 of 30 caught against a bar of 26). Flat timing of both levels passed in both modes with every engine port inside its budget, and the project's own checks passed. On main after the release, the engine's SRAM clock buffers stand on the supply grid's columns (c325e2b, IR 0.338% in a run of the power and IR checks alone) and the top keeps its port buffers through repair (e540250); the slack and electrical checks of both levels and flat timing in both modes pass on that state, but no full sign-off has run on it. Excerpts of both sign-off reports are in [signoff/reports](signoff/reports).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,10 +33,10 @@ Figures of IR drop, power and paths through the SRAM macros rest on the typical-
 
 Known weaknesses, found by the runs and left as they are:
 
-- The engine's mutant check sits at its bar. The testbench catches 24 of the 30 drawn mutants, and the command's own proofs that two more (1 and 14) change no output finish in some runs and not in others, so the same RTL, testbench and draw read 24, 25 or 26 of 30 (doc/verification.rst). Mutant 6, which delays a line's last pairs under back-pressure, breaks no rule at the ports and stays a survivor, and three more are unproved claims of no change at the outputs.
-- The engine's IR fix (c325e2b) was measured in an engine-only run; a clean `make signoff` has not run on it, and the top was not laid out around the mended engine in a clean build.
+- The engine's mutant check sits at its bar. The testbench catches 24 of the 30 drawn mutants, and the command's own proofs that two more (1 and 14) change no output finish in some runs and not in others, so the same RTL, testbench and draw read 24, 25 or 26 of 30 (25 in the release's `make signoff`, 26 in its `--release` run; doc/verification.rst). Mutant 6, which delays a line's last pairs under back-pressure, breaks no rule at the ports and stays a survivor, and three more are unproved claims of no change at the outputs.
+- The state of main after the release (c325e2b, e540250) passed the power, IR, slack and electrical checks and flat timing in runs of the development build, not a clean `make signoff` or a full sign-off of either level (runs/release_1.0.rst).
 - The engine's IR analysis is fed where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The columns stand about 130.2 um apart, not a multiple of the 5.4 um strap pitch, so each meets the straps at another offset; on the earlier engine layout the other columns' points read within 0.003 points.
-- `in_pop` of `u_view0` keeps 4.6 ps of its 640 ps outside budget in flat timing.
+- `in_pop` of `u_view0` kept only 4.6 ps of its 640 ps outside budget in the release's flat timing (35.2 ps on main after it).
 - Hold at sign-off is thin at the top (+2.7 ps, on scan paths into the aligners).
 - The top grew from 30,200 to 31,438 cells when the engine closed again on the split budgets; the cause was not found, and the top stands 562 cells under its ceiling.
 - Setup read in the layout tool differs from sign-off's on the top, in either direction: 36.3 ps against 18.7 ps on the layout of 5f7241e, 30.4 ps against 39.8 ps on the release's. Only hold is correlated, in the ECO round.
