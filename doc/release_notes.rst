@@ -41,7 +41,7 @@ Flat timing of both levels with the release build's parasitics passed in both mo
      - 23.3 mW
      - 203.0 mW
 
-The ``--release`` run of the engine failed on IR alone; its mutant check caught 26 of 30 there. The ``--release`` run of the top and the hand-off build are recorded with their verdicts in ``runs/release_1.0.rst``.
+The ``--release`` run of the engine failed on IR alone, and its mutant check caught 26 of 30 there. The ``--release`` run of the top failed on ``levels`` alone. ``make handoff`` then built the 71 hand-off files (618 MB), and each of the six SDCs read back on the routed top with every object matched and no unconstrained endpoint. ``runs/release_1.0.rst`` records the run, 194 minutes in all.
 
 After the release
 -----------------

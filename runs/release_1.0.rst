@@ -1,7 +1,7 @@
 Release 1.0: the clean run
 ==========================
 
-Release candidate c4e6fcb was cloned into an empty folder and built there with an empty ``build/``, on the project's machine with no other run beside it. The run took these steps one after the other:
+Release candidate c4e6fcb was cloned into an empty folder and built there with an empty ``build/``, on the project's machine with no other run beside it. The run took these steps one after the other, 194 minutes in all:
 
 .. list-table::
    :header-rows: 1
@@ -20,12 +20,12 @@ Release candidate c4e6fcb was cloned into an empty folder and built there with a
      - FAIL: ``ir`` alone (0.635%); the mutant check passed this time, 26 of 30 with two proved equivalent, and ``record`` found every figure equal to the record
    * - the top's release bars
      - ``signoff run signoff/dibr.toml --release``
-     - TOP_RELEASE_MINUTES
-     - TOP_RELEASE_VERDICT
+     - 34 min
+     - FAIL: ``levels`` alone (the engine's report fails); 28 checks pass and ``record`` finds every figure equal to the record
    * - hand-off views
      - ``make handoff``
-     - HANDOFF_MINUTES
-     - HANDOFF_VERDICT
+     - 5 min
+     - PASS: 71 files, 618 MB; each of the six SDCs reads back on the routed top with every object matched and no unconstrained endpoint
 
 An earlier attempt on 9a3d0f6 stopped at its first sign-off, which was given ``--release`` and ``--record`` together (the command refuses that pair), and showed that a clean build reached neither the SRAM power views nor, for the top's floorplan, the engine's abstract; 4b9c269 and b339a1f mended the Makefile.
 

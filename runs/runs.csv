@@ -60,3 +60,4 @@ release_1.0,2026-12-26,c4e6fcb,view_engine,signoff,24.3,0.0,7.9,,0,5983.6,34779,
 after_release,2026-12-26,e540250,view_engine,signoff,23.4,0.0,8.0,,,5981.2,34804,engine of c325e2b: slack and electrical only; power and IR 0.338%/0.298%
 after_release,2026-12-26,e540250,dibr,signoff,37.9,0.0,2.2,,,,30522,port buffers kept: slack and electrical only; port-path hold 9.9 ps in the flow and at sign-off
 after_release,2026-12-26,e540250,dibr,flat_timing,36.0,0.0,2.2,,,,,PASS in both modes; all 1584 engine ports inside their budgets; in_pop 604.8 of 640 ps; fabric +81.6 / +14.9 ps
+release_1.0,2026-12-26,c4e6fcb,dibr,signoff,39.8,0.0,2.7,,0,5173.0,31438,signoff run --release on the release build: SIGNOFF FAIL (levels alone); record equal; make handoff then built 71 files
