@@ -102,7 +102,7 @@ The columns stand 130.224, 130.272 and 130.224 um apart, none a multiple of 5.4 
      - 0.275% (1.92 mV)
      - ``build/signoff/ir-view_engine``
 
-All five runs judged the same engine layout (the DEF that sign-off exports is the same, byte for byte), and the points came from the top's final DEF in the shared build. The u_view3 run used ``signoff/view_engine.toml`` of 021b749, and the other three ran copies of it that differed only in their sources. The engine draws 23.07 mW in each run, 8 mW of it the macros' specified power. The figures rest on the typical-only SRAM views and that specified power, so they are estimates. Only the ``power`` and ``ir`` checks ran, with the checks they need, so no verdict was reached.
+All five runs judged the same engine layout (the DEF that sign-off exports is the same, byte for byte), and the points came from the top's final DEF in the development build. The u_view3 run used ``signoff/view_engine.toml`` of 021b749, and the other three ran copies of it that differed only in their sources. The engine draws 23.07 mW in each run, 8 mW of it the macros' specified power. The figures rest on the typical-only SRAM views and that specified power, so they are estimates. Only the ``power`` and ``ir`` checks ran, with the checks they need, so no verdict was reached.
 
 The four sets differ by less than 0.003 points on either rail, so the choice of column matters little at this power. The gain over the 10.8 um feed is also small, 0.015 points on VDD and 0.024 on VSS. The worst VDD node is the same SRAM clock buffer in all five runs, which suggests that most of its drop arises below the M6 pins, where the feed points change nothing.
 
@@ -116,7 +116,7 @@ The engine closed again on the per-group port budgets (from 593a1a7) failed the 
    FAIL  ir           1 of 2 items passed, 1559 s
            fail drop/VDD: 0.63471 % (at most 0.6), 4.44 mV at g_bank_1__u_color_u_macro_clock_buffer (37.314, 32.67)
 
-The same layout with the 10.8 um points of the earlier configuration read 0.672% (VDD) and 0.628% (VSS), so the feed points were not the cause. The worst node is again an SRAM clock buffer, the one of bank 1's color macro. In the new layout it sat at x = 37.31 um, at the west end of a channel row that starts at 36.83 um, just past the VDD column at 36.67 um, so its rails met the grid only at the next column, 39.37 um; in the earlier layout it sat at 39.20 um and its node read 1.75 mV. The clock tree step now centres each SRAM clock buffer on the nearest VDD column that crosses its row with room on both sides (c325e2b). An engine-only run of the power and IR checks on the rebuilt engine then read:
+The five runs above had judged the engine as laid out before the split budgets, whose bank 1 color clock buffer stood at x = 39.20 um. The re-closed layout with the 10.8 um points of the earlier configuration read 0.672% (VDD) and 0.628% (VSS), so the feed points were not the cause. The worst node is again an SRAM clock buffer, the one of bank 1's color macro. In the re-closed layout it sat at x = 37.31 um, at the west end of a channel row that starts at 36.83 um, just past the VDD column at 36.67 um, so its rails met the grid only at the next column, 39.37 um; in the earlier layout it sat at 39.20 um and its node read 1.75 mV. The clock tree step now centres each SRAM clock buffer on the nearest VDD column that crosses its row with room on both sides (c325e2b). An engine-only run of the power and IR checks on the rebuilt engine then read:
 
 .. list-table::
    :header-rows: 1
