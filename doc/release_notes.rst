@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit that records its run in ``runs/release_1.0.rst``. The run built release candidate c4e6fcb from a clean checkout with an empty build folder: ``make signoff`` with the sign-off command's ``--record``, then ``signoff run --release`` at both levels on that build, then ``make handoff``. The hand-off views listed in :doc:`integration` come from that build.
+Release 1.0 is 498a3d4, the commit that records its run in ``runs/release_1.0.rst``. The run built release candidate c4e6fcb from a clean checkout with an empty build folder: ``make signoff`` with the sign-off command's ``--record``, then ``signoff run --release`` at both levels on that build, then ``make handoff``. The hand-off views listed in :doc:`integration` come from that build.
 
 Neither level is signed off in this release. The top passed every check of the sign-off command but ``levels``, which fails because the engine's own run failed. The engine failed two checks:
 

@@ -4,7 +4,7 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 ![the assembled top from its GDS: two rows of four view engines, whose cells, SRAM macros and wires show, around the spine (M1 to M5)](doc/images/dibr_assembled.png)
 
-**Not signed off.** Release 1.0 ran from a clean checkout of c4e6fcb (runs/release_1.0.rst, doc/release_notes.rst). The top passed every check of the sign-off command but `levels`, which fails because the engine's run failed. The engine failed two checks: static IR drop on VDD (0.635% against its 0.6% share) and the mutant check (25 of 30 caught against a bar of 26). Flat timing of both levels passed in both modes with every engine port inside its budget, and the project's own checks passed. On main after the release, the engine's SRAM clock buffers stand on the supply grid's columns (c325e2b, IR 0.338% in a run of the power and IR checks alone) and the top keeps its port buffers through repair (e540250); the slack and electrical checks of both levels and flat timing in both modes pass on that state, but no full sign-off has run on it. Excerpts of both sign-off reports are in [signoff/reports](signoff/reports).
+**Not signed off.** Release 1.0 (498a3d4, the commit that records its run) ran from a clean checkout of c4e6fcb (runs/release_1.0.rst, doc/release_notes.rst). The top passed every check of the sign-off command but `levels`, which fails because the engine's run failed. The engine failed two checks: static IR drop on VDD (0.635% against its 0.6% share) and the mutant check (25 of 30 caught against a bar of 26). Flat timing of both levels passed in both modes with every engine port inside its budget, and the project's own checks passed. On main after the release, the engine's SRAM clock buffers stand on the supply grid's columns (c325e2b, IR 0.338% in a run of the power and IR checks alone) and the top keeps its port buffers through repair (e540250); the slack and electrical checks of both levels and flat timing in both modes pass on that state, but no full sign-off has run on it. Excerpts of both sign-off reports are in [signoff/reports](signoff/reports).
 
 | target | limit | measured | run |
 |---|---|---|---|
