@@ -31,7 +31,8 @@ FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 # $(call stamp,FILES,WORDS)
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } > $@.new
+	@sha256sum $(1) > $@.sums || { rm -f $@.sums; echo "stamp $@: an input is missing" >&2; exit 1; }
+	@{ cut -d ' ' -f 1 $@.sums; echo '$(2)'; } > $@.new && rm $@.sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
