@@ -1,10 +1,12 @@
 include = "signoff/view_engine.limits.toml"
 design = "designs/view_engine.json"
 
-# The mutant check's own proofs that a mutant changes no output stop after about a
-# minute. With other jobs on the machine those of mutants 1 and 14 stopped before a
-# verdict and the check fell to 24 or 25 of 30; at four times the time both finish.
-patience = 4
+# The mutant check's own proofs that a mutant changes no output run under a CPU-time
+# limit that patience multiplies (20 s at patience 4, as their command lines show).
+# Mutant 1's proof took 17 s in the release's --release run and was stopped without
+# a verdict in its make signoff run, beside the other checks; mutant 14's is as close.
+# The check then fell to 24 or 25 of 30, against 26 with both proofs done.
+patience = 8
 
 [vars]
 build = "build"
