@@ -1,11 +1,13 @@
 include = "signoff/view_engine.limits.toml"
 design = "designs/view_engine.json"
 
-# The mutant check's own proofs that a mutant changes no output run under a CPU-time
-# limit that patience multiplies (20 s at patience 4, as their command lines show).
-# Mutant 1's proof took 17 s in the release's --release run and was stopped without
-# a verdict in its make signoff run, beside the other checks; mutant 14's is as close.
-# The check then fell to 24 or 25 of 30, against 26 with both proofs done.
+# patience multiplies the command's time-outs. In the runs where the mutant check
+# read 24 or 25 of 30, the logs of the unfinished proofs of mutants 1 and 14 are
+# empty and were closed in the second that they were opened; where they finished,
+# each took 13 to 19 s (their own CPU limit, 20 s, does not follow patience). At
+# patience 4 the check read 25 of 30 in the full sign-off of the release; at 8 it
+# read 26 of 30 in a clean make signoff of 3e39650 and in its CI run, which ran
+# beside that sign-off (runs/closure_signoff.rst).
 patience = 8
 
 [vars]
