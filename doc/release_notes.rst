@@ -46,12 +46,12 @@ The ``--release`` run of the engine failed on IR alone, and its mutant check cau
 After the release
 -----------------
 
-Two changes on main follow the release. The clock tree step centres each SRAM clock buffer on a VDD column that crosses its row (c325e2b), which brought the engine's IR drop to 0.338% (VDD) and 0.298% (VSS) in a run of the power and IR checks alone. The top built around that engine lost the buffer of ``rst_n`` in timing repair, so the top's port buffers are now kept (e540250). With both, the slack and electrical checks passed at both levels (engine +23.4 ps setup and +8.0 ps hold, top +37.9 ps and +2.2 ps), and flat timing passed in both modes with every engine port inside its budget. No clean ``make signoff`` and no full sign-off of either level has run on this state; runs/release_1.0.rst gives the figures.
+Two changes on main follow the release. The clock tree step centres each SRAM clock buffer on a VDD column that crosses its row (c325e2b), which brought the engine's IR drop to 0.338% (VDD) and 0.298% (VSS) in a run of the power and IR checks alone. The top built around that engine lost the buffer of ``rst_n`` in timing repair, so the top's port buffers are now kept (e540250). With both, the slack and electrical checks passed at both levels (engine +23.4 ps setup and +8.0 ps hold, top +37.9 ps and +2.2 ps), and flat timing passed in both modes with every engine port inside its budget. A clean ``make signoff`` of 3e39650, which adds to this state a stage stamp that fails on a missing input and more patience for the engine's mutant proofs, then read SIGNOFF PASS at both levels, with flat timing and every own check passing (runs/closure_signoff.rst).
 
 What stays open
 ---------------
 
-- The engine's mutant check at its bar, as above. doc/verification.rst lists each survivor with its test, proof or unproved claim.
+- The engine's mutant check at its bar, as above; at ``patience = 8`` its proofs finished in the runs of 3e39650. doc/verification.rst lists each survivor with its test, proof or unproved claim.
 - The open items and weaknesses listed in the README.
 
 Tools

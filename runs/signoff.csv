@@ -1,30 +1,30 @@
 name,figure,value
 dibr,bench_line_cycles,3881
 dibr,bench_throttle_cycles,137
-dibr,cell_area_um2,5173.04
+dibr,cell_area_um2,4936.04
 dibr,core_area_um2,11305.3
 dibr,die_area_um2,145523
 dibr,excepted_endpoints,20
 dibr,exceptions,5
-dibr,hold_slack_ns,0.002735
+dibr,hold_slack_ns,0.002154
 dibr,max_delays_ns,0.84175
 dibr,period_ns,0.84175
-dibr,power_mw,203.02
-dibr,setup_slack_ns,0.039752
+dibr,power_mw,202.341
+dibr,setup_slack_ns,0.037905
 dibr,synth_cells,17418
 dibr,timed_endpoints,36070
-dibr,wire_length_um,484724
+dibr,wire_length_um,478863
 view_engine,bench_line_cycles,3881
 view_engine,bench_throttle_cycles,137
-view_engine,cell_area_um2,5983.56
+view_engine,cell_area_um2,5981.17
 view_engine,core_area_um2,14001.7
 view_engine,die_area_um2,14517.6
 view_engine,excepted_endpoints,0
 view_engine,exceptions,2
-view_engine,hold_slack_ns,0.00793
+view_engine,hold_slack_ns,0.007973
 view_engine,period_ns,0.84175
-view_engine,power_mw,23.2836
-view_engine,setup_slack_ns,0.024331
+view_engine,power_mw,23.2784
+view_engine,setup_slack_ns,0.023411
 view_engine,synth_cells,29947
 view_engine,timed_endpoints,38336
-view_engine,wire_length_um,260202
+view_engine,wire_length_um,260388
