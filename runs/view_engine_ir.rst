@@ -138,4 +138,30 @@ The five runs above had judged the engine as laid out before the split budgets, 
      - 0.298% (2.09 mV)
      - ``power`` and ``ir`` only
 
-The last layout has not had a full sign-off, and the top has not been laid out around it in a clean build; its flow figures are in the table of runs. These figures are estimates, for the reasons above.
+That layout then passed the full sign-off in the clean ``make signoff`` of 3e39650 (runs/closure_signoff.rst), with the same figures. These figures are estimates, for the reasons above.
+
+The four sets on the signed-off layout
+--------------------------------------
+
+On the build of that run, the three other sets of feed points were written from the top's final DEF (``flow/dibr/engine_sources.py --instance u_view0``, ``u_view1``, ``u_view2``) into copies of ``signoff/view_engine.toml`` that differ only in ``power.sources``, and each copy ran sign-off's ``power`` and ``ir`` checks alone on the signed-off engine (``build/signoff/ir-view_engine-u_viewN``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed points
+     - VDD drop
+     - VSS drop
+   * - u_view0 and u_view4
+     - 0.338% (2.36 mV)
+     - 0.293% (2.05 mV)
+   * - u_view1 and u_view5
+     - 0.335% (2.34 mV)
+     - 0.300% (2.10 mV)
+   * - u_view2 and u_view6
+     - 0.337% (2.36 mV)
+     - 0.301% (2.11 mV)
+   * - u_view3 and u_view7, in the configuration (full sign-off)
+     - 0.338% (2.36 mV)
+     - 0.298% (2.09 mV)
+
+The engine draws 23.28 mW in each run. The sets differ by less than 0.01 points on either rail; the largest VSS figure comes from the set of u_view2 and u_view6, 0.003 points above the configuration's, and every set leaves more than 0.26 points of the 0.6% limit. The worst nodes are the same in all four runs (the clock buffer ``clkbuf_leaf_34__09572_`` on VDD, a register of ``u_fill`` on VSS).

@@ -34,7 +34,7 @@ Figures of IR drop, power and paths through the SRAM macros rest on the typical-
 Known weaknesses, found by the runs and left as they are:
 
 - The engine's mutant check sits at its bar. The testbench catches 24 of the 30 drawn mutants; two more (1 and 14) count only when the sign-off command's own proofs that they change no output finish. At `patience = 4` those proofs were stopped before a verdict in some runs, and the same RTL, testbench and draw read 24, 25 or 26 of 30 (25 in release 1.0). At `patience = 8` (3e39650) both finished in the two runs made so far, the clean `make signoff` and its CI run (doc/verification.rst). Mutant 6, which delays a line's last pairs under back-pressure, breaks no rule at the ports and stays a survivor, and three more are unproved claims of no change at the outputs.
-- The engine's IR analysis is fed where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The columns stand about 130.2 um apart, not a multiple of the 5.4 um strap pitch, so each meets the straps at another offset; on an earlier engine layout the other columns' points read within 0.003 points.
+- The engine's sign-off feeds its IR analysis where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The columns stand about 130.2 um apart, not a multiple of the 5.4 um strap pitch, so each meets the straps at another offset. The other three sets, run through the power and IR checks alone on the signed-off engine, read within 0.01 points of it, at most 0.301% on VSS (runs/view_engine_ir.rst).
 - `in_pop` keeps 35.2 ps of its 640 ps outside budget in flat timing (`u_view5`, 3e39650); in release 1.0 it kept 4.6 ps.
 - Hold at sign-off is thin at the top (+2.2 ps, on scan paths into the aligners).
 - The top's routed cell count moves between builds of the same RTL with the engine's layout, in hold, repair and clock buffers: 31,438 in release 1.0, 30,522 at 3e39650, which stands 1,478 under the ceiling (runs/closure_signoff.rst). Why the engine's change moves the hold buffers by 1,200 was not traced.
