@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit that records its run in ``runs/closure_signoff.rst``. The run built release candidate 3e39650 from a clean checkout with an empty build folder: ``make signoff`` with the sign-off command's ``--record``, then ``signoff run --release`` at both levels on that build, then ``make handoff``. The hand-off views listed in :doc:`integration` come from that build.
+
+Both levels are signed off: ``make signoff`` read SIGNOFF PASS at the engine and at the top, and so did both ``--release`` runs, with every figure equal to its record. Flat timing of both levels with the build's parasitics passed in both modes with every one of the 1,584 engine ports inside its budget, and the project's own checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - view engine
+     - top
+   * - sign-off verdict (``make signoff`` with ``--record``, and ``--release``)
+     - PASS, PASS
+     - PASS, PASS
+   * - setup at SS, hold at FF
+     - +23.4 ps, +8.0 ps
+     - +37.9 ps, +2.2 ps
+   * - static IR drop at TT (estimate)
+     - 0.338% VDD, 0.298% VSS (limit 0.6%)
+     - 0.702% VDD, 0.786% VSS (limit 1.4%)
+   * - mutants, all and control
+     - 26 of 30 (two proved equivalent), 19 of 20
+     - 29 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - cells, synthesized and routed
+     - 29,947 and 34,804
+     - 17,418 and 30,522
+   * - power at TT (estimate)
+     - 23.3 mW
+     - 202.3 mW
+
+Changes since release 1.0:
+
+- The clock tree step centres each SRAM clock buffer on a VDD column that crosses its row (c325e2b): the engine's IR drop on VDD fell from 0.635% to 0.338%.
+- The top keeps its port buffers through timing repair (e540250), since one rebuild had lost the buffer of ``rst_n`` and failed the electrical check on that port. The top has 961 port buffers now, against 174.
+- A stage stamp fails when one of its inputs is missing (ab657a0).
+- The engine's sign-off configuration sets ``patience = 8`` (3e39650), under which the mutant check's proofs of mutants 1 and 14 finished in every run so far.
+
+The interface, the port budgets, the outline and the constraints are those of release 1.0; the top's routed netlist and the engine's layout differ.
+
 Release 1.0
 -----------
 

@@ -99,7 +99,7 @@ The engine's check failed its bar in all three runs, and the testbench catches e
 
 The command's proofs are given more time since then: the engine's configuration sets ``patience = 4``, which multiplies its time-outs. Run alone on a quiet machine with that setting, the engine's check caught 26 of 30 (mutants 1 and 14 proved equivalent) and 19 of 20 in control, and passed. Beside other jobs it read 24 of 30, with neither proof finished, and in the full sign-off of release 1.0 (c4e6fcb, clean build) it read 25 of 30, with mutant 14 proved and mutant 1 not, and failed. The top's check read 29 of 30 and 20 of 20 in that run. The engine's figure therefore rests on the command's proofs and stays at its bar.
 
-In the runs that read 24 or 25, the logs of the unfinished proofs are empty and were closed in the second that they were opened; where the proofs finished, each took 13 to 19 s. The proofs' own CPU limit (20 s) is the same at every patience, so the time-out that stopped them is another of the command's, which patience multiplies. From 3e39650 the engine's configuration sets ``patience = 8``. The clean ``make signoff`` of 3e39650 then read 26 of 30 with both proofs finished, and so did the CI run of the same commit, which ran beside that sign-off (runs/closure_signoff.rst). Two runs are no proof that the figure can no longer fall: it still rests on the command's proofs, and the testbench alone catches 24 of 30.
+In the runs that read 24 or 25, the logs of the unfinished proofs are empty and were closed in the second that they were opened; where the proofs finished, each took 13 to 19 s. The proofs' own CPU limit (20 s) is the same at every patience, so the time-out that stopped them is another of the command's, which patience multiplies. From 3e39650 the engine's configuration sets ``patience = 8``. The clean ``make signoff`` of 3e39650 then read 26 of 30 with both proofs finished, and so did the CI run of the same commit, which ran beside that sign-off, and the ``--release`` run on that build (runs/closure_signoff.rst). Three runs are no proof that the figure can no longer fall: it still rests on the command's proofs, and the testbench alone catches 24 of 30.
 
 The survivors and what stands against each:
 

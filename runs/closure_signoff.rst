@@ -24,6 +24,27 @@ Commit 3e39650 was cloned into an empty folder and built there with an empty ``b
 
 The CI run (``.ci/run`` with an empty HOME, on another clean clone of 3e39650) ran beside the top's sign-off at a lower priority and passed in 16 min 33 s; its engine mutant check read 26 of 30 (mutants 1 and 14 proved equivalent) and 19 of 20.
 
+Release bars and hand-off
+-------------------------
+
+On the same build, after ``make signoff``, the sign-off command ran with ``--release`` at each level (nothing may be open, and every figure must equal its record in ``runs/signoff.csv``), and ``make handoff`` built the views for integration. This run is release 1.1 (doc/release_notes.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - ``signoff run signoff/view_engine.toml --release``
+     - 19 min
+     - SIGNOFF PASS, 28 checks passed, ``record`` among them (16 of 16 figures equal); mutants 26 of 30 with both proofs finished
+   * - ``signoff run signoff/dibr.toml --release``
+     - 33 min
+     - SIGNOFF PASS, 29 checks passed, ``record`` among them (17 of 17)
+   * - ``make handoff``
+     - 6 min
+     - 71 files (572 MB); each of the six SDCs reads back on the routed top with every object matched and no unconstrained endpoint, with the sign-off run's worst slack (setup +37.91 ps at SS, hold +2.15 ps at FF in ``func``)
+
 Sign-off
 --------
 

@@ -64,3 +64,5 @@ release_1.0,2026-12-26,c4e6fcb,dibr,signoff,39.8,0.0,2.7,,0,5173.0,31438,signoff
 closure_signoff,2026-12-26,3e39650,view_engine,signoff,23.4,0.0,8.0,,0,5981.2,34804,make signoff --record on a clean clone: SIGNOFF PASS; mutants 26 of 30 with two proved equivalent; IR 0.338%/0.298%
 closure_signoff,2026-12-26,3e39650,dibr,signoff,37.9,0.0,2.2,,0,4936.0,30522,make signoff --record on a clean clone: SIGNOFF PASS; mutants 29 of 30; IR 0.702%/0.786%; port-path hold 9.9 ps in the flow and at sign-off
 closure_signoff,2026-12-26,3e39650,dibr,flat_timing,36.0,0.0,2.2,,,,,PASS in both modes; all 1584 engine ports inside their budgets; in_pop 604.8 of 640 ps; fabric +81.6 / +14.9 ps
+release_1.1,2026-12-26,3e39650,view_engine,signoff,23.4,0.0,8.0,,0,5981.2,34804,signoff run --release on the build of the clean make signoff: SIGNOFF PASS; mutants 26 of 30 with two proved equivalent; record equal
+release_1.1,2026-12-26,3e39650,dibr,signoff,37.9,0.0,2.2,,0,4936.0,30522,signoff run --release on the same build: SIGNOFF PASS; record equal; make handoff then built 71 files

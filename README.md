@@ -4,7 +4,7 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 ![the assembled top from its GDS: two rows of four view engines, whose cells, SRAM macros and wires show, around the spine (M1 to M5)](doc/images/dibr_assembled.png)
 
-**Signed off.** A clean checkout of 3e39650, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF PASS at both levels; flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and every one of the project's own checks passed (runs/closure_signoff.rst, 101 minutes). Excerpts of both sign-off reports are in [signoff/reports](signoff/reports). Release 1.0 (498a3d4) came before this and was not signed off: the engine failed static IR drop and the mutant check there (doc/release_notes.rst, runs/release_1.0.rst).
+**Signed off.** A clean checkout of 3e39650, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF PASS at both levels; flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and every one of the project's own checks passed (runs/closure_signoff.rst, 101 minutes). Excerpts of both sign-off reports are in [signoff/reports](signoff/reports). The same build then passed the sign-off command's `--release` bars at both levels and gave the hand-off views of `make handoff`: that is release 1.1 (doc/release_notes.rst). Release 1.0 (498a3d4) came before it and was not signed off: the engine failed static IR drop and the mutant check there (doc/release_notes.rst, runs/release_1.0.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Figures of IR drop, power and paths through the SRAM macros rest on the typical-
 
 Known weaknesses, found by the runs and left as they are:
 
-- The engine's mutant check sits at its bar. The testbench catches 24 of the 30 drawn mutants; two more (1 and 14) count only when the sign-off command's own proofs that they change no output finish. At `patience = 4` those proofs were stopped before a verdict in some runs, and the same RTL, testbench and draw read 24, 25 or 26 of 30 (25 in release 1.0). At `patience = 8` (3e39650) both finished in the two runs made so far, the clean `make signoff` and its CI run (doc/verification.rst). Mutant 6, which delays a line's last pairs under back-pressure, breaks no rule at the ports and stays a survivor, and three more are unproved claims of no change at the outputs.
+- The engine's mutant check sits at its bar. The testbench catches 24 of the 30 drawn mutants; two more (1 and 14) count only when the sign-off command's own proofs that they change no output finish. At `patience = 4` those proofs were stopped before a verdict in some runs, and the same RTL, testbench and draw read 24, 25 or 26 of 30 (25 in release 1.0). At `patience = 8` (3e39650) both finished in the three runs made so far: the clean `make signoff`, its CI run and the `--release` run (doc/verification.rst). Mutant 6, which delays a line's last pairs under back-pressure, breaks no rule at the ports and stays a survivor, and three more are unproved claims of no change at the outputs.
 - The engine's sign-off feeds its IR analysis where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The columns stand about 130.2 um apart, not a multiple of the 5.4 um strap pitch, so each meets the straps at another offset. The other three sets, run through the power and IR checks alone on the signed-off engine, read within 0.01 points of it, at most 0.301% on VSS (runs/view_engine_ir.rst).
 - `in_pop` keeps 35.2 ps of its 640 ps outside budget in flat timing (`u_view5`, 3e39650); in release 1.0 it kept 4.6 ps.
 - Hold at sign-off is thin at the top (+2.2 ps, on scan paths into the aligners).
