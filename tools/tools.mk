@@ -23,9 +23,9 @@ synthesize = gatesyn tools/synthesis.tcl -top $(1) -sdc $(2) -out $(3) \
   && grep -h 'FLOW-040' $(3)/synthesis.log \
   || { tail -20 $(3)/synthesis.log; exit 1; }
 
-# $(call reference,TOP,FILE,EXTRA): the RTL as the reference for equivalence, without scan_out
+# $(call reference,TOP,FILE,EXTRA[,RTL FOLDER]): the RTL as the reference for equivalence, without scan_out
 reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
-  --findings $(2).findings -o $(2) $(3) -y rtl rtl/dibr_pkg.sv rtl/$(1).sv > $(2).log 2>&1 \
+  --findings $(2).findings -o $(2) $(3) -y $(or $(4),rtl) $(or $(4),rtl)/dibr_pkg.sv $(or $(4),rtl)/$(1).sv > $(2).log 2>&1 \
   || { cat $(2).log; exit 1; }
 
 # $(call layout,SCRIPT,LOG): one stage of the layout flow, run from the repository root
