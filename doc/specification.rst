@@ -218,6 +218,39 @@ Engine pins
 
 All engine pins lie on the pin edge on M5, inputs in the west half and outputs in the east half. The engine has 130 inputs (``clk``, ``rst_n``, ``in_valid``, ``in_data``, ``cfg_*``, ``out_ready``, ``scan_en``, ``scan_in``) and 74 outputs (``in_pop``, ``out_valid``, ``out_data``, ``out_marker``, ``stat_stall``, ``stat_error``, ``scan_out``), against about 1,090 M5 tracks in each half of a 105 um edge. Each group of pins faces the top logic that drives or receives it.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later change to the logic can be made in metal alone. They are placed in clusters on a regular grid over each level's standard-cell area, spread by area and placed for no particular change: 6 columns by 5 rows over the engine's logic region above the macro row, and 11 columns by 2 rows along the top's spine. Each cluster holds the following 22 cells, all of the first threshold (LVT), with two ``TIELOx1`` of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - reason
+   * - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - polarity and buffering of a patch
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2, 2, 1, 1
+     - general logic
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2, 2
+     - equality compares
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+     - muxes, including the hold mux that a spare flop needs
+   * - ``SDFHx1``
+     - 4
+     - registers
+
+The engine carries 30 clusters (660 cells and 60 tie cells, 107.6 um\ :sup:`2`), about 2% of its placed cells and 0.77 points of its core. The top carries 22 clusters (484 cells and 44 tie cells, 78.9 um\ :sup:`2`), about 2% of its placed cells and 0.7 points of the spine's rows. The engine keeps its outline.
+
+Every spare gate input is tied to one of its cluster's tie cells and every output is left open. The gates and tie cells are ``dont_touch``, so that repair neither sizes nor removes them. The spare flops are clocked by the ungated ``clk``, like any register on the tree, and are not ``dont_touch``, because the tree builder would otherwise leave them off the tree. Their D inputs are tied low, and they are stitched into the scan chains by location with every other flop, so that a used spare keeps full scan and a change moves only its D and QN. A spare flop that takes a register held by a clock gate needs a hold mux in front of its D. The chain tables handed over include the spare flops.
+
+The clusters are created after global placement, at legal sites that no fixed cell takes, and are fixed there. Stitching, the clock tree, repair and routing follow, so the base flow places, stitches, times and signs off the spares with the rest. The floorplan's utilization is taken on the scan netlist before they exist, so they first count at placement.
+
 Sizes
 ~~~~~
 

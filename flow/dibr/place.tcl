@@ -43,6 +43,12 @@ foreach {stage fraction} {u_fabric_stage0 0.25 u_fabric_stage1 0.75} {
 
 global_placement -timing_driven -density $placement_density
 
+# spares along the spine, in the chains like any flop
+set spare_box [list [[$block getCoreArea] xMin] $rows_low [[$block getCoreArea] xMax] $rows_high]
+set spares [insert_spares $spare_box {*}$spare_grid $first_vt [[$block findBTerm clk] getNet] \
+  [port_net $block scan_en] $build_dir/spares.tsv]
+puts "place: $spares spare cells"
+
 set scan_columns [expr {round([[$block getCoreArea] dx] / $dbu / $scan_column_width)}]
 set stitched [stitch_scan_chains $scan_chains $scan_columns $buffer_cell $build_dir/scan_chains.tsv $first_scan_chain]
 puts "place: $stitched scan flops in $scan_chains chains"

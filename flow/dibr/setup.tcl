@@ -1,6 +1,7 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 
 set design dibr
 set build_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/dibr"}]
@@ -48,9 +49,12 @@ set scan_chains 4
 set first_scan_chain 32
 set scan_column_width 1.35
 
-# placement
+# placement; 22 spare clusters of 22 cells are about 2% of the placed cells, in two
+# rows along the spine
 set placement_density 0.6
 set stage_density 0.5
+set spare_grid {11 2}
+set first_vt [dict get $vt_suffix [lindex $vts 0]]
 
 # clock tree and repair; skew stays inside the sign-off bound of 30 ps about the
 # mean for port registers, and hold keeps a little for the flat reading. An engine

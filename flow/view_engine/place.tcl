@@ -8,6 +8,19 @@ read_parasitic_model
 
 global_placement -timing_driven -density $placement_density
 
+# spares over the logic region above the SRAM row, in the chains like any flop
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macro_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getBBox] yMax
+}]]
+set spare_box [list [$core xMin] [expr {$macro_top + round($macro_halo * $dbu)}] [$core xMax] [$core yMax]]
+set spares [insert_spares $spare_box {*}$spare_grid $first_vt [[$block findBTerm clk] getNet] \
+  [port_net $block scan_en] $build_dir/spares.tsv]
+puts "place: $spares spare cells"
+
 set stitched [stitch_scan_chains $scan_chains $scan_columns $buffer_cell $build_dir/scan_chains.tsv]
 puts "place: $stitched scan flops in $scan_chains chains"
 global_connect

@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/spares.tcl
 
 set design view_engine
 set build_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/view_engine"}]
@@ -28,8 +29,9 @@ set channel_tracks_per_um [expr {0.9 * (1 / 0.036 + 1 / 0.048)}]
 set scan_chains 4
 set scan_columns 8
 
-# placement
+# placement; 30 spare clusters of 22 cells are about 2% of the placed cells
 set placement_density 0.62
+set spare_grid {6 5}
 
 # clock tree: cells of the first threshold, which also gives the flops
 set first_vt [dict get $vt_suffix [lindex $vts 0]]
