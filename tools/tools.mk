@@ -38,3 +38,11 @@ equivalence = sh tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(EQUIVALENCE_THR
 # $(call simulate,FILELIST,TOP,SEED): compile and run a testbench
 SIM_THREADS ?= 2
 simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
+
+# $(call map_spares): maps an ECO patch's logic onto the spare cell types; the patch
+# script appends the logic to read and the netlist to write
+map_spares = gatesyn tools/spare_map.tcl $(filter-out %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(SLOW_LIBERTY))
+
+# $(call netlist_reference,NETLIST,FILE): a synthesized netlist, without scan_out, as the
+# reference for equivalence
+netlist_reference = python3 tools/remove_port.py $(1) scan_out $(2) && : > $(2).boxes && : > $(2).findings
