@@ -1,0 +1,1 @@
+/^connect r1\$_DFF_P_ D /d

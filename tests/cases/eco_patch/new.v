@@ -1,0 +1,28 @@
+module top (clk, scan_en, a, b, c, scan_in, y, scan_out);
+  input clk;
+  input scan_en;
+  input a;
+  input b;
+  input c;
+  input scan_in;
+  output y;
+  output scan_out;
+  wire m1;
+  wire m2;
+  wire m3;
+  wire m4;
+  wire m5;
+  wire p1n;
+  wire p2n;
+  wire p3n;
+  XOR2xp5_ASAP7_75t_R h1 (.A(a), .B(b), .Y(m1));
+  DFFHQNx1_ASAP7_75t_R \r1$_DFF_P_  (.CLK(clk), .D(m1), .QN(p1n));
+  INVx1_ASAP7_75t_R h2 (.A(p1n), .Y(m2));
+  AND2x2_ASAP7_75t_R h4 (.A(a), .B(c), .Y(m4));
+  DFFHQNx1_ASAP7_75t_R \r3$_DFF_P_  (.CLK(clk), .D(m4), .QN(p3n));
+  NOR2xp33_ASAP7_75t_R h5 (.A(p3n), .B(m2), .Y(m5));
+  OR3x1_ASAP7_75t_R h3 (.A(m2), .B(c), .C(m5), .Y(m3));
+  DFFHQNx1_ASAP7_75t_R \r2$_DFF_P_  (.CLK(clk), .D(m3), .QN(p2n));
+  BUFx2_ASAP7_75t_R b1 (.A(p2n), .Y(y));
+  TIELOx1_ASAP7_75t_R t1 (.L(scan_out));
+endmodule

@@ -1,0 +1,1 @@
+/XOR2x1_ASAP7_75t_L spare_/d
