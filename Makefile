@@ -36,10 +36,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all signoff synth-view_engine synth-dibr floorplan-view_engine place-view_engine \
+.PHONY: all signoff base eco-diffs synth-view_engine synth-view_engine_eco synth-dibr floorplan-view_engine place-view_engine \
   equivalence-view_engine check-floorplan-view_engine image-view_engine early-view_engine early-dibr abstract-view_engine \
   cts-view_engine global-route-view_engine route-view_engine eco-view_engine final-view_engine \
-  image-view_engine-routed signoff-view_engine signoff-timing-view_engine \
+  image-view_engine-routed signoff-view_engine signoff-view_engine_eco signoff-timing-view_engine \
+  eco-patch-view_engine patch-view_engine final-view_engine_eco abstract-view_engine_eco eco-equivalence test-eco-patch \
   ci ci-flow tool-check test-check-floorplan test-flow-checks clean-view_engine FORCE
 
 all: ci-flow
@@ -52,10 +53,53 @@ SYNTH_DIBR := $(BUILD)/synth/dibr
 synth-view_engine: $(SYNTH_VIEW_ENGINE)/netlist.v
 synth-dibr: $(SYNTH_DIBR)/netlist.v
 
-$(SYNTH_VIEW_ENGINE)/inputs.sha: FORCE
-	$(call stamp,$(RTL) constraints/view_engine_func.sdc tools/synthesis.tcl tools/tools.mk,$(VTS) $(SYNTH_THREADS) $(TOOL_VERSIONS))
+# The base layout carries release 1.1's RTL: the checkout's rtl/ with the change
+# under eco/ taken back out, held to the files' recorded hashes. Its testbench and
+# model are taken back the same way, for the base's own sign-off.
+BASE := $(BUILD)/base
+BASE_RTL := $(BASE)/rtl
+base: $(BASE)/tree.pass
+$(BASE)/tree.sha: FORCE
+	$(call stamp,$(RTL) $(wildcard model/*.sv tb/*.sv) eco/rtl.diff eco/bench.diff eco/base.sha256 designs/view_engine.json design.json,)
+
+$(BASE)/tree.pass: $(BASE)/tree.sha
+	rm -rf $(BASE)/rtl $(BASE)/model $(BASE)/tb $(BASE)/designs
+	mkdir -p $(BASE)/designs
+	cp -r rtl model tb $(BASE)/
+	for diff in eco/rtl.diff eco/bench.diff; do \
+	  ! grep -q '^@@' $$diff || patch -R -s -p1 -d $(BASE) < $$diff || exit 1; \
+	done
+	cd $(BASE) && sha256sum --quiet -c $(CURDIR)/eco/base.sha256
+	python3 scripts/base_design.py designs/view_engine.json $(BASE) > $(BASE)/designs/view_engine.json
+	python3 scripts/base_design.py design.json $(BASE) > $(BASE)/designs/dibr.json
+	touch $@
+
+# eco/ is written from the repository's history; the base is release 1.1
+ECO_BASE_COMMIT := 0971fee
+eco-diffs:
+	{ echo "# RTL difference from release 1.1 ($(ECO_BASE_COMMIT)), written by make eco-diffs"; \
+	  git diff $(ECO_BASE_COMMIT) -- rtl; } > eco/rtl.diff
+	{ echo "# model and testbench difference from release 1.1 ($(ECO_BASE_COMMIT)), written by make eco-diffs"; \
+	  git diff $(ECO_BASE_COMMIT) -- model tb; } > eco/bench.diff
+	rm -rf $(BUILD)/eco_base && mkdir -p $(BUILD)/eco_base
+	git archive $(ECO_BASE_COMMIT) rtl model tb | tar -x -C $(BUILD)/eco_base
+	cd $(BUILD)/eco_base && sha256sum rtl/*.sv model/*.sv tb/*.sv > $(CURDIR)/eco/base.sha256
+
+$(SYNTH_VIEW_ENGINE)/inputs.sha: $(BASE)/tree.pass FORCE
+	$(call stamp,$(RTL) eco/rtl.diff constraints/view_engine_func.sdc tools/synthesis.tcl tools/tools.mk,$(VTS) $(SYNTH_THREADS) $(TOOL_VERSIONS))
 
 $(SYNTH_VIEW_ENGINE)/netlist.v: $(SYNTH_VIEW_ENGINE)/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synthesize,view_engine,constraints/view_engine_func.sdc,$(@D),-rtl_dir $(BASE_RTL) -package $(BASE_RTL)/dibr_pkg.sv)
+
+# the changed engine, synthesized by the same script from the checkout's RTL
+SYNTH_VIEW_ENGINE_ECO := $(BUILD)/synth/view_engine_eco
+synth-view_engine_eco: $(SYNTH_VIEW_ENGINE_ECO)/netlist.v
+
+$(SYNTH_VIEW_ENGINE_ECO)/inputs.sha: FORCE
+	$(call stamp,$(RTL) constraints/view_engine_func.sdc tools/synthesis.tcl tools/tools.mk,$(VTS) $(SYNTH_THREADS) $(TOOL_VERSIONS))
+
+$(SYNTH_VIEW_ENGINE_ECO)/netlist.v: $(SYNTH_VIEW_ENGINE_ECO)/inputs.sha
 	rm -rf $(@D)/stages
 	$(call synthesize,view_engine,constraints/view_engine_func.sdc,$(@D))
 
@@ -164,11 +208,14 @@ $(FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(FINAL)/gds.sha: $(FINAL)/view_engine.def $(FINAL)/klayout.lyt FORCE
 	$(call stamp,$(FINAL)/view_engine.def $(FINAL)/klayout.lyt,$(CELL_GDS))
 
+# $(call engine_gds,FOLDER): the GDS of FOLDER/view_engine.def
+engine_gds = GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=view_engine -rd in_def=$(1)/view_engine.def \
+  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$(1)/view_engine.gds \
+  -rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 \
+  || { tail -20 $(1)/gds.log; exit 1; }
+
 $(FINAL)/view_engine.gds: $(FINAL)/gds.sha
-	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=view_engine -rd in_def=$(FINAL)/view_engine.def \
-	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(FINAL)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FINAL)/gds.log 2>&1 \
-	  || { tail -20 $(FINAL)/gds.log; exit 1; }
+	$(call engine_gds,$(FINAL))
 
 image-view_engine-routed: doc/images/view_engine_routed.png
 doc/images/view_engine_routed.png: $(FINAL)/view_engine.def flow/lib/image.tcl
@@ -190,14 +237,111 @@ $(VIEWS)/view_engine_typical.lib: $(VIEWS)/view_engine_slow.lib
 $(VIEWS)/view_engine_fast.lib: $(VIEWS)/view_engine_typical.lib
 	BLOCK_DIR=$(VIEW_ENGINE) CORNER=FF ABSTRACT_FROM=$(ABSTRACT_FROM) $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE)/abstract_FF.log)
 
+# the changed engine: the base's routed layout with its spare cells reconnected by
+# the patch under eco/, which scripts/eco_patch.py derives from the base's routed
+# netlist and the changed RTL's synthesis. The patch derived again in the build must
+# equal the committed one; the layout stages after it are the base's own scripts.
+VIEW_ENGINE_ECO := $(BUILD)/view_engine_eco
+FINAL_ECO := $(VIEW_ENGINE_ECO)/final
+VIEWS_ECO := $(VIEW_ENGINE_ECO)/views
+ECO_PATCH := eco/view_engine_patch.txt
+ECO_NAMES := $(VIEW_ENGINE_ECO)/spare_registers.txt
+$(VIEW_ENGINE_ECO)/%: PNR_THREADS = $(VIEW_ENGINE_THREADS)
+
+eco-patch-view_engine: $(VIEW_ENGINE_ECO)/patch.check
+patch-view_engine: $(VIEW_ENGINE_ECO)/eco.odb
+final-view_engine_eco: $(FINAL_ECO)/view_engine.gds
+abstract-view_engine_eco: $(VIEWS_ECO)/view_engine_fast.lib
+
+$(VIEW_ENGINE_ECO)/patch.sha: $(FINAL)/view_engine.v $(SYNTH_VIEW_ENGINE_ECO)/netlist.v FORCE
+	$(call stamp,$(FINAL)/view_engine.v $(FINAL)/view_engine.def $(SYNTH_VIEW_ENGINE_ECO)/netlist.v $(ECO_PATCH) scripts/eco_patch.py,)
+
+$(VIEW_ENGINE_ECO)/patch.check: $(VIEW_ENGINE_ECO)/patch.sha
+	python3 scripts/eco_patch.py derive --base $(FINAL)/view_engine.v --base-def $(FINAL)/view_engine.def \
+	  --new $(SYNTH_VIEW_ENGINE_ECO)/netlist.v --liberty $(SLOW_LIBERTY) --mapper '$(map_spares)' \
+	  --work $(VIEW_ENGINE_ECO)/derive --names $(ECO_NAMES) --patch $(VIEW_ENGINE_ECO)/patch.txt > $(VIEW_ENGINE_ECO)/derive.log
+	tail -5 $(VIEW_ENGINE_ECO)/derive.log
+	diff -u -I '^# written by' $(ECO_PATCH) $(VIEW_ENGINE_ECO)/patch.txt > $(VIEW_ENGINE_ECO)/patch.diff \
+	  || { head -40 $(VIEW_ENGINE_ECO)/patch.diff; echo "eco: the committed patch differs from the build's"; exit 1; }
+	touch $@
+
+# the patched netlist against the changed RTL's netlist, and that netlist against its RTL
+eco-equivalence: $(VIEW_ENGINE_ECO)/patch.check
+	python3 scripts/eco_patch.py apply --base $(FINAL)/view_engine.v --patch $(ECO_PATCH) \
+	  --liberty $(SLOW_LIBERTY) --names $(ECO_NAMES) --out $(VIEW_ENGINE_ECO)/patched.v
+	mkdir -p $(VIEW_ENGINE_ECO)/no_stages
+	$(call netlist_reference,$(SYNTH_VIEW_ENGINE_ECO)/netlist.v,$(VIEW_ENGINE_ECO)/changed_netlist.v)
+	$(call equivalence,$(VIEW_ENGINE_ECO)/equivalence_netlist,view_engine,$(VIEW_ENGINE_ECO)/changed_netlist.v,$(VIEW_ENGINE_ECO)/no_stages,$(VIEW_ENGINE_ECO)/patched.v)
+	$(call reference,view_engine,$(VIEW_ENGINE_ECO)/reference.v)
+	$(call equivalence,$(VIEW_ENGINE_ECO)/equivalence_rtl,view_engine,$(VIEW_ENGINE_ECO)/reference.v,$(SYNTH_VIEW_ENGINE_ECO)/stages,$(SYNTH_VIEW_ENGINE_ECO)/netlist.v)
+
+# the patch is proved on a small case, and is seen to fail with a connection dropped
+# and with a spare type used up
+ECO_CASE := tests/cases/eco_patch
+ECO_TESTS := $(BUILD)/eco_tests
+# $(call eco_case,BASE,NAME)
+eco_case = python3 scripts/eco_patch.py derive --base $(1) --base-def $(ECO_CASE)/base.def --new $(ECO_CASE)/new.v \
+  --liberty $(SLOW_LIBERTY) --work $(ECO_TESTS)/$(2) --names $(ECO_TESTS)/$(2)/names.txt --patch $(ECO_TESTS)/$(2)/patch.txt
+eco_case_check = python3 scripts/eco_patch.py check --base $(ECO_CASE)/base.v --new $(ECO_CASE)/new.v --patch $(1) \
+  --liberty $(SLOW_LIBERTY) --names $(ECO_TESTS)/good/names.txt --work $(ECO_TESTS)/check
+
+test-eco-patch:
+	rm -rf $(ECO_TESTS) && mkdir -p $(ECO_TESTS)
+	$(call eco_case,$(ECO_CASE)/base.v,good) > $(ECO_TESTS)/good.out
+	$(call eco_case_check,$(ECO_TESTS)/good/patch.txt)
+	sed -f $(ECO_CASE)/dropped_connection.sed $(ECO_TESTS)/good/patch.txt > $(ECO_TESTS)/dropped_connection.txt
+	! $(call eco_case_check,$(ECO_TESTS)/dropped_connection.txt) > $(ECO_TESTS)/dropped_connection.out 2>&1
+	$(call expect_output,$(ECO_CASE)/dropped_connection.expected,$(ECO_TESTS)/dropped_connection.out)
+	sed -f $(ECO_CASE)/no_spare_xor.sed $(ECO_CASE)/base.v > $(ECO_TESTS)/no_spare_xor.v
+	! $(call eco_case,$(ECO_TESTS)/no_spare_xor.v,no_spare_xor) > $(ECO_TESTS)/no_spare_xor.out 2>&1
+	$(call expect_output,$(ECO_CASE)/no_spare_xor.expected,$(ECO_TESTS)/no_spare_xor.out)
+
+$(VIEW_ENGINE_ECO)/eco.sha: $(VIEW_ENGINE)/final.odb $(VIEW_ENGINE_ECO)/patch.check FORCE
+	$(call stamp,$(VIEW_ENGINE)/final.odb $(ECO_PATCH) $(VIEW_ENGINE_SETUP) flow/view_engine/patch.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+$(VIEW_ENGINE_ECO)/eco.odb: $(VIEW_ENGINE_ECO)/eco.sha
+	BLOCK_DIR=$(@D) BASE_DIR=$(VIEW_ENGINE) PATCH=$(ECO_PATCH) $(call layout,flow/view_engine/patch.tcl,$(@D)/patch.log)
+	grep -h '^patch' $(@D)/patch.log
+
+$(VIEW_ENGINE_ECO)/final.sha: $(VIEW_ENGINE_ECO)/eco.odb FORCE
+	$(call stamp,$< $(VIEW_ENGINE_SETUP) flow/view_engine/finish.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
+
+# the patch moves no flop's scan pins, so the chains are the base's
+$(VIEW_ENGINE_ECO)/final.odb $(FINAL_ECO)/view_engine.def $(FINAL_ECO)/view_engine.v &: $(VIEW_ENGINE_ECO)/final.sha
+	BLOCK_DIR=$(VIEW_ENGINE_ECO) $(call layout,flow/view_engine/finish.tcl,$(VIEW_ENGINE_ECO)/finish.log)
+	grep -h '^final' $(VIEW_ENGINE_ECO)/finish.log
+	cp $(VIEW_ENGINE)/scan_chains.tsv $(VIEW_ENGINE_ECO)/scan_chains.tsv
+
+$(FINAL_ECO)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) --reference-dir $(@D)
+
+$(FINAL_ECO)/gds.sha: $(FINAL_ECO)/view_engine.def $(FINAL_ECO)/klayout.lyt FORCE
+	$(call stamp,$(FINAL_ECO)/view_engine.def $(FINAL_ECO)/klayout.lyt,$(CELL_GDS))
+
+$(FINAL_ECO)/view_engine.gds: $(FINAL_ECO)/gds.sha
+	$(call engine_gds,$(FINAL_ECO))
+
+$(VIEWS_ECO)/view_engine.lef $(VIEWS_ECO)/view_engine_slow.lib $(VIEWS_ECO)/view_engine_slow.clock: $(VIEW_ENGINE_ECO)/final.odb flow/view_engine/abstract.tcl
+	BLOCK_DIR=$(VIEW_ENGINE_ECO) CORNER=SS ABSTRACT_FROM=final $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE_ECO)/abstract_SS.log)
+	cmp $(VIEWS)/view_engine.lef $(VIEWS_ECO)/view_engine.lef && echo "abstract: the changed engine's LEF is the base's"
+$(VIEWS_ECO)/view_engine_typical.lib: $(VIEWS_ECO)/view_engine_slow.lib
+	BLOCK_DIR=$(VIEW_ENGINE_ECO) CORNER=TT ABSTRACT_FROM=final $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE_ECO)/abstract_TT.log)
+$(VIEWS_ECO)/view_engine_fast.lib: $(VIEWS_ECO)/view_engine_typical.lib
+	BLOCK_DIR=$(VIEW_ENGINE_ECO) CORNER=FF ABSTRACT_FROM=final $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE_ECO)/abstract_FF.log)
+
 # sign-off of the routed engine: every check, or only timing while working on a layout
 SIGNOFF_CORES ?= 8
 
 # a release run adds --release (its bars) and --record
 SIGNOFF_FLAGS ?=
 
-signoff-view_engine: $(FINAL)/view_engine.gds $(FINAL)/view_engine.v $(SRAM_VIEWS)
+signoff-view_engine: $(FINAL)/view_engine.gds $(FINAL)/view_engine.v $(BASE)/tree.pass $(SRAM_VIEWS)
 	signoff run signoff/view_engine.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/view_engine
+
+signoff-view_engine_eco: $(FINAL_ECO)/view_engine.gds $(FINAL_ECO)/view_engine.v $(SYNTH_VIEW_ENGINE_ECO)/netlist.v $(FINAL)/view_engine.def $(SRAM_VIEWS)
+	signoff run signoff/view_engine_eco.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/view_engine_eco
 
 # the whole sign-off from the checkout: both levels to GDS and the sign-off command
 # on each (the engine first, since the top's GDS step reads the engine's power),
@@ -206,7 +350,7 @@ signoff-view_engine: $(FINAL)/view_engine.gds $(FINAL)/view_engine.v $(SRAM_VIEW
 # target fails if any of them does.
 signoff:
 	status=0; \
-	for target in signoff-view_engine signoff-dibr flat-timing checks; do \
+	for target in signoff-view_engine_eco signoff-dibr_eco flat-timing checks; do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -218,7 +362,7 @@ signoff-timing-view_engine: $(FINAL)/view_engine.def
 
 $(VIEW_ENGINE)/reference.v: $(SYNTH_VIEW_ENGINE)/inputs.sha
 	@mkdir -p $(@D)
-	$(call reference,view_engine,$@)
+	$(call reference,view_engine,$@,,$(BASE_RTL))
 
 $(VIEW_ENGINE)/equivalence.sha: $(VIEW_ENGINE)/placed.v $(VIEW_ENGINE)/reference.v FORCE
 	$(call stamp,$(VIEW_ENGINE)/placed.v $(VIEW_ENGINE)/reference.v tools/equivalence.sh tools/remove_port.py tools/tools.mk,$(TOOL_VERSIONS))
@@ -250,11 +394,11 @@ test-flow-checks: $(VIEW_ENGINE)/placed.def
 	grep -h '^flow checks:' $(VIEW_ENGINE)/tests/flow_checks.log
 
 # constraints and taps before routing, on the placed DEF
-early-view_engine: $(VIEW_ENGINE)/placed.def $(SRAM_VIEWS)
+early-view_engine: $(VIEW_ENGINE)/placed.def $(BASE)/tree.pass $(SRAM_VIEWS)
 	signoff run signoff/view_engine.toml --early $< --out $(BUILD)/signoff/early-view_engine
 
 # the top is not placed in CI, so its early check reads the synthesized netlist
-early-dibr: $(SYNTH_DIBR)/netlist.v $(SRAM_VIEWS)
+early-dibr: $(SYNTH_DIBR)/netlist.v $(BASE)/tree.pass $(SRAM_VIEWS)
 	signoff run signoff/dibr.toml --early $< --out $(BUILD)/signoff/early-dibr
 
 tool-check:
@@ -274,11 +418,12 @@ test-sram-views:
 	grep -F -f tests/cases/sram_power_view/no_power.expected $(KIT)/tests/no_power.out
 
 # what CI runs on every landing: the sign-off command's function groups at both
-# levels, the engine's flow through global placement with its equivalence and
-# floorplan checks, and the early constraint checks of both levels
+# levels on the changed design, the base engine's flow through global placement
+# with its equivalence and floorplan checks, and the early constraint checks of both
+# levels
 SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci: tool-check sram-views test-sram-views signoff-ci-dibr signoff-ci-view_engine ci-flow early-view_engine early-dibr
+ci: tool-check sram-views test-sram-views test-eco-patch signoff-ci-dibr_eco signoff-ci-view_engine_eco ci-flow early-view_engine early-dibr
 
 signoff-ci-%: $(SRAM_VIEWS) FORCE
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_GROUPS) --out $(BUILD)/signoff/ci-$*

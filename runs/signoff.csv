@@ -23,8 +23,8 @@ view_engine,excepted_endpoints,0
 view_engine,exceptions,2
 view_engine,hold_slack_ns,0.007973
 view_engine,period_ns,0.84175
-view_engine,power_mw,23.2784
+view_engine,power_mw,23.7992
 view_engine,setup_slack_ns,0.023411
 view_engine,synth_cells,29947
 view_engine,timed_endpoints,38336
-view_engine,wire_length_um,260388
+view_engine,wire_length_um,266534

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """The supply feed points in a sign-off configuration equal those written for the layout.
 
-The [power] sources of signoff/dibr.toml are pasted from the file that
-flow/dibr/bumps.py writes for the final layout, and those of signoff/view_engine.toml
+The [power] sources of signoff/dibr_common.toml are pasted from the file that
+flow/dibr/bumps.py writes for the final layout, and those of signoff/view_engine_common.toml
 from the one that flow/dibr/engine_sources.py writes from the same layout. This
 compares a configuration with its file, point by point, and fails on any difference,
 a missing file or a source list it cannot read.

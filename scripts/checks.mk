@@ -7,11 +7,14 @@ CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard macros/*.sv)
 ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
 
+# the engine of release 1.2 by default; CHECK_ENGINE=$(VIEW_ENGINE) checks the base
+CHECK_ENGINE ?= $(VIEW_ENGINE_ECO)
+
 # A level is checked at its later layout stage, final over placed, by the dates of their
 # DEFs. Give ENGINE_STAGE or DIBR_STAGE (placed or final) to choose.
 later_stage = $(if $(filter $(1)/final/%,$(firstword $(shell ls -t $(wildcard $(1)/placed.def $(1)/final/$(2).def) 2>/dev/null))),final,placed)
 ifndef ENGINE_STAGE
-ENGINE_STAGE := $(call later_stage,$(VIEW_ENGINE),view_engine)
+ENGINE_STAGE := $(call later_stage,$(CHECK_ENGINE),view_engine)
 endif
 ifndef DIBR_STAGE
 DIBR_STAGE := $(call later_stage,$(DIBR),dibr)
@@ -22,17 +25,21 @@ stage_file = $(if $(filter final,$(3)),$(1)/final/$(2).$(4),$(1)/placed.$(4))
 # the stitching report of that stage, else the placement's
 chain_table = $(firstword $(wildcard $(if $(filter final,$(2)),$(1)/final/scan_chains.tsv)) $(1)/scan_chains.tsv)
 
-CHECK_ENGINE_DEF := $(call stage_file,$(VIEW_ENGINE),view_engine,$(ENGINE_STAGE),def)
-CHECK_ENGINE_NETLIST := $(call stage_file,$(VIEW_ENGINE),view_engine,$(ENGINE_STAGE),v)
-CHECK_ENGINE_CHAINS := $(call chain_table,$(VIEW_ENGINE),$(ENGINE_STAGE))
+CHECK_ENGINE_DEF := $(call stage_file,$(CHECK_ENGINE),view_engine,$(ENGINE_STAGE),def)
+CHECK_ENGINE_NETLIST := $(call stage_file,$(CHECK_ENGINE),view_engine,$(ENGINE_STAGE),v)
+CHECK_ENGINE_CHAINS := $(call chain_table,$(CHECK_ENGINE),$(ENGINE_STAGE))
 CHECK_DIBR_DEF := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),def)
 CHECK_DIBR_NETLIST := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),v)
 CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
 
-.PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
+.PHONY: checks checks-base scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
   test-checks test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
 checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table
+
+# the same on the base layout of both levels
+checks-base:
+	$(MAKE) checks CHECK_ENGINE=$(VIEW_ENGINE) CHECKS_DIR=$(BUILD)/checks_base TARGETS_REPORT=$(BUILD)/targets_base.txt
 test-checks: test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources test-handoff
 
 # scan shift through every chain, at gate level
@@ -122,21 +129,21 @@ test-targets:
 # the supply feed points pasted into the top's sign-off configuration are those that
 # the final layout's bump file holds
 check-sources:
-	python3 scripts/check_sources.py signoff/dibr.toml $(DIBR)/bumps.toml
+	python3 scripts/check_sources.py signoff/dibr_common.toml $(DIBR)/bumps.toml
 
 # and those of the engine's configuration are the crossings that the final layout
 # gives, written afresh from its DEF
 check-engine-sources: engine-sources
-	python3 scripts/check_sources.py signoff/view_engine.toml $(DIBR)/engine_sources.toml
+	python3 scripts/check_sources.py signoff/view_engine_common.toml $(DIBR)/engine_sources.toml
 
 # seen to fail on a configuration with one feed point left out, and on the engine's
 # with every second point left out, as if the straps stood 10.8 um apart
 test-check-sources:
 	mkdir -p $(CHECKS_DIR)/tests
-	sed '0,/\["M9", [0-9.]*, [0-9.]*\], /s///' signoff/dibr.toml > $(CHECKS_DIR)/tests/dropped_point.toml
+	sed '0,/\["M9", [0-9.]*, [0-9.]*\], /s///' signoff/dibr_common.toml > $(CHECKS_DIR)/tests/dropped_point.toml
 	! python3 scripts/check_sources.py $(CHECKS_DIR)/tests/dropped_point.toml $(DIBR)/bumps.toml > $(CHECKS_DIR)/tests/check_sources.log 2>&1
 	grep -F -f tests/cases/check_sources/dropped_point.expected $(CHECKS_DIR)/tests/check_sources.log
-	sed -f tests/cases/check_sources/half_pitch.sed signoff/view_engine.toml > $(CHECKS_DIR)/tests/half_pitch.toml
+	sed -f tests/cases/check_sources/half_pitch.sed signoff/view_engine_common.toml > $(CHECKS_DIR)/tests/half_pitch.toml
 	! python3 scripts/check_sources.py $(CHECKS_DIR)/tests/half_pitch.toml $(DIBR)/engine_sources.toml > $(CHECKS_DIR)/tests/half_pitch.log 2>&1
 	$(call expect_output,tests/cases/check_sources/half_pitch.expected,$(CHECKS_DIR)/tests/half_pitch.log)
 

@@ -11,6 +11,7 @@ DIBR_SETUP := flow/dibr/setup.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard cons
 DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB)
 
 .PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr engine-sources slack-dibr signoff-dibr \
+  final-dibr_eco signoff-dibr_eco flat-timing-base \
   flat-timing test-flat-timing image-dibr image-dibr-routed image-dibr-assembled clean-dibr
 
 floorplan-dibr: $(DIBR)/floorplan.odb
@@ -100,16 +101,39 @@ SIGNOFF_JOBS ?= 4
 slack-dibr: $(DIBR_FINAL)/dibr.gds $(SRAM_VIEWS)
 	signoff run signoff/dibr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/dibr-slack
 
-signoff-dibr: $(DIBR_FINAL)/dibr.gds $(SRAM_VIEWS)
+signoff-dibr: $(DIBR_FINAL)/dibr.gds $(BASE)/tree.pass $(SRAM_VIEWS)
 	signoff run signoff/dibr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dibr
 
+# the top of release 1.2: its base layout, not edited, with the changed engine's
+# layout merged into the GDS in place of the base engine's
+DIBR_ECO := $(BUILD)/dibr_eco
+final-dibr_eco: $(DIBR_ECO)/dibr.gds
+
+$(DIBR_ECO)/gds.sha: $(DIBR_FINAL)/dibr.gds $(FINAL_ECO)/view_engine.gds $(VIEWS_ECO)/view_engine.lef FORCE
+	$(call stamp,$(DIBR_FINAL)/dibr.def $(FINAL_ECO)/view_engine.gds $(VIEWS_ECO)/view_engine.lef flow/dibr/stream.py,$(CELL_GDS))
+
+$(DIBR_ECO)/dibr.gds: $(DIBR_ECO)/gds.sha
+	klayout -zz -r flow/dibr/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs='$(CELL_LEFS) $(abspath $(VIEWS_ECO)/view_engine.lef)' -rd def_file=$(DIBR_FINAL)/dibr.def \
+	  -rd cell_gds='$(CELL_GDS)' -rd block_gds=$(FINAL_ECO)/view_engine.gds -rd top=dibr \
+	  -rd allow_empty='fakeregfile_.*' -rd out=$@ > $(DIBR_ECO)/stream.log 2>&1 || { tail -20 $(DIBR_ECO)/stream.log; exit 1; }
+	cat $(DIBR_ECO)/stream.log
+
+signoff-dibr_eco: $(DIBR_ECO)/dibr.gds $(VIEWS_ECO)/view_engine_fast.lib $(SRAM_VIEWS)
+	signoff run signoff/dibr_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dibr_eco
+
 # flat timing of the top and the eight engines with both levels' extracted
-# parasitics, one session for each mode and corner
+# parasitics, one session for each mode and corner; release 1.2 by default, the
+# base with flat-timing-base
 FLAT := $(BUILD)/flat_timing
 FLAT_TOP_NETLIST ?= $(DIBR_FINAL)/dibr.v
-FLAT_ENGINE_NETLIST ?= $(VIEW_ENGINE)/final/view_engine.v
-FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/dibr/parasitics
-FLAT_ENGINE_PARASITICS ?= $(BUILD)/signoff/view_engine/parasitics
+FLAT_ENGINE_NETLIST ?= $(FINAL_ECO)/view_engine.v
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/dibr_eco/parasitics
+FLAT_ENGINE_PARASITICS ?= $(BUILD)/signoff/view_engine_eco/parasitics
+
+flat-timing-base:
+	$(MAKE) flat-timing FLAT=$(BUILD)/flat_timing_base FLAT_ENGINE_NETLIST=$(FINAL)/view_engine.v \
+	  FLAT_TOP_PARASITICS=$(BUILD)/signoff/dibr/parasitics FLAT_ENGINE_PARASITICS=$(BUILD)/signoff/view_engine/parasitics
 flat_session = MODE=$(1) CORNER=$(2) OUT=$(3) TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
   TOP_SPEF=$(4)/$(5).spef ENGINE_SPEF=$(6)/$(5).spef sta -no_splash -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 

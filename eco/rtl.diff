@@ -1,0 +1,1 @@
+# RTL difference from release 1.1 (0971fee), written by make eco-diffs
