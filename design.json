@@ -71,6 +71,7 @@
       "+test=aclken",
       "+test=backpressure",
       "+test=fill",
+      "+test=ties",
       "+test=gap_overflow",
       "+test=markers",
       "+test=registers",

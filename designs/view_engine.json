@@ -65,6 +65,7 @@
       "+test=aclken",
       "+test=backpressure",
       "+test=fill",
+      "+test=ties",
       "+test=gap_overflow",
       "+test=markers",
       "+test=registers",

@@ -43,7 +43,9 @@ A position that is not written is a hole. For a hole *q*:
 - the left neighbor is the written position nearest to the left of *q* on the line, if any;
 - the right neighbor is the written position nearest to the right of *q* within *q* + 1 to min(*q* + 32, *W* - 1), if any. If there is none, it is the closing pixel of the recorded gap whose span holds *q* and whose end is smallest, the last recorded of those on a tie. If no recorded gap holds *q*, there is no right neighbor.
 
-The hole takes the color of the neighbor with the smaller depth code (the farther one), the left one on a tie. With one neighbor it takes that one's color, and with none it is black (all zero). Its mask bit is set. A written position outputs *S*\ (*q*) with its mask bit clear.
+The hole takes the color of the neighbor with the smaller depth code (the farther one). When both depth codes are equal, it takes the left neighbor's color in a keep-first view and the right neighbor's in a keep-last view, so that a tie goes to the side that the view keeps as background. The rule that decides is the occlusion rule of the frame that the hole's line belongs to, the same that decided which pixel was stored, and not the rule of a later frame. With one neighbor the hole takes that one's color, and with none it is black (all zero). Its mask bit is set. A written position outputs *S*\ (*q*) with its mask bit clear.
+
+These rules hold for every line that does not overflow the gap table. In a line that overflows it, holes come out with the mask set and an undefined color, whether or not their neighbors tie (see `Gap table`_).
 
 Output
 ------

@@ -56,6 +56,8 @@ Runs
      - long ``view_ready`` low periods at the window limit, random ready, each engine in turn out of credits alone through a bank conflict on every pair, and frames of 256, 1,024 and 2,048 pixels with every engine alike, drained after a full stall
    * - ``test=fill``
      - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps, holes contested between neighboring gap-table entries, gaps with equal ends, and a span clipped to an odd start
+   * - ``test=ties``
+     - holes whose neighbors tie in depth, in views of both rules: at position 1 with position 0 as the left neighbor, beside the last position, in mid-line, and with a gap's closing pixel as the right neighbor, in lines of 512 pixels with the rules swapped between two frames. Then one-line frames of 64 pixels whose rule flips in every view at each frame, while ``view_ready`` is low in about three cycles of four and in longer spells, so that the engines still hold the lines of several earlier frames. Two core resets fall between such frames with earlier lines inside
    * - ``test=gap_overflow``
      - more open gaps than table entries in every view: ``GAP_FULL`` set, every other pair checked, each view's flag kept across writes that clear nothing and across AXI4-Lite resets, then cleared alone
    * - ``test=markers``
@@ -63,9 +65,13 @@ Runs
    * - ``test=registers``
      - every register's reset value, access and response, byte strobes, illegal widths, a write and a read together, commits against frame starts, settings changed between frames with no gap, an AXI4-Lite reset in mid-frame
    * - ``test=random``
-     - random gains, offsets, rules, widths and pictures with random source and sink handshakes
+     - random gains, offsets, rules, widths and pictures with random source and sink handshakes, ties in views of both rules
 
 The fabric bus is driven with random beats in every run, and every beat is checked at exactly two cycles.
+
+A tie shows its side only where the two neighbors differ in color. The model marks such holes, and every run prints their count by rule on a ``SUMMARY`` line. ``test=random`` and ``test=random_start`` fail when the views of either rule met none, and ``test=ties`` fails when either rule missed one of its cases. Holes of a line that may have overflowed the gap table are not compared, since their color is undefined.
+
+The model takes each line's occlusion rule, for the store and for the tie, from the committed set that the core loaded when the source accepted the frame's ``sof`` pair. The engine takes the rule as that pair leaves its FIFO, which no port of the top shows. The two agree because the top holds ``cfg_*`` from the cycle in which the pair enters the engine until the next ``sof`` pair enters (:doc:`interface`, View engine partition). The model relies on that rule and the testbench does not check it.
 
 Every run also checks the frame drain of :doc:`interface` (View port): from a rise of ``view_ready`` that qualifies to the frame's last pair, a pair must be transferred in every cycle. The runs of build/signoff/bench-view_engine met 43 such drains (24 in ``test=random``, 8 in ``test=random_start``, 6 in ``test=fill`` and 5 in ``test=backpressure``), none with an idle cycle.
 

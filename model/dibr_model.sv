@@ -279,6 +279,10 @@ package dibr_model;
     int color [];
     bit mask [];
     bit defined [];
+    // holes whose neighbors tie in depth and differ in color, so that the tie side shows
+    bit tie [];
+    bit gap_tie [];
+    int ties;
     int conflicts;
     int gaps;
     int same_target;
@@ -361,7 +365,9 @@ package dibr_model;
     endfunction
   endclass
 
-  // forward warp, occlusion, gaps and fill of one view of one line
+  // forward warp, occlusion, gaps and fill of one view of one line. setup is the set that the core loaded
+  // when the line's frame started at the source. The engine takes its rule later, as the sof pair leaves its
+  // FIFO, which the ports do not show; the two agree because cfg_* hold from that pair's entry to the next's.
   function automatic view_line render_view(pixel_line line, settings setup, int view, gap_tracker tracker,
                                            ref longint output_done [int]);
     view_line out = new();
@@ -381,6 +387,9 @@ package dibr_model;
     out.color = new[width];
     out.mask = new[width];
     out.defined = new[width];
+    out.tie = new[width];
+    out.gap_tie = new[width];
+    out.ties = 0;
     written = new[width];
     store_color = new[width];
     store_depth = new[width];
@@ -470,8 +479,14 @@ package dibr_model;
         end
       end
       if (left >= 0 && has_right) begin
-        bit take_right = right_depth < store_depth[left];
+        bit tie = right_depth == store_depth[left];
+        bit take_right = tie ? !setup.keep_first[view] : right_depth < store_depth[left];
         out.color[q] = take_right ? right_color : store_color[left];
+        if (tie && right_color != store_color[left]) begin
+          out.tie[q] = 1;
+          out.gap_tie[q] = right < 0;
+          out.ties++;
+        end
         if (right >= 0)
           out.fill_count[take_right ? FILL_NEAR_RIGHT : FILL_NEAR_LEFT]++;
         else

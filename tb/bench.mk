@@ -1,6 +1,6 @@
 # testbench runs, each in Verilator and in the simulator
 
-BENCH_TESTS := workload resets random_start aclken backpressure fill gap_overflow markers registers random
+BENCH_TESTS := workload resets random_start aclken backpressure fill ties gap_overflow markers registers random
 BENCH_PERIOD := +period_ns=0.84175
 BENCH_SEED ?= 1
 VERILATOR_THREADS ?= 4

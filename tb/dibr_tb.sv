@@ -144,6 +144,20 @@ module dibr_tb;
   longint double_gaps;
   longint gap_count;
 
+  // ties that show their side, by the rule of the view (index 1 for keep-first), counted as their line
+  // has been compared whole
+  typedef struct {
+    int ties [2];
+    int gap [2];
+    int start [2];
+    int finish [2];
+  } tie_tally_t;
+  tie_tally_t line_ties [int];
+  longint tie_seen [2];
+  longint gap_tie_seen [2];
+  longint start_tie_seen [2];
+  longint end_tie_seen [2];
+
   // reset tracking
   logic rst_last;
   logic axi_rst_last;
@@ -390,6 +404,7 @@ module dibr_tb;
     end
     expect_queue = {};
     receive_queue = {};
+    line_ties.delete();
     reset_partial = null;
   endfunction
 
@@ -590,11 +605,23 @@ module dibr_tb;
     return pair;
   endfunction
 
+  function automatic void count_ties(view_line view, bit keep_first, ref tie_tally_t tally);
+    int last = view.tie.size() - 1;
+    tally.ties[keep_first] += view.ties;
+    foreach (view.gap_tie[q])
+      tally.gap[keep_first] += view.gap_tie[q];
+    if (view.tie[1] && !view.mask[0])
+      tally.start[keep_first]++;
+    if (view.tie[last - 1] && !view.mask[last])
+      tally.finish[keep_first]++;
+  endfunction
+
   function automatic void render_lines();
     while (line_queue.size() > 0) begin
       pixel_line line = line_queue[0];
       frame_info frame;
       view_line views [VIEWS];
+      tie_tally_t tally;
       if (!frames.exists(line.frame)) begin
         fail("bench: line of an unknown frame");
         void'(line_queue.pop_front());
@@ -606,6 +633,7 @@ module dibr_tb;
       void'(line_queue.pop_front());
       if (frame.setup.width != line.width)
         fail("bench: line width differs from its frame's");
+      tally = '{default: '{0, 0}};
       for (int n = 0; n < VIEWS; n++) begin
         views[n] = render_view(line, frame.setup, n, trackers[n], output_done);
         line_conflicts[n] += views[n].conflicts;
@@ -614,6 +642,8 @@ module dibr_tb;
         gap_count += views[n].gaps;
         for (int c = 0; c < FILL_CASES; c++)
           fill_seen[c] += views[n].fill_count[c];
+        if (views[n].overflow == OVERFLOW_NONE)
+          count_ties(views[n], frame.setup.keep_first[n], tally);
         if (views[n].overflow == OVERFLOW_CERTAIN)
           gap_flag[n] = FLAG_SET;
         else if (views[n].overflow == OVERFLOW_POSSIBLE)
@@ -625,6 +655,7 @@ module dibr_tb;
                          views[n].overflow == OVERFLOW_CERTAIN ? "must" : "may"));
         end
       end
+      line_ties[line.serial] = tally;
       for (int k = 0; k < line.width / 2; k++)
         expect_queue.push_back(build_expected(line, views, k));
     end
@@ -665,6 +696,16 @@ module dibr_tb;
         output_done[expected.serial] = got.cycle;
         eol_cycles.push_back(got.cycle);
         lines_checked++;
+        if (line_ties.exists(expected.serial)) begin
+          tie_tally_t tally = line_ties[expected.serial];
+          for (int rule = 0; rule < 2; rule++) begin
+            tie_seen[rule] += tally.ties[rule];
+            gap_tie_seen[rule] += tally.gap[rule];
+            start_tie_seen[rule] += tally.start[rule];
+            end_tie_seen[rule] += tally.finish[rule];
+          end
+          line_ties.delete(expected.serial);
+        end
       end
     end
   endfunction
@@ -1337,6 +1378,9 @@ module dibr_tb;
     $display("SUMMARY gaps=%0d pairs_with_two_gaps=%0d same_target_pairs=%0d holes: near_right=%0d near_left=%0d gap_right=%0d gap_left=%0d left_only=%0d right_only=%0d black=%0d",
              gap_count, double_gaps, same_targets, fill_seen[FILL_NEAR_RIGHT], fill_seen[FILL_NEAR_LEFT], fill_seen[FILL_GAP_RIGHT],
              fill_seen[FILL_GAP_LEFT], fill_seen[FILL_LEFT_ONLY], fill_seen[FILL_RIGHT_ONLY], fill_seen[FILL_BLACK]);
+    $display("SUMMARY ties: keep_first=%0d keep_last=%0d gap_right_first=%0d gap_right_last=%0d position_1_first=%0d position_1_last=%0d line_end_first=%0d line_end_last=%0d",
+             tie_seen[1], tie_seen[0], gap_tie_seen[1], gap_tie_seen[0], start_tie_seen[1], start_tie_seen[0],
+             end_tie_seen[1], end_tie_seen[0]);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1472,6 +1516,13 @@ module dibr_tb;
     while (write_busy || read_busy || write_queue.size() > 0 || read_queue.size() > 0)
       step();
     step(4);
+  endtask
+
+  // random pictures must also give ties that show their side, in views of both rules
+  task automatic expect_random_ties();
+    if (tie_seen[0] == 0 || tie_seen[1] == 0)
+      fail($sformatf("bench: %0d ties in keep-first views and %0d in keep-last views, expected some of each",
+                     tie_seen[1], tie_seen[0]));
   endtask
 
   task automatic expect_no_loose_lines();
@@ -1731,6 +1782,7 @@ module dibr_tb;
     send_picture(safe_picture(setup, 2, 1, 24));
     wait_idle();
     expect_no_loose_lines();
+    expect_random_ties();
   endtask
 
   // register clock phase
@@ -2019,6 +2071,78 @@ module dibr_tb;
     send_checked(clipped_start_picture(), uniform_settings(512, 2047, -448));
     wait_idle();
     expect_error_bits(32'h0000_FF03, 0, "fill");
+    expect_no_loose_lines();
+  endtask
+
+  // tie fill. At gain 1.0 the background lands in place, and a run 140 codes farther lands about 140
+  // positions to the left, leaving a hole between two background positions of one depth code. The hole
+  // that a run of 32 leaves is too long for the delay line, so its first two positions find their right
+  // neighbor in the gap that the background opens again. Runs are placed so that no pixel lands in
+  // another run's hole or on its neighbors.
+  localparam int TIE_BACKGROUND = 500;
+  localparam int TIE_FAR = 360;
+
+  function automatic settings tie_settings(int width, int phase);
+    settings setup = uniform_settings(width, 256, -TIE_BACKGROUND);
+    for (int n = 0; n < VIEWS; n++)
+      setup.keep_first[n] = (n + phase) % 2 == 0;
+    return setup;
+  endfunction
+
+  function automatic picture tie_picture(int width, int lines, int runs [$]);
+    picture frame = new(width);
+    for (int y = 0; y < lines; y++)
+      add_run_line(rng, frame, TIE_BACKGROUND, runs);
+    return frame;
+  endfunction
+
+  task automatic wait_frame_accepted();
+    int waited = 0;
+    while (src_queue.size() > 0 || src_valid === 1'b1 || source.in_frame) begin
+      step();
+      if (++waited > 20000) begin
+        fail("frame never accepted whole");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_ties();
+    int wide [$] = '{1, 4, TIE_FAR, 100, 4, TIE_FAR, 200, 32, TIE_FAR, 380, 4, TIE_FAR, 505, 4, TIE_FAR};
+    int narrow [$] = '{1, 4, TIE_FAR, 44, 4, TIE_FAR, 57, 4, TIE_FAR};
+    watchdog = 30000;
+    start_run(0);
+
+    // both rules in every view, beside the line ends, in mid-line and against a gap's closing pixel
+    src_percent = 100;
+    ready_percent = 100;
+    for (int phase = 0; phase < 2; phase++)
+      send_checked(tie_picture(512, 2, wide), tie_settings(512, phase));
+    wait_idle();
+
+    // one-line frames whose rule flips in every view, with the lines of earlier frames held back by the
+    // view port; core resets fall between two of them while earlier lines are still inside
+    ready_percent = 25;
+    for (int frame = 0; frame < 30; frame++) begin
+      send_checked(tie_picture(64, 1, narrow), tie_settings(64, frame % 2));
+      if (frame % 6 == 0)
+        ready_low_left = 300;
+      if (frame == 9 || frame == 16) begin
+        wait_frame_accepted();
+        step(rng.range(20, 60));
+        core_reset(8);
+        step(12);
+      end
+    end
+    wait_idle();
+
+    for (int rule = 0; rule < 2; rule++) begin
+      string name = rule == 1 ? "keep-first" : "keep-last";
+      if (tie_seen[rule] == 0 || gap_tie_seen[rule] == 0 || start_tie_seen[rule] == 0 || end_tie_seen[rule] == 0)
+        fail($sformatf("bench: %s views missed a tie case (%0d ties, %0d against a gap, %0d at position 1, %0d at a line end)",
+                       name, tie_seen[rule], gap_tie_seen[rule], start_tie_seen[rule], end_tie_seen[rule]));
+    end
+    expect_error_bits(32'h0000_FF03, 0, "ties");
     expect_no_loose_lines();
   endtask
 
@@ -2447,6 +2571,7 @@ module dibr_tb;
     stop_background();
     expect_error_bits(32'h0000_FF03, 0, "random");
     expect_no_loose_lines();
+    expect_random_ties();
   endtask
 
   task automatic run_test();
@@ -2461,6 +2586,7 @@ module dibr_tb;
       "markers": test_markers();
       "registers": test_registers();
       "random": test_random();
+      "ties": test_ties();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -2508,6 +2634,12 @@ module dibr_tb;
     gap_count = 0;
     foreach (fill_seen[c])
       fill_seen[c] = 0;
+    for (int rule = 0; rule < 2; rule++) begin
+      tie_seen[rule] = 0;
+      gap_tie_seen[rule] = 0;
+      start_tie_seen[rule] = 0;
+      end_tie_seen[rule] = 0;
+    end
     loose_lines = 0;
     rst_last = 1'b1;
     axi_rst_last = 1'b1;
