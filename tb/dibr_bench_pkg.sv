@@ -235,8 +235,10 @@ package dibr_bench;
   function automatic void add_run_line(bench_random rng, picture frame, int background, int runs [$]);
     picture_line line = frame.add_line();
     for (int x = 0; x < frame.width; x++) begin
+      int green = int'(rng.next());
+      int blue = int'(rng.next());
       line.depth[x] = background;
-      line.color[x] = rgb(x, int'(rng.next()), int'(rng.next()));
+      line.color[x] = rgb(x, green, blue);
     end
     for (int r = 0; r + 2 < runs.size(); r += 3)
       for (int x = runs[r]; x < runs[r] + runs[r+1] && x < frame.width; x++)
