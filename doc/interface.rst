@@ -351,3 +351,5 @@ The eight instances ``u_view0`` to ``u_view7`` are one hardened block with no pa
 The engine takes every pair presented on ``in_valid``; the top never presents more pairs than the FIFO depth minus the pairs not yet popped, which it tracks by ``in_pop``. ``out_valid`` marks one pair in one cycle and is not held: there is no stall within the cycle. ``out_ready`` goes into a register at the pin, and the engine raises ``out_valid`` in cycle *n* + 2 only if ``out_ready`` was high in cycle *n*. ``cfg_*`` must be stable from the cycle in which a frame's ``sof`` pair enters the engine until the next ``sof`` pair enters. The engine takes the warp settings (gain, offset, rule, width) when the ``sof`` pair leaves its FIFO and keeps each line's width and occlusion rule with that line until the line has been output, so that every pixel is rendered with its own frame's settings.
 
 The top updates ``cfg_*`` together with the broadcast of a frame's ``sof`` pair. Because a frame holds at least 32 pairs and the FIFO at most 32, the previous ``sof`` pair has always left every FIFO by then.
+
+Beyond the two-cycle rule of ``out_ready`` and the frame drain of the view port (see `View port`_), the engine's timing under back-pressure is not fixed. When ``out_ready`` returns, the engine may first pass on the last pairs of a line that it holds whole, or first read the next line behind them. The choice moves ``in_pop``, and through it ``src_ready``, by a few cycles, and it changes neither the pairs nor their order. A testbench may rely on the pairs, on the two-cycle rule and on the frame drain, and on no other cycle of a pop or of an output pair under back-pressure.

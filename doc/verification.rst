@@ -134,6 +134,6 @@ The survivors and what stands against each:
      - unproved claim that it changes no output. A free entry is then loaded with the gap on offer, which the original does only when it records the gap. A free entry's fields are read only through ``used``, ``holding`` and ``beginning``, all clear for it, or through a fetch by the index of an earlier search. An entry is freed only by a search at least 36 positions past its end, so at least 19 arrivals after any search that found it. The pair that found it reaches the head of the 17-slot delay line, where its entry is fetched, within 16 shifts, so at most 15 further searches, 30 positions on, come before the fetch
    * - engine 6, ``rtl/engine_output.sv`` line 99
      - bit 1 of ``credits`` read as 0 in ``credits > 1``
-     - not caught. The fill stage then flushes a line's last pairs only with four credits or more, where the design needs two. Four credits cover the flush loop, so with ``view_ready`` high the engine still flushes a pair in every cycle, and the mutant meets the frame drain rule. Under random back-pressure it moves the timing of the view port by a cycle either way (three frames of ``test=random_start`` ended one cycle earlier with it, in the mutant check's bench rebuilt with this testbench), and every pair stays correct. No rule at the ports separates it from the design, so it stays a listed survivor
+     - not caught, and the timing that it changes is left free. The fill stage then flushes a line's last pairs only with four credits or more, where the design needs two, and the reader takes the credits that a flush would have used. Under back-pressure at a line end the output queue holds three pairs instead of five, which still cover the three cycles from a returned credit to the next flushed pair. In 336 runs of the engine alone with and without the mutant, from pictures and ``out_ready`` patterns that do not depend on the engine, and in seven runs of this testbench, the port traces were equal, or the first difference was an ``in_pop`` that came earlier with the mutant, with every output pair equal up to it (run record Engine output timing under back-pressure: mutant 6). A rule that caught it would fix which of a flush and a read the engine does first, and :doc:`interface` (View engine partition) leaves that timing to the design, so it stays a listed survivor
 
 The miters start from a state of zeros, as the command's own proof does, and model each clock gate by the cell's latch. The warp and disparity miters leave the clock and every input free, and SBY proves each with PDR, which is unbounded. ``make test-prove-mutants`` runs them on mutants that do change an output (bit 4 of the same target, bit 1 of the same position) and expects each to fail with a counterexample. The read side's miter holds its inputs to a synchronous environment in the functional mode: the clock toggles in every step, the inputs change only as it rises, and ``scan_en`` is low. Each macro's read register there loads a word that both copies share, which stands for whatever the memory holds at the address both copies read.
