@@ -12,6 +12,7 @@ module engine_fill
   input  logic [COLOR_BITS-1:0] arrival_color1,
   input  logic [DEPTH_BITS-1:0] arrival_depth0,
   input  logic [DEPTH_BITS-1:0] arrival_depth1,
+  input  logic                  line_keep_first,
   input  logic                  credit_pair,
   output logic                  shift,
   output logic                  flush_emit,
@@ -87,6 +88,7 @@ module engine_fill
   pixel_t                right0;
   pixel_t                right1;
   pixel_t                left1;
+  logic                  fill_keep_first;
 
   assign incoming = '{
     marker:   arrival_marker,
@@ -217,6 +219,15 @@ module engine_fill
     end
   end
 
+  // occlusion rule of the fill stage's line
+  // The queue entry is read at the reader's line as the head's sol pair leaves. The reader is
+  // still on that line then, since a line has at least 32 pairs and the delay line holds 17.
+  always_ff @(posedge clk) begin
+    if (emit && head.marker[0]) begin
+      fill_keep_first <= line_keep_first;
+    end
+  end
+
   always_ff @(posedge clk) begin
     fill_marker   <= head.marker;
     fill_written0 <= head.written0;
@@ -229,10 +240,12 @@ module engine_fill
     fill_right1   <= right1;
   end
 
-  // hole fill from the farther neighbor
-  function automatic logic [COLOR_BITS-1:0] pick(input pixel_t near_left, input pixel_t near_right);
+  // hole fill from the farther neighbor, on a tie from the left in a keep-first line
+  function automatic logic [COLOR_BITS-1:0] pick(input pixel_t near_left, input pixel_t near_right,
+                                                 input logic keep_first);
     if (near_left.valid && near_right.valid) begin
-      return near_right.depth < near_left.depth ? near_right.color : near_left.color;
+      return near_right.depth < near_left.depth || (!keep_first && near_right.depth == near_left.depth) ?
+             near_right.color : near_left.color;
     end else if (near_left.valid) begin
       return near_left.color;
     end else if (near_right.valid) begin
@@ -246,8 +259,8 @@ module engine_fill
   assign result_data   = {
     !fill_written1,
     !fill_written0,
-    fill_written1 ? fill_color1 : pick(fill_left1, fill_right1),
-    fill_written0 ? fill_color0 : pick(fill_left0, fill_right0)
+    fill_written1 ? fill_color1 : pick(fill_left1, fill_right1, fill_keep_first),
+    fill_written0 ? fill_color0 : pick(fill_left0, fill_right0, fill_keep_first)
   };
 
 endmodule

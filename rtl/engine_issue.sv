@@ -21,6 +21,7 @@ module engine_issue
   output logic                   line_push,
   output logic [8:0]             line_width,
   output logic                   line_sof,
+  output logic                   line_keep_first,
   output logic                   line_eof_set,
   output logic                   line_eof,
   output logic                   popped,
@@ -83,6 +84,7 @@ module engine_issue
   assign line_push    = pop && head_sol;
   assign line_width   = head_sof ? cfg_line_width : width;
   assign line_sof     = head_sof;
+  assign line_keep_first = head_sof ? cfg_keep_first : keep_first;
   assign line_eof_set = pop && head_eol;
   assign line_eof     = head_eof;
 

@@ -67,6 +67,7 @@ module view_engine
   logic                   line_push;
   logic [8:0]             line_push_width;
   logic                   line_push_sof;
+  logic                   line_push_keep_first;
   logic                   line_eof_set;
   logic                   line_eof_value;
 
@@ -102,6 +103,7 @@ module view_engine
     .line_push     (line_push),
     .line_width    (line_push_width),
     .line_sof      (line_push_sof),
+    .line_keep_first(line_push_keep_first),
     .line_eof_set  (line_eof_set),
     .line_eof      (line_eof_value),
     .popped        (in_pop),
@@ -321,6 +323,7 @@ module view_engine
   logic [8:0] next_line_width;
   logic       line_sof;
   logic       line_eof;
+  logic       line_keep_first;
 
   engine_line_queue u_line_queue (
     .clk        (clk),
@@ -329,6 +332,7 @@ module view_engine
     .push       (line_push),
     .push_width (line_push_width),
     .push_sof   (line_push_sof),
+    .push_keep_first(line_push_keep_first),
     .eof_set    (line_eof_set),
     .eof_value  (line_eof_value),
     .write_index(lines_pushed),
@@ -336,6 +340,7 @@ module view_engine
     .read_width (line_width),
     .read_sof   (line_sof),
     .read_eof   (line_eof),
+    .read_keep_first(line_keep_first),
     .next_index (next_line_slot),
     .next_width (next_line_width)
   );
@@ -457,6 +462,7 @@ module view_engine
     .arrival_color1  (arrival_color1),
     .arrival_depth0  (arrival_depth0),
     .arrival_depth1  (arrival_depth1),
+    .line_keep_first (line_keep_first),
     .credit_pair     (credit_pair),
     .shift           (shift),
     .flush_emit      (flush_emit),
