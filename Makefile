@@ -54,8 +54,9 @@ synth-view_engine: $(SYNTH_VIEW_ENGINE)/netlist.v
 synth-dibr: $(SYNTH_DIBR)/netlist.v
 
 # The base layout carries release 1.1's RTL: the checkout's rtl/ with the change
-# under eco/ taken back out, held to the files' recorded hashes. Its testbench and
-# model are taken back the same way, for the base's own sign-off.
+# under eco/ taken back out, held to the files' recorded hashes. Its testbench,
+# model and design descriptions are taken back the same way, for the base's own
+# sign-off.
 BASE := $(BUILD)/base
 BASE_RTL := $(BASE)/rtl
 base: $(BASE)/tree.pass
@@ -63,15 +64,15 @@ $(BASE)/tree.sha: FORCE
 	$(call stamp,$(RTL) $(wildcard model/*.sv tb/*.sv) eco/rtl.diff eco/bench.diff eco/base.sha256 designs/view_engine.json design.json,)
 
 $(BASE)/tree.pass: $(BASE)/tree.sha
-	rm -rf $(BASE)/rtl $(BASE)/model $(BASE)/tb $(BASE)/designs
-	mkdir -p $(BASE)/designs
-	cp -r rtl model tb $(BASE)/
+	rm -rf $(BASE)/rtl $(BASE)/model $(BASE)/tb $(BASE)/designs $(BASE)/design.json $(BASE)/config
+	mkdir -p $(BASE)/config
+	cp -r rtl model tb designs design.json $(BASE)/
 	for diff in eco/rtl.diff eco/bench.diff; do \
 	  ! grep -q '^@@' $$diff || patch -R -s -p1 -d $(BASE) < $$diff || exit 1; \
 	done
 	cd $(BASE) && sha256sum --quiet -c $(CURDIR)/eco/base.sha256
-	python3 scripts/base_design.py designs/view_engine.json $(BASE) > $(BASE)/designs/view_engine.json
-	python3 scripts/base_design.py design.json $(BASE) > $(BASE)/designs/dibr.json
+	python3 scripts/base_design.py $(BASE)/designs/view_engine.json $(BASE) > $(BASE)/config/view_engine.json
+	python3 scripts/base_design.py $(BASE)/design.json $(BASE) > $(BASE)/config/dibr.json
 	touch $@
 
 # eco/ is written from the repository's history; the base is release 1.1
@@ -79,11 +80,11 @@ ECO_BASE_COMMIT := 0971fee
 eco-diffs:
 	{ echo "# RTL difference from release 1.1 ($(ECO_BASE_COMMIT)), written by make eco-diffs"; \
 	  git diff $(ECO_BASE_COMMIT) -- rtl; } > eco/rtl.diff
-	{ echo "# model and testbench difference from release 1.1 ($(ECO_BASE_COMMIT)), written by make eco-diffs"; \
-	  git diff $(ECO_BASE_COMMIT) -- model tb; } > eco/bench.diff
+	{ echo "# model, testbench and design description difference from release 1.1 ($(ECO_BASE_COMMIT)), written by make eco-diffs"; \
+	  git diff $(ECO_BASE_COMMIT) -- model tb design.json designs; } > eco/bench.diff
 	rm -rf $(BUILD)/eco_base && mkdir -p $(BUILD)/eco_base
-	git archive $(ECO_BASE_COMMIT) rtl model tb | tar -x -C $(BUILD)/eco_base
-	cd $(BUILD)/eco_base && sha256sum rtl/*.sv model/*.sv tb/*.sv > $(CURDIR)/eco/base.sha256
+	git archive $(ECO_BASE_COMMIT) rtl model tb design.json designs | tar -x -C $(BUILD)/eco_base
+	cd $(BUILD)/eco_base && sha256sum rtl/*.sv model/*.sv tb/*.sv design.json designs/*.json > $(CURDIR)/eco/base.sha256
 
 $(SYNTH_VIEW_ENGINE)/inputs.sha: $(BASE)/tree.pass FORCE
 	$(call stamp,$(RTL) eco/rtl.diff constraints/view_engine_func.sdc tools/synthesis.tcl tools/tools.mk,$(VTS) $(SYNTH_THREADS) $(TOOL_VERSIONS))

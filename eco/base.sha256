@@ -33,3 +33,5 @@ d603f74ea9582f5fd9ca37b11356e45b79069325762965a202d9ee017c5d458c  rtl/view_outpu
 0dc6c8100e39069a09a6c1cb767ef6d800d563ce7886e9024bbb58e876d476c3  tb/dibr_bench_pkg.sv
 41a763c7737546ba65057f4c0296bf7a141913c01439cd9b5f4225998968c40e  tb/dibr_tb.sv
 c2c63393fe897a5a11bc0ab4a62ba6534b491df6d8aaa8122bd8775e9c16fad5  tb/dibr_tb_checks.sv
+d43710548291735c428cc21e9c1e2fec248339ca585a42ceca0685199d78cce4  design.json
+b27434acff0d0e4458fad1bfa5cb8547c760b84292fda58b469d867e8701eca5  designs/view_engine.json

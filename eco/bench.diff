@@ -1,4 +1,28 @@
-# model and testbench difference from release 1.1 (0971fee), written by make eco-diffs
+# model, testbench and design description difference from release 1.1 (0971fee), written by make eco-diffs
+diff --git a/design.json b/design.json
+index fdac1fe..d9a2190 100644
+--- a/design.json
++++ b/design.json
+@@ -71,6 +71,7 @@
+       "+test=aclken",
+       "+test=backpressure",
+       "+test=fill",
++      "+test=ties",
+       "+test=gap_overflow",
+       "+test=markers",
+       "+test=registers",
+diff --git a/designs/view_engine.json b/designs/view_engine.json
+index 520be1a..978ea9f 100644
+--- a/designs/view_engine.json
++++ b/designs/view_engine.json
+@@ -65,6 +65,7 @@
+       "+test=aclken",
+       "+test=backpressure",
+       "+test=fill",
++      "+test=ties",
+       "+test=gap_overflow",
+       "+test=markers",
+       "+test=registers",
 diff --git a/model/dibr_model.sv b/model/dibr_model.sv
 index e19215c..544829d 100644
 --- a/model/dibr_model.sv

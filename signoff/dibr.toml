@@ -1,7 +1,7 @@
 include = ["signoff/dibr.limits.toml", "signoff/dibr_common.toml"]
 
 # the base layout of release 1.2, with the base engine's views
-design = "$build/base/designs/dibr.json"
+design = "$build/base/config/dibr.json"
 patience = 3
 
 [vars]

@@ -2,7 +2,7 @@ include = ["signoff/view_engine.limits.toml", "signoff/view_engine_common.toml"]
 
 # the base layout of release 1.2: release 1.1's RTL, testbench and model, taken
 # back from eco/ (make base), laid out with spare cells
-design = "$build/base/designs/view_engine.json"
+design = "$build/base/config/view_engine.json"
 # patience multiplies the command's time-outs. In the runs where the mutant check
 # read 24 or 25 of 30, the logs of the unfinished proofs of mutants 1 and 14 are
 # empty and were closed in the second that they were opened; where they finished,
