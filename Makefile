@@ -40,7 +40,7 @@ endef
   equivalence-view_engine check-floorplan-view_engine image-view_engine early-view_engine early-dibr abstract-view_engine \
   cts-view_engine global-route-view_engine route-view_engine eco-view_engine final-view_engine \
   image-view_engine-routed signoff-view_engine signoff-view_engine_eco signoff-timing-view_engine \
-  eco-patch-view_engine patch-view_engine final-view_engine_eco abstract-view_engine_eco eco-equivalence test-eco-patch \
+  eco-patch-view_engine patch-view_engine patch-view_engine-metal final-view_engine_eco abstract-view_engine_eco eco-equivalence test-eco-patch \
   ci ci-flow tool-check test-check-floorplan test-flow-checks clean-view_engine FORCE
 
 all: ci-flow
@@ -257,13 +257,35 @@ abstract-view_engine_eco: $(VIEWS_ECO)/view_engine_fast.lib
 $(VIEW_ENGINE_ECO)/patch.sha: $(FINAL)/view_engine.v $(SYNTH_VIEW_ENGINE_ECO)/netlist.v FORCE
 	$(call stamp,$(FINAL)/view_engine.v $(FINAL)/view_engine.def $(SYNTH_VIEW_ENGINE_ECO)/netlist.v $(ECO_PATCH) scripts/eco_patch.py,)
 
+# The spares alone could not carry the patch within timing (runs/release_1.2_eco.rst),
+# so the logic goes in as new cells at its loads, every base cell in place, and the
+# new registers on spare flops. ECO_MODE=spares derives the metal-only patch.
+ECO_MODE ?= new-cells
+eco_derive = python3 scripts/eco_patch.py derive --base $(FINAL)/view_engine.v --base-def $(FINAL)/view_engine.def \
+  --new $(SYNTH_VIEW_ENGINE_ECO)/netlist.v --liberty $(SLOW_LIBERTY) --mapper '$(map_spares)' \
+  $(if $(filter new-cells,$(ECO_MODE)),--new-cells) --work $(1)/derive --names $(1)/spare_registers.txt --patch $(1)/patch.txt \
+  > $(1)/derive.log || { tail -5 $(1)/derive.log; exit 1; }
+
 $(VIEW_ENGINE_ECO)/patch.check: $(VIEW_ENGINE_ECO)/patch.sha
-	python3 scripts/eco_patch.py derive --base $(FINAL)/view_engine.v --base-def $(FINAL)/view_engine.def \
-	  --new $(SYNTH_VIEW_ENGINE_ECO)/netlist.v --liberty $(SLOW_LIBERTY) --mapper '$(map_spares)' \
-	  --work $(VIEW_ENGINE_ECO)/derive --names $(ECO_NAMES) --patch $(VIEW_ENGINE_ECO)/patch.txt > $(VIEW_ENGINE_ECO)/derive.log
-	tail -5 $(VIEW_ENGINE_ECO)/derive.log
+	$(call eco_derive,$(VIEW_ENGINE_ECO))
+	tail -2 $(VIEW_ENGINE_ECO)/derive.log
 	diff -u -I '^# written by' $(ECO_PATCH) $(VIEW_ENGINE_ECO)/patch.txt > $(VIEW_ENGINE_ECO)/patch.diff \
 	  || { head -40 $(VIEW_ENGINE_ECO)/patch.diff; echo "eco: the committed patch differs from the build's"; exit 1; }
+	touch $@
+
+# the metal-only attempt, spares alone, derived and laid out beside the release's
+# patch, for its timing
+ECO_METAL := $(BUILD)/view_engine_eco_metal
+patch-view_engine-metal: $(ECO_METAL)/derive.done
+	BLOCK_DIR=$(ECO_METAL) BASE_DIR=$(VIEW_ENGINE) PATCH=$(ECO_METAL)/patch.txt PNR_THREADS=$(VIEW_ENGINE_THREADS) \
+	  $(call layout,flow/view_engine/patch.tcl,$(ECO_METAL)/patch.log)
+	grep -h '^patch' $(ECO_METAL)/patch.log
+
+$(ECO_METAL)/derive.done: ECO_MODE = spares
+$(ECO_METAL)/derive.done: $(FINAL)/view_engine.v $(SYNTH_VIEW_ENGINE_ECO)/netlist.v
+	mkdir -p $(ECO_METAL)
+	$(call eco_derive,$(ECO_METAL))
+	tail -2 $(ECO_METAL)/derive.log
 	touch $@
 
 # the patched netlist against the changed RTL's netlist, and that netlist against its RTL

@@ -1208,6 +1208,7 @@ class Derivation:
         patch = Patch()
         self.patch = patch
         self.memo = {}
+        self.unheld = set()
         self.spare_registers = {}
         for number, key in enumerate(self.new_registers):
             self.spare_registers[key] = number
@@ -1247,10 +1248,40 @@ class Derivation:
                                      os.path.join(self.options.work, "verify"))
         return [point for point, ok in zip(points, proved) if not ok], len(found)
 
+    def holds_when_shut(self, new_name, gates):
+        """Whether the register's next state in the new netlist already equals its value
+        whenever one of its clock gates is shut, so that an ungated flop needs no hold mux."""
+        new = self.new
+        values = self.new_literals["value"]
+        key = register_key(new_name)
+        cell = new.cells[new_name]
+        stored = self.new_literals["state"][key]
+        data = values.get(new.resolve(new.netlist.instances[new_name].conns.get("D", "")))
+        if data is None:
+            return False
+        if next_state_function(cell)[2]:
+            data, stored = ~data, ~stored
+        shut = None
+        for gate in gates:
+            conns = new.netlist.instances[gate].conns
+            enable = values.get(new.resolve(conns[new.cells[gate].icg["enable"]]))
+            if enable is None:
+                return False
+            shut = ~enable if shut is None else shut | ~enable
+        if shut is None:
+            return True
+        differs = shut & (data ^ stored)
+        if differs.id == 0:
+            return True
+        return self.aig.prove_zero([differs.id], self.options.abc, os.path.join(self.options.work, "hold"))[0]
+
     def hold_mux(self, new_name, data, held, anchor):
         """D = enable ? data : Q, with Q the complement of the spare's QN."""
         new = self.new
         gates, root = new.clock_path(new_name, "CLK")
+        if gates and self.holds_when_shut(new_name, gates):
+            self.unheld.add(new_name)
+            return data
         enable = None
         for gate in gates:
             conns = new.netlist.instances[gate].conns
@@ -1607,8 +1638,9 @@ def spare_inventory(base, places):
     return spares, ties
 
 
-def assign_spares(cells, nets, fixed_pins, spares, options):
-    """Nearest free spare of each type to the centroid of the pins that the cell connects."""
+def assign_spares(cells, nets, fixed_pins, spares, options, critical=()):
+    """Nearest free spare of each type to the centroid of the pins that the cell connects;
+    the cells of reconnected base pins' cones first, nearest the pin first."""
     free = defaultdict(list)
     for name, spare in spares.items():
         if not spare["used"]:
@@ -1646,7 +1678,8 @@ def assign_spares(cells, nets, fixed_pins, spares, options):
     order = sorted(cells, key=lambda n: (-len(fixed_pins.get(n, [])), n))
     while len(placed) < len(cells):
         name = max((n for n in order if n not in placed),
-                   key=lambda n: len(fixed_pins.get(n, [])) + sum(1 for o in neighbors[n] if o in placed))
+                   key=lambda n: (critical.get(n, -1) if critical else 0,
+                                  len(fixed_pins.get(n, [])) + sum(1 for o in neighbors[n] if o in placed)))
         kind = cells[name]["type"]
         near = {spares[s]["cluster"] for o in neighbors[name] if o in placed for s in [cells[o]["spare"]]}
 
@@ -1663,6 +1696,50 @@ def assign_spares(cells, nets, fixed_pins, spares, options):
         cell["target"] = centroid(points) or middle
         cell["distance"] = distance(placed[name], cell["target"])
     return free
+
+
+def place_new_cells(cells, nets, fixed_pins, spares, options):
+    """New registers on the nearest free spare flops; the logic as new cells, each at
+    the centroid of the pins that it connects."""
+    registers = {name: cell for name, cell in cells.items() if "register" in cell}
+    logic = {name: cell for name, cell in cells.items() if "register" not in cell}
+    neighbors = defaultdict(set)
+    for net, members in nets.items():
+        for first in members:
+            for second in members:
+                if first != second:
+                    neighbors[first].add(second)
+    middle = centroid([p for pins in fixed_pins.values() for p in pins])
+    if middle is None:
+        raise Failure("the patch touches no placed pin")
+    position = {name: centroid(fixed_pins.get(name, [])) or middle for name in cells}
+    held = {}
+
+    def relax():
+        for _ in range(50):
+            for name in cells:
+                if name in held:
+                    continue
+                points = list(fixed_pins.get(name, [])) + [held.get(o) or position[o] for o in neighbors[name]]
+                if points:
+                    position[name] = centroid(points)
+
+    relax()
+    free = [name for name, spare in spares.items() if not spare["used"] and spare["cell"].startswith("SDFH")]
+    for name in sorted(registers, key=lambda n: registers[n]["register"]):
+        best = min(free, key=lambda spare: distance(spares[spare]["place"], position[name]))
+        free.remove(best)
+        registers[name]["spare"] = best
+        held[name] = spares[best]["place"]
+    relax()
+    for number, name in enumerate(sorted(logic, key=lambda n: int(re.sub(r"\D", "", n) or 0))):
+        logic[name]["spare"] = f"eco_cell_{number}"
+        logic[name]["new"] = position[name]
+    for name, cell in cells.items():
+        place = held.get(name) or position[name]
+        points = list(fixed_pins.get(name, [])) + [held.get(o) or position[o] for o in neighbors[name]]
+        cell["target"] = centroid(points) or middle
+        cell["distance"] = distance(place, cell["target"])
 
 
 def supply_count(spares, loads, need, radii=(20.0, 40.0)):
@@ -1701,6 +1778,8 @@ def read_patch(path):
                 actions.append(tuple(words))
             elif words[0] == "disconnect" and len(words) == 3:
                 actions.append(tuple(words))
+            elif words[0] == "cell" and len(words) == 5:
+                actions.append(tuple(words))
             else:
                 raise Failure(f"{path}:{number}: unparsed line: {line.strip()}")
     return actions
@@ -1717,6 +1796,13 @@ def apply_patch(netlist, actions, library, rename=None):
                 raise Failure(f"net {action[1]} exists already")
             netlist.wires.append(action[1])
             nets.add(action[1])
+            continue
+        if action[0] == "cell":
+            if action[1] in netlist.instances:
+                raise Failure(f"instance {action[1]} exists already")
+            if action[2] not in library:
+                raise Failure(f"cell {action[1]}: no Liberty model of {action[2]}")
+            netlist.instances[action[1]] = Instance(action[1], action[2], {})
             continue
         instance = netlist.instances.get(action[1])
         if instance is None:
@@ -1815,7 +1901,12 @@ def command_derive(options):
         if not spare["used"]:
             free[spare["cell"]] += 1
     types = [kind for kind in SPARE_TYPES if kind != "SDFHx1"]
-    for _ in range(len(types)):
+    if options.new_cells:
+        types = []
+    for _ in range(max(1, len(types))):
+        if options.new_cells:
+            mapped, how = read_verilog(logic_path), "new cells of the kit, as synthesis chose them"
+            break
         mapped, how = map_logic(options, expressions_path, mapped_path, logic_text, library, types)
         need = defaultdict(int)
         for instance in mapped.instances.values():
@@ -1836,7 +1927,7 @@ def command_derive(options):
         library.update(read_liberty(options.liberty, extra))
     allowed = set(spare_cells)
     stray = sorted({i.cell for i in mapped.instances.values()} - allowed)
-    if stray:
+    if stray and not options.new_cells:
         raise Failure(f"the mapped logic uses other cells than the spares: {', '.join(stray)}")
     checked = check_mapping(logic, mapped, library, options)
     print(f"eco_patch: mapped by {how}: {len(mapped.instances)} cells, {checked}")
@@ -1917,7 +2008,31 @@ def command_derive(options):
     print("eco_patch: spares near the change's loads (free within 20 um, 40 um, in all):")
     for kind, count, near, far, total in supply:
         print(f"  {kind:24s} need {count:3d}  within 20 um {near:4d}  within 40 um {far:4d}  free {total:5d}")
-    assign_spares(cells, patch_nets, fixed, spares, options)
+    # the cones of reconnected base pins, ranked by closeness to the pin: those
+    # paths already carry base logic, so their patch cells take the nearest spares
+    drivers = {}
+    for name, pins in pin_nets.items():
+        cell = cells[name]
+        for pin, net in pins.items():
+            if "register" not in cell and pin in cell["cell"].outputs:
+                drivers[net] = name
+    critical = {}
+    frontier = [outputs[n] for n, t in enumerate(patch.targets) if t["instance"]]
+    depth = 1000
+    while frontier and depth > 0:
+        following = []
+        for net in frontier:
+            name = drivers.get(net)
+            if name is None or name in critical:
+                continue
+            critical[name] = depth
+            following += [n for p, n in pin_nets[name].items() if p not in cells[name]["cell"].outputs]
+        frontier = following
+        depth -= 1
+    if options.new_cells:
+        place_new_cells(cells, patch_nets, fixed, spares, options)
+    else:
+        assign_spares(cells, patch_nets, fixed, spares, options, critical)
 
     # a used spare flop keeps its scan chain net on QN, which the patch reads
     chain = {}
@@ -1937,11 +2052,19 @@ def command_derive(options):
                                               key=lambda n: int(n.rsplit("_", 1)[1]))]
 
     def tie_for(spare):
+        if spare not in spares:
+            place = cells[next(n for n in cells if cells[n]["spare"] == spare)]["new"]
+            spare = min((s for s in spares if spares[s]["cluster"] in ties),
+                        key=lambda s: distance(spares[s]["place"], place))
         cluster = spares[spare]["cluster"]
         if not ties.get(cluster):
             raise Failure(f"no tie-low net in cluster {cluster} for a constant input of {spare}")
         return ties[cluster][0]
 
+    for name in sorted(cells, key=lambda n: cells[n]["spare"]):
+        if "new" in cells[name]:
+            x, y = cells[name]["new"]
+            actions.append(("cell", cells[name]["spare"], cells[name]["type"], f"{x:.3f}", f"{y:.3f}"))
     for name in sorted(cells, key=lambda n: cells[n]["spare"]):
         spare = cells[name]["spare"]
         for pin, net in sorted(pin_nets[name].items()):
@@ -1979,8 +2102,8 @@ def command_derive(options):
     comments = ["", "spares used: instance, type, location (um), distance to its pins' centroid (um), function"]
     for name in sorted(cells, key=lambda n: cells[n]["spare"]):
         cell = cells[name]
-        place = spares[cell["spare"]]["place"]
-        role = f"register {cell['register']}" if "register" in cell else "logic"
+        place = cell["new"] if "new" in cell else spares[cell["spare"]]["place"]
+        role = f"register {cell['register']}" if "register" in cell else ("new cell" if "new" in cell else "logic")
         comments.append(f"  {cell['spare']} {cell['type']} ({place[0]:.3f}, {place[1]:.3f}) {cell['distance']:.1f} {role}")
     comments.append("")
     comments.append(proof)
@@ -1992,7 +2115,8 @@ def command_derive(options):
     comments.append("new registers on spare flops")
     for number, key in enumerate(patch.registers):
         spare = cells[f"register_{number}"]["spare"]
-        comments.append(f"  {key} on {spare}")
+        unheld = new.registers[key] in derivation.unheld
+        comments.append(f"  {key} on {spare}{' (no hold mux: it holds its value while its clock gate is shut)' if unheld else ''}")
     comments.append("dropped registers (left in place)")
     for key in derivation.dropped_registers:
         comments.append(f"  {key}")
@@ -2025,7 +2149,7 @@ def command_derive(options):
     comments.append("")
     comments.append(f"size: {sum(counts.values())} spare cells ({', '.join(f'{k} {v}' for k, v in sorted(counts.items()))}), "
                     f"{len(patch.registers)} registers, {sum(1 for t in patch.targets if t['instance'])} base pins reconnected, "
-                    f"{sum(1 for a in actions if a[0] == 'net')} new nets; mapped by {how}; run time {elapsed:.0f} s")
+                    f"{sum(1 for a in actions if a[0] == 'net')} new nets; mapped by {how}")
     os.makedirs(os.path.dirname(os.path.abspath(options.patch)), exist_ok=True)
     write_patch(options.patch, header, actions, comments)
     if options.names:
@@ -2106,6 +2230,8 @@ def main():
     derive.add_argument("--clock", default="clk")
     derive.add_argument("--seed", default="eco")
     derive.add_argument("--cluster-bonus", type=float, default=2.0)
+    derive.add_argument("--new-cells", action="store_true",
+                        help="the logic as new cells of the kit at its loads, registers on spare flops (a base-layer change)")
     derive.add_argument("--candidates", type=int, default=3, help="base nets tried for each new net")
     derive.add_argument("--abc", default="yosys-abc")
     apply = commands.add_parser("apply", help="write the base netlist with the patch")

@@ -1,7 +1,9 @@
 include = ["signoff/view_engine.limits.toml", "signoff/view_engine_common.toml"]
 
-# the engine of release 1.2: the changed RTL, carried by spare cells that a patch
-# reconnects on the base's routed layout, in metal alone
+# the engine of release 1.2: the changed RTL as a patch on the base's routed layout.
+# Spare cells alone missed timing, so the logic went in as new cells at its loads
+# with every base cell in place (runs/release_1.2_eco.rst); the new registers sit on
+# spare flops
 design = "designs/view_engine.json"
 patience = 8
 
@@ -15,5 +17,5 @@ gds = "$build/view_engine_eco/final/view_engine.gds"
 
 [frozen]
 start = "$build/view_engine/final/view_engine.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "a metal-only change on the signed-off base: spare cells are reconnected, and no cell is added, removed, moved or resized"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a base-layer change that keeps every base cell in place: new cells are added at their loads and spare flops are reconnected"

@@ -23,6 +23,14 @@ proc find_iterm {inst pin} {
 
 # what the patch names, before any edit: a missing instance, pin or net stops here
 set actions {}
+set declared {}
+proc check_pin {declared inst pin} {
+  if {[dict exists $declared $inst]} {
+    if {[[dict get $declared $inst] findMTerm $pin] eq "NULL"} { error "patch: $inst has no pin $pin" }
+  } else {
+    find_iterm $inst $pin
+  }
+}
 set file [open $patch_file]
 while {[gets $file line] >= 0} {
   set line [string trim $line]
@@ -33,11 +41,17 @@ while {[gets $file line] >= 0} {
     }
     connect {
       if {[llength $line] != 4} { error "patch: unread line: $line" }
-      find_iterm [lindex $line 1] [lindex $line 2]
+      check_pin $declared [lindex $line 1] [lindex $line 2]
     }
     disconnect {
       if {[llength $line] != 3} { error "patch: unread line: $line" }
       find_iterm [lindex $line 1] [lindex $line 2]
+    }
+    cell {
+      if {[llength $line] != 5} { error "patch: unread line: $line" }
+      if {[[ord::get_db] findMaster [lindex $line 2]] eq "NULL"} { error "patch: no master [lindex $line 2]" }
+      if {[$block findInst [lindex $line 1]] ne "NULL"} { error "patch: instance [lindex $line 1] exists already" }
+      dict set declared [lindex $line 1] [[ord::get_db] findMaster [lindex $line 2]]
     }
     default { error "patch: unread line: $line" }
   }
@@ -45,15 +59,26 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# the nets that an edit touches lose their wires and are routed again; cells
-# stay where they are, and the fill too
+# The nets that an edit touches lose their wires and are routed again. Base cells
+# stay where they are; new cells, where the patch has them, take the fill's sites
+# near their loads, and the fill is placed again around them.
+set new_cells [lsearch -all -inline -index 0 $actions cell]
+if {[llength $new_cells]} { remove_fillers }
 global_route -start_incremental
 set touched {}
 set created 0
 set moved 0
+set added {}
+set dbu [$block getDbUnitsPerMicron]
 foreach line $actions {
-  lassign $line verb first second third
+  lassign $line verb first second third fourth
   switch -- $verb {
+    cell {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $second] $first]
+      $inst setLocation [expr {round($third * $dbu)}] [expr {round($fourth * $dbu)}]
+      $inst setPlacementStatus PLACED
+      lappend added $inst
+    }
     net {
       if {[$block findNet $first] ne "NULL"} { error "patch: net $first exists already" }
       odb::dbNet_create $block $first
@@ -86,6 +111,21 @@ foreach line $actions {
       incr moved
     }
   }
+}
+
+if {[llength $added]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  filler_placement $fill_cells
+  global_connect
+  puts "patch: [llength $added] cells added"
 }
 
 set rerouted 0
