@@ -40,7 +40,7 @@ endef
   equivalence-view_engine check-floorplan-view_engine image-view_engine early-view_engine early-dibr abstract-view_engine \
   cts-view_engine global-route-view_engine route-view_engine eco-view_engine final-view_engine \
   image-view_engine-routed signoff-view_engine signoff-view_engine_eco signoff-timing-view_engine \
-  eco-patch-view_engine patch-view_engine patch-view_engine-metal final-view_engine_eco abstract-view_engine_eco eco-equivalence test-eco-patch \
+  eco-patch-view_engine patch-view_engine patch-view_engine-metal final-view_engine_eco image-view_engine-eco abstract-view_engine_eco eco-equivalence test-eco-patch \
   ci ci-flow tool-check test-check-floorplan test-flow-checks clean-view_engine FORCE
 
 all: ci-flow
@@ -345,6 +345,17 @@ $(FINAL_ECO)/gds.sha: $(FINAL_ECO)/view_engine.def $(FINAL_ECO)/klayout.lyt FORC
 
 $(FINAL_ECO)/view_engine.gds: $(FINAL_ECO)/gds.sha
 	$(call engine_gds,$(FINAL_ECO))
+
+# the changed engine with the patch's new cells (red), the spare flops that it uses
+# (green), the other spares (blue) and the nets that it routes again (yellow)
+image-view_engine-eco: doc/images/view_engine_eco.png
+doc/images/view_engine_eco.png: $(FINAL_ECO)/view_engine.def $(ECO_PATCH) flow/view_engine/eco_image.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/view_engine/eco_image.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs='$(CELL_LEFS)' -rd def_file=$< -rd patch=$(ECO_PATCH) -rd out=$(VIEW_ENGINE_ECO)/eco_full.png -rd width=900 \
+	  > $(VIEW_ENGINE_ECO)/image.log 2>&1 || { tail -5 $(VIEW_ENGINE_ECO)/image.log; exit 1; }
+	grep '^eco image' $(VIEW_ENGINE_ECO)/image.log
+	convert $(VIEW_ENGINE_ECO)/eco_full.png -colors 32 PNG8:$@
 
 $(VIEWS_ECO)/view_engine.lef $(VIEWS_ECO)/view_engine_slow.lib $(VIEWS_ECO)/view_engine_slow.clock: $(VIEW_ENGINE_ECO)/final.odb flow/view_engine/abstract.tcl
 	BLOCK_DIR=$(VIEW_ENGINE_ECO) CORNER=SS ABSTRACT_FROM=final $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE_ECO)/abstract_SS.log)

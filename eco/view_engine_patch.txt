@@ -526,7 +526,7 @@
 #   XNOR2x1_ASAP7_75t_L 0 10 29 60
 #   XOR2x1_ASAP7_75t_L 0 8 29 60
 #
-# size: 101 spare cells (AND4x1_ASAP7_75t_R 1, AO21x1_ASAP7_75t_R 1, AO221x1_ASAP7_75t_R 3, AO32x1_ASAP7_75t_R 22, AO332x1_ASAP7_75t_R 2, AOI21x1_ASAP7_75t_R 1, INVx1_ASAP7_75t_L 40, NAND2x1_ASAP7_75t_R 1, OA211x2_ASAP7_75t_R 1, OA222x2_ASAP7_75t_R 4, OA331x1_ASAP7_75t_R 1, OA332x1_ASAP7_75t_R 1, OAI22x1_ASAP7_75t_R 2, OR3x1_ASAP7_75t_R 3, OR5x1_ASAP7_75t_R 1, SDFHx1_ASAP7_75t_L 17), 17 registers, 4 base pins reconnected, 84 new nets; mapped by new cells of the kit, as synthesis chose them
+# size: 84 new cells and 17 spare cells (AND4x1_ASAP7_75t_R 1, AO21x1_ASAP7_75t_R 1, AO221x1_ASAP7_75t_R 3, AO32x1_ASAP7_75t_R 22, AO332x1_ASAP7_75t_R 2, AOI21x1_ASAP7_75t_R 1, INVx1_ASAP7_75t_L 40, NAND2x1_ASAP7_75t_R 1, OA211x2_ASAP7_75t_R 1, OA222x2_ASAP7_75t_R 4, OA331x1_ASAP7_75t_R 1, OA332x1_ASAP7_75t_R 1, OAI22x1_ASAP7_75t_R 2, OR3x1_ASAP7_75t_R 3, OR5x1_ASAP7_75t_R 1, SDFHx1_ASAP7_75t_L 17), 17 registers, 4 base pins reconnected, 84 new nets; mapped by new cells of the kit, as synthesis chose them
 net eco_net_18
 net eco_net_19
 net eco_net_20

@@ -1,5 +1,6 @@
 # views for the chip's integration, built from the final databases of both levels,
-# their sign-off runs and the flat timing
+# their sign-off runs and the flat timing: release 1.2, the changed engine in the
+# top's base layout
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -8,10 +9,11 @@ $(HANDOFF)/%: PNR_THREADS = $(HANDOFF_THREADS)
 
 CORNERS := SS TT FF
 view_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
-ENGINE_VIEW_LIBS := $(foreach view,slow typical fast,$(VIEWS)/view_engine_$(view).lib)
+HANDOFF_VIEWS := $(VIEWS_ECO)
+ENGINE_VIEW_LIBS := $(foreach view,slow typical fast,$(HANDOFF_VIEWS)/view_engine_$(view).lib)
 TOP_DB := $(DIBR_FINAL)/dibr.odb
 TOP_NETLIST := $(DIBR_FINAL)/dibr.v
-ENGINE_NETLIST := $(FINAL)/view_engine.v
+ENGINE_NETLIST := $(FINAL_ECO)/view_engine.v
 TOP_SPEFS := $(foreach corner,$(CORNERS),$(FLAT_TOP_PARASITICS)/$(corner).spef)
 ENGINE_SPEFS := $(foreach corner,$(CORNERS),$(FLAT_ENGINE_PARASITICS)/$(corner).spef)
 
@@ -36,11 +38,11 @@ handoff: $(HANDOFF_FILES)
 $(TOP_DB) $(TOP_NETLIST): $(DIBR_FINAL)/dibr.gds
 
 # the sign-off runs extract the parasitics that were signed off
-$(ENGINE_SPEFS) &: $(FINAL)/view_engine.gds $(ENGINE_NETLIST)
-	$(MAKE) signoff-view_engine
+$(ENGINE_SPEFS) &: $(FINAL_ECO)/view_engine.gds $(ENGINE_NETLIST)
+	$(MAKE) signoff-view_engine_eco
 
-$(TOP_SPEFS) &: $(DIBR_FINAL)/dibr.gds
-	$(MAKE) signoff-dibr
+$(TOP_SPEFS) &: $(DIBR_ECO)/dibr.gds
+	$(MAKE) signoff-dibr_eco
 
 # The flat timing target fails on any fault it finds. Its reports are handed over
 # either way, with their verdicts; a session that could not run fails the summary.
@@ -51,19 +53,19 @@ $(FLAT_REPORTS) &: $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(TOP_SPEFS) $(ENG
 
 # layout, abstracts and netlists
 
-$(HANDOFF)/dibr.gds: $(DIBR_FINAL)/dibr.gds
+$(HANDOFF)/dibr.gds: $(DIBR_ECO)/dibr.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/view_engine/view_engine.lef: $(VIEWS)/view_engine.lef
+$(HANDOFF)/view_engine/view_engine.lef: $(HANDOFF_VIEWS)/view_engine.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # each timing view with the mean clock arrival at the engine's registers that its session stated
-$(HANDOFF)/view_engine/view_engine_%.lib: $(VIEWS)/view_engine_%.lib
+$(HANDOFF)/view_engine/view_engine_%.lib: $(HANDOFF_VIEWS)/view_engine_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
-	cp $(VIEWS)/view_engine_$*.clock $(@D)/
+	cp $(HANDOFF_VIEWS)/view_engine_$*.clock $(@D)/
 
 $(HANDOFF)/netlist/dibr.v: $(TOP_NETLIST)
 	@mkdir -p $(@D)
@@ -81,16 +83,16 @@ $(HANDOFF)/dibr.lef $(HANDOFF)/netlist/dibr_supply.v &: $(TOP_DB) $(ENGINE_LEF) 
 	mv $(HANDOFF_WORK)/dibr.lef $(HANDOFF)/dibr.lef
 	mv $(HANDOFF_WORK)/dibr_supply.v $(HANDOFF)/netlist/dibr_supply.v
 
-$(HANDOFF)/netlist/view_engine_supply.v: $(VIEW_ENGINE)/final.odb flow/handoff/supply_netlist.tcl
+$(HANDOFF)/netlist/view_engine_supply.v: $(VIEW_ENGINE_ECO)/final.odb flow/handoff/supply_netlist.tcl
 	@mkdir -p $(HANDOFF_WORK) $(@D)
 	LEVEL=view_engine DB=$< OUT_DIR=$(HANDOFF_WORK) \
 	  $(call layout,flow/handoff/supply_netlist.tcl,$(HANDOFF_WORK)/supply_view_engine.log)
 	mv $(HANDOFF_WORK)/view_engine_supply.v $@
 
 # scan chains as stitched after the first global placement, which the later stages keep
-$(HANDOFF)/scan/view_engine_chains.tsv: $(VIEW_ENGINE)/final.odb
+$(HANDOFF)/scan/view_engine_chains.tsv: $(VIEW_ENGINE_ECO)/final.odb
 	@mkdir -p $(@D)
-	cp $(VIEW_ENGINE)/scan_chains.tsv $@
+	cp $(VIEW_ENGINE_ECO)/scan_chains.tsv $@
 
 $(HANDOFF)/scan/dibr_chains.tsv: $(TOP_DB)
 	@mkdir -p $(@D)
@@ -98,10 +100,11 @@ $(HANDOFF)/scan/dibr_chains.tsv: $(TOP_DB)
 
 # the top's timing views, one session a corner, each with the engines' view of its corner
 define top_view
-$(HANDOFF)/dibr_$(call view_of,$(1)).lib: $(TOP_DB) $(ENGINE_LEF) $(VIEWS)/view_engine_$(call view_of,$(1)).lib \
+$(HANDOFF)/dibr_$(call view_of,$(1)).lib: $(TOP_DB) $(ENGINE_LEF) $(HANDOFF_VIEWS)/view_engine_$(call view_of,$(1)).lib \
   $(FLAT_TOP_PARASITICS)/$(1).spef flow/handoff/top_views.tcl flow/dibr/setup.tcl $(FLOW_LIB) $(DIBR_SDC) constraints/dibr_resets.sdc
 	@mkdir -p $(HANDOFF_WORK)
 	CORNER=$(1) TOP_DB=$(TOP_DB) TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(1).spef OUT_DIR=$(HANDOFF_WORK) $(DIBR_ENV) \
+	  ENGINE_LIB=$(HANDOFF_VIEWS)/view_engine_slow.lib \
 	  $$(call layout,flow/handoff/top_views.tcl,$(HANDOFF_WORK)/top_view_$(1).log)
 	mv $(HANDOFF_WORK)/dibr_$(call view_of,$(1)).lib $$@
 endef
@@ -121,11 +124,11 @@ $(foreach corner,$(CORNERS),$(eval $(call spef_copy,$(corner))))
 # constraints for the chip: each mode at each corner, with the budgets' clock references
 # resolved to numbers, then read back on the routed top
 # $(call timing_env,CORNER,WORK): the session's copies of the libraries go to WORK
-timing_env = LEVEL=dibr CORNER=$(1) NETLIST=$(TOP_NETLIST) ENGINE_LIB=$(VIEWS)/view_engine_$(call view_of,$(1)).lib \
+timing_env = LEVEL=dibr CORNER=$(1) NETLIST=$(TOP_NETLIST) ENGINE_LIB=$(HANDOFF_VIEWS)/view_engine_$(call view_of,$(1)).lib \
   SPEF=$(FLAT_TOP_PARASITICS)/$(1).spef WORK=$(2)
 
 define top_sdc
-$(HANDOFF)/sdc/dibr_$(1)_$(2).sdc: $(TOP_NETLIST) $(VIEWS)/view_engine_$(call view_of,$(2)).lib $(FLAT_TOP_PARASITICS)/$(2).spef \
+$(HANDOFF)/sdc/dibr_$(1)_$(2).sdc: $(TOP_NETLIST) $(HANDOFF_VIEWS)/view_engine_$(call view_of,$(2)).lib $(FLAT_TOP_PARASITICS)/$(2).spef \
   constraints/dibr_$(1).sdc constraints/dibr_resets.sdc flow/handoff/timing.tcl flow/handoff/write_sdc.tcl
 	@mkdir -p $$(@D)
 	$(call timing_env,$(2),$(HANDOFF_WORK)/sdc_$(1)_$(2)) MODE=$(1) OUT=$$@ sta -no_splash -exit flow/handoff/write_sdc.tcl > $$@.log 2>&1 \
@@ -142,10 +145,10 @@ $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call top_sdc,$(mo
 # port table: places from the LEFs, budgets as the timer writes them from the
 # constraints, before the tree, so that they count from the mean clock arrival
 define budget_sdc
-$(HANDOFF_WORK)/budget_$(1)_$(2).sdc: $(3) $(if $(filter dibr,$(1)),$(ENGINE_LIB)) $(wildcard constraints/$(1)_*.sdc) \
+$(HANDOFF_WORK)/budget_$(1)_$(2).sdc: $(3) $(if $(filter dibr,$(1)),$(HANDOFF_VIEWS)/view_engine_slow.lib) $(wildcard constraints/$(1)_*.sdc) \
   flow/handoff/timing.tcl flow/handoff/write_sdc.tcl
 	@mkdir -p $$(@D)
-	LEVEL=$(1) MODE=$(2) CORNER=SS NETLIST=$(3) ENGINE_LIB=$(ENGINE_LIB) WORK=$(HANDOFF_WORK)/budget_$(1)_$(2) OUT=$$@ \
+	LEVEL=$(1) MODE=$(2) CORNER=SS NETLIST=$(3) ENGINE_LIB=$(HANDOFF_VIEWS)/view_engine_slow.lib WORK=$(HANDOFF_WORK)/budget_$(1)_$(2) OUT=$$@ \
 	  sta -no_splash -exit flow/handoff/write_sdc.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 endef
 $(foreach mode,func shift,$(eval $(call budget_sdc,view_engine,$(mode),$(ENGINE_NETLIST))))

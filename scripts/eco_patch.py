@@ -2147,7 +2147,9 @@ def command_derive(options):
     for cell in cells.values():
         counts[cell["type"]] += 1
     comments.append("")
-    comments.append(f"size: {sum(counts.values())} spare cells ({', '.join(f'{k} {v}' for k, v in sorted(counts.items()))}), "
+    added = sum(1 for cell in cells.values() if "new" in cell)
+    used = f"{added} new cells and {sum(counts.values()) - added} spare cells" if added else f"{sum(counts.values())} spare cells"
+    comments.append(f"size: {used} ({', '.join(f'{k} {v}' for k, v in sorted(counts.items()))}), "
                     f"{len(patch.registers)} registers, {sum(1 for t in patch.targets if t['instance'])} base pins reconnected, "
                     f"{sum(1 for a in actions if a[0] == 'net')} new nets; mapped by {how}")
     os.makedirs(os.path.dirname(os.path.abspath(options.patch)), exist_ok=True)
@@ -2156,7 +2158,7 @@ def command_derive(options):
         with open(options.names, "w") as file:
             for number, key in enumerate(patch.registers):
                 file.write(f"{cells[f'register_{number}']['spare']} {new.registers[key]}\n")
-    print(f"eco_patch: {sum(counts.values())} spare cells, {len(patch.registers)} registers, "
+    print(f"eco_patch: {used}, {len(patch.registers)} registers, "
           f"{sum(1 for t in patch.targets if t['instance'])} base pins reconnected; {options.patch} ({elapsed:.0f} s)")
 
 
