@@ -57,7 +57,7 @@ Runs
    * - ``test=fill``
      - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps, holes contested between neighboring gap-table entries, gaps with equal ends, and a span clipped to an odd start
    * - ``test=ties``
-     - holes whose neighbors tie in depth, in views of both rules: at position 1 with position 0 as the left neighbor, beside the last position, in mid-line, and with a gap's closing pixel as the right neighbor, in lines of 512 pixels with the rules swapped between two frames. Then one-line frames of 64 pixels whose rule flips in every view at each frame, while ``view_ready`` is low in about three cycles of four and in longer spells, so that the engines still hold the lines of several earlier frames. Two core resets fall between such frames with earlier lines inside
+     - holes whose neighbors tie in depth, in views of both rules: at position 1 with position 0 as the left neighbor, beside the last position, in mid-line, and with a gap's closing pixel as the right neighbor, in two frames of 16 lines of 768 pixels with the rules swapped between them. Each line's fill starts before its last pair is popped, and every line-queue entry is loaded with one rule and then with the other. Then one-line frames of 64 pixels whose rule flips in every view at each frame, while ``view_ready`` is low in about three cycles of four and in longer spells, so that the engines still hold the lines of several earlier frames. Two core resets fall between such frames with earlier lines inside
    * - ``test=gap_overflow``
      - more open gaps than table entries in every view: ``GAP_FULL`` set, every other pair checked, each view's flag kept across writes that clear nothing and across AXI4-Lite resets, then cleared alone
    * - ``test=markers``

@@ -80,3 +80,59 @@ Position 200 is a tie whose right neighbor is a gap's closing pixel, and positio
 To see that nothing else fails, the same testbench was run once in a scratch copy whose model filled every tie from the left, as release 1.1 does. All eleven runs passed there in the simulator on the same RTL. That copy is not kept.
 
 Verilator pads the empty text in a mismatch message with blanks (``mask 1             , got``); the quotes above are from the simulator.
+
+Changed RTL
+-----------
+
+ba891c6 keeps each line's rule in the engine's line queue and holds it for the fill from the head's ``sol`` pair to the line's end. It was merged into the testbench's branch as ed42180, where the same commands gave BENCH PASS in all eleven runs in both simulators, with the ``SUMMARY ties`` counts of the table above.
+
+The sign-off command's mutant check on ed42180 (top level, build/signoff_top_fn) then left one control mutant of the new logic alive, 108: ``start`` inverted in the load of the rule bit of ``u_view7``'s line-queue entry 6. That entry then takes the rule as the line's last pair is popped instead of its first, which is the same rule. It differs only where the fill reads the entry before the line's last pair has been popped, on lines of about 500 pixels or more, and only when the entry held a line of the other rule before. ``test=ties`` had lines of 64 and 512 pixels alone. Its first part now sends two frames of 16 lines of 768 pixels with the rules swapped between them, so that every entry is loaded with one rule and then with the other, each time for a line whose fill starts early. Applied in a scratch copy to entries 0, 6 and 15 of every engine, the mutant failed the new ``test=ties`` in the simulator (928 errors each) and passed ``test=random``.
+
+On the commit that holds this test, all eleven runs passed again in both simulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator 5.046
+     - the simulator
+   * - all eleven runs
+     - BENCH PASS
+     - BENCH PASS
+   * - ``test=ties``, ``SUMMARY ties``
+     - 8,720 / 8,720 ties, 256 / 256 against a gap, 200 / 200 at position 1 and at a line end
+     - the same
+
+The workload still reads ``FIGURE line_cycles 3881`` and ``FIGURE throttle_cycles 137`` in both simulators, and the eleven Verilator runs took 17.8 s together. The new ``test=ties`` fails on the release 1.1 RTL too, with 8,792 errors in the simulator.
+
+Wrong versions of the change were run in scratch copies of ed42180 with the new testbench, to see that the testbench tells them from the right one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - ``test=ties``
+     - ``test=random``
+     - ``test=fill``
+   * - the fill takes the rule of the frame being written, not its line's
+     - FAIL, 1,008
+     - FAIL, 80
+     - PASS
+   * - the fill takes its line's rule one pair late, at the pair after ``sol``
+     - FAIL, 168
+     - PASS
+     - PASS
+   * - the ``sof`` line is queued with the previous frame's rule
+     - FAIL, 3,664
+     - FAIL, 38
+     - FAIL, 1
+   * - the tie goes the other way in both rules
+     - FAIL, 17,584
+     - FAIL, 174
+     - FAIL, 2,218
+   * - the fill reloads the rule at every pair
+     - FAIL, 1,712
+     - FAIL, 2
+     - FAIL, 103
+
+The late version fails only at position 1 of the one-line frames whose rule differs from the line before, so only those frames guard the ``sol`` pair.

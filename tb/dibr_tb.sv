@@ -2108,16 +2108,18 @@ module dibr_tb;
   endtask
 
   task automatic test_ties();
-    int wide [$] = '{1, 4, TIE_FAR, 100, 4, TIE_FAR, 200, 32, TIE_FAR, 380, 4, TIE_FAR, 505, 4, TIE_FAR};
+    int wide [$] = '{1, 4, TIE_FAR, 100, 4, TIE_FAR, 200, 32, TIE_FAR, 380, 4, TIE_FAR, 761, 4, TIE_FAR};
     int narrow [$] = '{1, 4, TIE_FAR, 44, 4, TIE_FAR, 57, 4, TIE_FAR};
-    watchdog = 30000;
+    watchdog = 50000;
     start_run(0);
 
-    // both rules in every view, beside the line ends, in mid-line and against a gap's closing pixel
+    // both rules in every view, beside the line ends, in mid-line and against a gap's closing pixel.
+    // A line this long starts its fill before its last pair is popped, and each frame fills all 16
+    // line-queue entries, so every entry is loaded with one rule and then with the other.
     src_percent = 100;
     ready_percent = 100;
     for (int phase = 0; phase < 2; phase++)
-      send_checked(tie_picture(512, 2, wide), tie_settings(512, phase));
+      send_checked(tie_picture(768, 16, wide), tie_settings(768, phase));
     wait_idle();
 
     // one-line frames whose rule flips in every view, with the lines of earlier frames held back by the
