@@ -104,7 +104,7 @@ index c32cd4c..22e8acf 100644
      for (int r = 0; r + 2 < runs.size(); r += 3)
        for (int x = runs[r]; x < runs[r] + runs[r+1] && x < frame.width; x++)
 diff --git a/tb/dibr_tb.sv b/tb/dibr_tb.sv
-index d83f908..de6e908 100644
+index d83f908..b4df954 100644
 --- a/tb/dibr_tb.sv
 +++ b/tb/dibr_tb.sv
 @@ -144,6 +144,20 @@ module dibr_tb;
@@ -234,7 +234,7 @@ index d83f908..de6e908 100644
    endtask
  
    // register clock phase
-@@ -2022,6 +2074,78 @@ module dibr_tb;
+@@ -2022,6 +2074,80 @@ module dibr_tb;
      expect_no_loose_lines();
    endtask
  
@@ -272,16 +272,18 @@ index d83f908..de6e908 100644
 +  endtask
 +
 +  task automatic test_ties();
-+    int wide [$] = '{1, 4, TIE_FAR, 100, 4, TIE_FAR, 200, 32, TIE_FAR, 380, 4, TIE_FAR, 505, 4, TIE_FAR};
++    int wide [$] = '{1, 4, TIE_FAR, 100, 4, TIE_FAR, 200, 32, TIE_FAR, 380, 4, TIE_FAR, 761, 4, TIE_FAR};
 +    int narrow [$] = '{1, 4, TIE_FAR, 44, 4, TIE_FAR, 57, 4, TIE_FAR};
-+    watchdog = 30000;
++    watchdog = 50000;
 +    start_run(0);
 +
-+    // both rules in every view, beside the line ends, in mid-line and against a gap's closing pixel
++    // both rules in every view, beside the line ends, in mid-line and against a gap's closing pixel.
++    // A line this long starts its fill before its last pair is popped, and each frame fills all 16
++    // line-queue entries, so every entry is loaded with one rule and then with the other.
 +    src_percent = 100;
 +    ready_percent = 100;
 +    for (int phase = 0; phase < 2; phase++)
-+      send_checked(tie_picture(512, 2, wide), tie_settings(512, phase));
++      send_checked(tie_picture(768, 16, wide), tie_settings(768, phase));
 +    wait_idle();
 +
 +    // one-line frames whose rule flips in every view, with the lines of earlier frames held back by the
@@ -313,7 +315,7 @@ index d83f908..de6e908 100644
    // gap table overflow
    function automatic picture comb_picture(int width);
      picture frame = new(width);
-@@ -2447,6 +2571,7 @@ module dibr_tb;
+@@ -2447,6 +2573,7 @@ module dibr_tb;
      stop_background();
      expect_error_bits(32'h0000_FF03, 0, "random");
      expect_no_loose_lines();
@@ -321,7 +323,7 @@ index d83f908..de6e908 100644
    endtask
  
    task automatic run_test();
-@@ -2461,6 +2586,7 @@ module dibr_tb;
+@@ -2461,6 +2588,7 @@ module dibr_tb;
        "markers": test_markers();
        "registers": test_registers();
        "random": test_random();
@@ -329,7 +331,7 @@ index d83f908..de6e908 100644
        default: fail({"unknown test ", test_name});
      endcase
    endtask
-@@ -2508,6 +2634,12 @@ module dibr_tb;
+@@ -2508,6 +2636,12 @@ module dibr_tb;
      gap_count = 0;
      foreach (fill_seen[c])
        fill_seen[c] = 0;
