@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come from the review of the architecture plan before design work, rows DR-16 to DR-19 from a later review of the specification. No requirement was eased. The fixes are part of :doc:`specification`, :doc:`interface` and :doc:`function`. Each covering run names its state: passed with the run that showed it, or planned where it has not been made on the present design.
+Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come from the review of the architecture plan before design work, rows DR-16 to DR-19 from a later review of the specification, and rows E1 to E4 from the review of the plan for release 1.2 (spare cells and the fill's tie rule), E4 being the test that review added. No requirement was eased. The fixes are part of :doc:`specification`, :doc:`interface` and :doc:`function`. Each covering run names its state: passed with the run that showed it, or planned where it has not been made on the present design.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,23 @@ Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come
      - serious
      - Eight entries, twice the ready loop counted with the top's registered ``out_ready``.
      - ``test=workload``, ``test=backpressure``: pass
+   * - E1
+     - The change maps the 16 line-queue bits and the rule registers onto spare scan flops with SI and SE tied, so each engine holds 18 registers that shift can neither load nor unload (144 in the chip), and the base alone carries about 70 scan flops outside the chains per engine.
+     - serious
+     - Every spare flop is stitched into the chains by location with every other flop in the base, D tied low. A used spare keeps SI, SE and its place in the chain, and the change moves only its D and reads its QN.
+     - Scan shift simulation: the base and the changed engine each pass in all four chains (2,293, 2,293, 2,293 and 2,294 flops, 120 spares among them), and the chip in all 36 chains (``make checks``, ``make checks-base``). The chain tables handed over include the spares.
+   * - E2
+     - The patch is about 85 cells, not 60: 16 hold muxes, a 16-to-1 read, two 10-bit equality compares and the select. With two flops a cluster a 3 x 3 block of clusters holds exactly the 18 flops, and its XOR-type cells fall short by one cluster.
+     - minor
+     - Clusters hold four flops. The supply of each spare type within reach of the change's loads was counted against the synthesized patch before the base was signed off.
+     - The count, recorded with the base run (runs/release_1.2_base.rst): 17 flops needed against 19 free within 20 um and 58 within 40 um; no XOR-type cell needed. The one-a-cluster types fell short instead (24 AO22 needed, 15 within 40 um), and the metal-only change missed timing (runs/release_1.2_eco.rst).
+   * - E3
+     - Keeping holes of an overflowed table "unchanged" would keep the left tie in keep-last views, which needs a per-line overflow flag that no test could observe, since the function page leaves their color undefined.
+     - minor
+     - Their color stays undefined (:doc:`function`, Fill).
+     - ``test=gap_overflow`` checks positions, masks and every hole of a line that did not overflow, and no color of an overflowed line's holes.
+   * - E4
+     - Test added by the review: the head's rule must hold for the ``sol`` pair itself, since position 1 can be a tie hole with position 0 as its left neighbor.
+     - test
+     - One-line frames of 64 pixels whose rule alternates, with earlier frames' lines still in the engine and the view port back-pressured, and a core reset between two such frames.
+     - ``test=ties``: fails on the release 1.1 RTL with 2,288 mismatches, 96 of them at position 1 (runs/tie_rule_bench.rst), and passes on the changed RTL.
