@@ -107,6 +107,8 @@ The command's proofs are given more time since then: the engine's configuration 
 
 In the runs that read 24 or 25, the logs of the unfinished proofs are empty and were closed in the second that they were opened; where the proofs finished, each took 13 to 19 s. The proofs' own CPU limit (20 s) is the same at every patience, so the time-out that stopped them is another of the command's, which patience multiplies. From 3e39650 the engine's configuration sets ``patience = 8``. The clean ``make signoff`` of 3e39650 then read 26 of 30 with both proofs finished, and so did the CI run of the same commit, which ran beside that sign-off, and the ``--release`` run on that build (runs/closure_signoff.rst). Three runs are no proof that the figure can no longer fall: it still rests on the command's proofs, and the testbench alone catches 24 of 30.
 
+With the tie rule (b9d1a38), the checks were run alone at each level with ``--only bench,coverage,mutants`` and four cores, while other jobs held the machine at a load of 9 to 13. The engine's runs covered 494 of 494 lines and 152 of 152 branches, and the top's 794 of 794 and 291 of 291. The top's mutant check caught 29 of 30 and 20 of 20 in control, 1 proved equivalent (build/signoff_top_fn). Its control mutant 108, which loads a line-queue entry's rule as the line's last pair is popped, survived on ed42180 and is caught by ``test=ties`` since that test fills every entry with long lines of both rules. The engine's mutant check read 24 of 30 with neither proof finished, then 25 of 30 with mutant 1 proved and 14 not (build/signoff_engine_fn), and failed its bar both times, with 19 of 20 in control. On ed42180, before the long lines, it had read 26 of 30 with both proved. Its survivors are the ones listed below, and none lies in the tie logic, which its draw did not reach.
+
 The survivors and what stands against each:
 
 .. list-table::
@@ -129,7 +131,7 @@ The survivors and what stands against each:
    * - engine 21, ``rtl/engine_bitmap.sv`` line 44
      - the clear of pair 18's bits (window positions 36 and 37) compared with pair 22
      - unproved claim that it changes no output. The bits are cleared at the read of pair 22 instead of pair 18, four reads late. While the reader is between those pairs the oldest unread word is at position 36 or earlier, the writer stays below 575 positions beyond it and a target lies at most 448 beyond its pixel, so no write or test reaches position 1,060 (36 of the next pass) before the late clear. Every target also lies beyond the pair being read, so the bits left set are never tested again
-   * - engine 25, ``rtl/engine_gap_table.sv`` line 182
+   * - engine 24 (25 before the tie rule), ``rtl/engine_gap_table.sv`` line 182
      - the clock gate of gap entry 16 opened whenever that entry is the lowest free one
      - unproved claim that it changes no output. A free entry is then loaded with the gap on offer, which the original does only when it records the gap. A free entry's fields are read only through ``used``, ``holding`` and ``beginning``, all clear for it, or through a fetch by the index of an earlier search. An entry is freed only by a search at least 36 positions past its end, so at least 19 arrivals after any search that found it. The pair that found it reaches the head of the 17-slot delay line, where its entry is fetched, within 16 shifts, so at most 15 further searches, 30 positions on, come before the fetch
    * - engine 6, ``rtl/engine_output.sv`` line 99

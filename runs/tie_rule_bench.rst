@@ -86,7 +86,7 @@ Changed RTL
 
 ba891c6 keeps each line's rule in the engine's line queue and holds it for the fill from the head's ``sol`` pair to the line's end. It was merged into the testbench's branch as ed42180, where the same commands gave BENCH PASS in all eleven runs in both simulators, with the ``SUMMARY ties`` counts of the table above.
 
-The sign-off command's mutant check on ed42180 (top level, build/signoff_top_fn) then left one control mutant of the new logic alive, 108: ``start`` inverted in the load of the rule bit of ``u_view7``'s line-queue entry 6. That entry then takes the rule as the line's last pair is popped instead of its first, which is the same rule. It differs only where the fill reads the entry before the line's last pair has been popped, on lines of about 500 pixels or more, and only when the entry held a line of the other rule before. ``test=ties`` had lines of 64 and 512 pixels alone. Its first part now sends two frames of 16 lines of 768 pixels with the rules swapped between them, so that every entry is loaded with one rule and then with the other, each time for a line whose fill starts early. Applied in a scratch copy to entries 0, 6 and 15 of every engine, the mutant failed the new ``test=ties`` in the simulator (928 errors each) and passed ``test=random``.
+The sign-off command's mutant check on ed42180 (top level, the first run into build/signoff_top_fn) then left one control mutant of the new logic alive, 108: ``start`` inverted in the load of the rule bit of ``u_view7``'s line-queue entry 6. That entry then takes the rule as the line's last pair is popped instead of its first, which is the same rule. It differs only where the fill reads the entry before the line's last pair has been popped, on lines of about 500 pixels or more, and only when the entry held a line of the other rule before. ``test=ties`` had lines of 64 and 512 pixels alone. Its first part now sends two frames of 16 lines of 768 pixels with the rules swapped between them, so that every entry is loaded with one rule and then with the other, each time for a line whose fill starts early. Applied in a scratch copy to entries 0, 6 and 15 of every engine, the mutant failed the new ``test=ties`` in the simulator (928 errors each) and passed ``test=random``.
 
 On the commit that holds this test, all eleven runs passed again in both simulators:
 
@@ -136,3 +136,39 @@ Wrong versions of the change were run in scratch copies of ed42180 with the new 
      - FAIL, 103
 
 The late version fails only at position 1 of the one-line frames whose rule differs from the line before, so only those frames guard the ``sol`` pair.
+
+Sign-off checks
+---------------
+
+On b9d1a38 the sign-off command's bench, coverage and mutant checks were run alone at each level, one level after the other, with four cores and other jobs on the machine (load 9 to 13):
+
+.. code-block:: text
+
+   signoff run signoff/view_engine.toml -j 4 --only bench,coverage,mutants --out build/signoff_engine_fn
+   signoff run signoff/dibr.toml -j 4 --only bench,coverage,mutants --out build/signoff_top_fn
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage (lines, branches)
+     - mutants (all, control)
+     - verdict
+   * - engine, first run
+     - 14 of 14
+     - 494 of 494, 152 of 152
+     - 24 of 30 (80%), 19 of 20
+     - FAIL (mutants)
+   * - engine, second run
+     - 14 of 14
+     - 494 of 494, 152 of 152
+     - 25 of 30 (83.3%, 1 proved equivalent), 19 of 20
+     - FAIL (mutants)
+   * - top
+     - 14 of 14
+     - 794 of 794, 291 of 291
+     - 29 of 30 (96.7%), 20 of 20 (1 proved equivalent)
+     - PARTIAL, every check run passed
+
+The engine's check fails its bar of 85% because the command's proofs of mutants 1 and 14, which finished on ed42180 (26 of 30, PASS), did not finish here: their logs are empty, as in the earlier runs that read 24 or 25. The testbench catches the same 24 of 30 in all three runs, and the other survivors (6, 10, 21, 24 and control 95) are the listed ones. The engine's draw held no mutant in the tie logic, and the top's held one, 108, which ``test=ties`` catches.
