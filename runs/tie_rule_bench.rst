@@ -6,7 +6,7 @@ Release 1.2 changes the fill's tie: a hole whose two neighbors have equal depth 
 Release 1.1 RTL
 ---------------
 
-Commit f389532 holds the new model and testbench and the RTL of release 1.1, unchanged since 0971fee. All eleven runs were made in both simulators, one after the other, with the project's targets:
+Commit 0bc0869 holds the new model and testbench and the RTL of release 1.1, unchanged since 0971fee. All eleven runs were made in both simulators, one after the other, with the project's targets:
 
 .. code-block:: text
 
@@ -84,9 +84,9 @@ Verilator pads the empty text in a mismatch message with blanks (``mask 1       
 Changed RTL
 -----------
 
-ba891c6 keeps each line's rule in the engine's line queue and holds it for the fill from the head's ``sol`` pair to the line's end. It was merged into the testbench's branch as ed42180, where the same commands gave BENCH PASS in all eleven runs in both simulators, with the ``SUMMARY ties`` counts of the table above.
+9bebbb8 keeps each line's rule in the engine's line queue and holds it for the fill from the head's ``sol`` pair to the line's end. It follows the testbench's commits, and on it the same commands gave BENCH PASS in all eleven runs in both simulators, with the ``SUMMARY ties`` counts of the table above.
 
-The sign-off command's mutant check on ed42180 (top level, the first run into build/signoff_top_fn) then left one control mutant of the new logic alive, 108: ``start`` inverted in the load of the rule bit of ``u_view7``'s line-queue entry 6. That entry then takes the rule as the line's last pair is popped instead of its first, which is the same rule. It differs only where the fill reads the entry before the line's last pair has been popped, on lines of about 500 pixels or more, and only when the entry held a line of the other rule before. ``test=ties`` had lines of 64 and 512 pixels alone. Its first part now sends two frames of 16 lines of 768 pixels with the rules swapped between them, so that every entry is loaded with one rule and then with the other, each time for a line whose fill starts early. Applied in a scratch copy to entries 0, 6 and 15 of every engine, the mutant failed the new ``test=ties`` in the simulator (928 errors each) and passed ``test=random``.
+The sign-off command's mutant check on 9bebbb8 (top level, the first run into build/signoff_top_fn) then left one control mutant of the new logic alive, 108: ``start`` inverted in the load of the rule bit of ``u_view7``'s line-queue entry 6. That entry then takes the rule as the line's last pair is popped instead of its first, which is the same rule. It differs only where the fill reads the entry before the line's last pair has been popped, on lines of about 500 pixels or more, and only when the entry held a line of the other rule before. ``test=ties`` had lines of 64 and 512 pixels alone. Its first part now sends two frames of 16 lines of 768 pixels with the rules swapped between them, so that every entry is loaded with one rule and then with the other, each time for a line whose fill starts early. Applied in a scratch copy to entries 0, 6 and 15 of every engine, the mutant failed the new ``test=ties`` in the simulator (928 errors each) and passed ``test=random``.
 
 On the commit that holds this test, all eleven runs passed again in both simulators:
 
@@ -105,7 +105,7 @@ On the commit that holds this test, all eleven runs passed again in both simulat
 
 The workload still reads ``FIGURE line_cycles 3881`` and ``FIGURE throttle_cycles 137`` in both simulators, and the eleven Verilator runs took 17.8 s together. The new ``test=ties`` fails on the release 1.1 RTL too, with 8,792 errors in the simulator.
 
-Wrong versions of the change were run in scratch copies of ed42180 with the new testbench, to see that the testbench tells them from the right one:
+Wrong versions of the change were run in scratch copies of 9bebbb8 with the new testbench, to see that the testbench tells them from the right one:
 
 .. list-table::
    :header-rows: 1
@@ -140,12 +140,14 @@ The late version fails only at position 1 of the one-line frames whose rule diff
 Sign-off checks
 ---------------
 
-On b9d1a38 the sign-off command's bench, coverage and mutant checks were run alone at each level, one level after the other, with four cores and other jobs on the machine (load 9 to 13):
+On 8e7782e the sign-off command's bench, coverage and mutant checks were run alone at each level, one level after the other, with four cores and other jobs on the machine (load 9 to 13):
 
 .. code-block:: text
 
    signoff run signoff/view_engine.toml -j 4 --only bench,coverage,mutants --out build/signoff_engine_fn
    signoff run signoff/dibr.toml -j 4 --only bench,coverage,mutants --out build/signoff_top_fn
+
+These runs were made before the configurations were split into base and changed design. The two files named then judged the changed RTL, as ``signoff/view_engine_eco.toml`` and ``signoff/dibr_eco.toml`` do now, whose function checks read the same design descriptions.
 
 .. list-table::
    :header-rows: 1
@@ -171,4 +173,4 @@ On b9d1a38 the sign-off command's bench, coverage and mutant checks were run alo
      - 29 of 30 (96.7%), 20 of 20 (1 proved equivalent)
      - PARTIAL, every check run passed
 
-The engine's check fails its bar of 85% because the command's proofs of mutants 1 and 14, which finished on ed42180 (26 of 30, PASS), did not finish here: their logs are empty, as in the earlier runs that read 24 or 25. The testbench catches the same 24 of 30 in all three runs, and the other survivors (6, 10, 21, 24 and control 95) are the listed ones. The engine's draw held no mutant in the tie logic, and the top's held one, 108, which ``test=ties`` catches.
+The engine's check fails its bar of 85% because the command's proofs of mutants 1 and 14, which finished on 9bebbb8 (26 of 30, PASS), did not finish here: their logs are empty, as in the earlier runs that read 24 or 25. The testbench catches the same 24 of 30 in all three runs, and the other survivors (6, 10, 21, 24 and control 95) are the listed ones. The engine's draw held no mutant in the tie logic, and the top's held one, 108, which ``test=ties`` catches.

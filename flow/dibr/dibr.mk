@@ -132,19 +132,26 @@ FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/dibr_eco/parasitics
 FLAT_ENGINE_PARASITICS ?= $(BUILD)/signoff/view_engine_eco/parasitics
 
 flat-timing-base:
-	$(MAKE) flat-timing FLAT=$(BUILD)/flat_timing_base FLAT_ENGINE_NETLIST=$(FINAL)/view_engine.v \
+	$(MAKE) flat-timing FLAT=$(BUILD)/flat_timing_base FLAT_ONE_AT_A_TIME=$(FLAT_ONE_AT_A_TIME) FLAT_ENGINE_NETLIST=$(FINAL)/view_engine.v \
 	  FLAT_TOP_PARASITICS=$(BUILD)/signoff/dibr/parasitics FLAT_ENGINE_PARASITICS=$(BUILD)/signoff/view_engine/parasitics
 flat_session = MODE=$(1) CORNER=$(2) OUT=$(3) TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
   TOP_SPEF=$(4)/$(5).spef ENGINE_SPEF=$(6)/$(5).spef sta -no_splash -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
+# Each session takes 5 to 8 GB; FLAT_ONE_AT_A_TIME=1 runs them one after the other
+# beside other jobs.
+FLAT_ONE_AT_A_TIME ?=
 flat-timing:
 	mkdir -p $(FLAT)
 	pids=; \
+	status=0; \
 	for session in func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF; do \
 	  IFS=: read mode corner kit <<< "$$session"; \
-	  ( $(call flat_session,$${mode},$${corner},$(FLAT),$(FLAT_TOP_PARASITICS),$${kit},$(FLAT_ENGINE_PARASITICS)) ) & pids="$$pids $$!"; \
+	  if [ -n "$(FLAT_ONE_AT_A_TIME)" ]; then \
+	    ( $(call flat_session,$${mode},$${corner},$(FLAT),$(FLAT_TOP_PARASITICS),$${kit},$(FLAT_ENGINE_PARASITICS)) ) || status=1; \
+	  else \
+	    ( $(call flat_session,$${mode},$${corner},$(FLAT),$(FLAT_TOP_PARASITICS),$${kit},$(FLAT_ENGINE_PARASITICS)) ) & pids="$$pids $$!"; \
+	  fi; \
 	done; \
-	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for session in func_slow func_fast shift_slow shift_fast; do \
 	  cat $(FLAT)/$$session.summary || { tail -5 $(FLAT)/$$session.log; status=1; }; \
