@@ -35,7 +35,8 @@ CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
 .PHONY: checks checks-base scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
   test-checks test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
-checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table
+checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table \
+  prove-mutants test-prove-mutants
 
 # the same on the base layout of both levels
 checks-base:

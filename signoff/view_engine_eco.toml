@@ -5,7 +5,12 @@ include = ["signoff/view_engine.limits.toml", "signoff/view_engine_common.toml"]
 # with every base cell in place (runs/release_1.2_eco.rst); the new registers sit on
 # spare flops
 design = "designs/view_engine.json"
-patience = 8
+
+# patience multiplies the command's time-outs. At 8, the mutant check's proofs of
+# mutants 1 and 14 on this engine did not both finish in three of four runs: their
+# logs are empty and were closed within two seconds of their last start, at the
+# end of the check (runs/tie_rule_bench.rst, doc/verification.rst).
+patience = 16
 
 [vars]
 build = "build"

@@ -1,7 +1,7 @@
 # proofs that a surviving mutant changes no output: each runs a miter of the RTL with and
 # without the mutant, written by make_mutant.py into the proof's own folder
 
-MUTANT_PROOFS := warp_target disparity_position
+MUTANT_PROOFS := warp_target disparity_position clamp_sum
 MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
 
 .PHONY: prove-mutants test-prove-mutants prove-mutant-read_enable $(addprefix prove-mutant-,$(MUTANT_PROOFS))
@@ -23,7 +23,7 @@ prove-mutant-read_enable:
 	$(call prove_mutant,read_enable,tests/mutants/read_enable.mutant,$(MUTANT_PROOF_DIR)/read_enable)
 
 # each miter is seen to fail on a mutant that does change an output
-MUTANT_PROOF_CASES := warp_target:warp_target_bit4 disparity_position:disparity_position_bit1
+MUTANT_PROOF_CASES := warp_target:warp_target_bit4 disparity_position:disparity_position_bit1 clamp_sum:clamp_sum_bit8
 
 test-prove-mutants:
 	for entry in $(MUTANT_PROOF_CASES); do \
