@@ -6,11 +6,11 @@ include = ["signoff/view_engine.limits.toml", "signoff/view_engine_common.toml"]
 # spare flops
 design = "designs/view_engine.json"
 
-# patience multiplies the command's time-outs. At 8, the mutant check's proofs of
-# mutants 1 and 14 on this engine did not both finish in three of four runs: their
-# logs are empty and were closed within two seconds of their last start, at the
-# end of the check (runs/tie_rule_bench.rst, doc/verification.rst).
-patience = 16
+# patience multiplies the command's time-outs. At 8 and at 16, the mutant check's
+# proof of mutant 1 on this engine did not finish in four of five runs: its log is
+# empty when the check ends, and at 16 the proof had run for six minutes by then
+# (runs/tie_rule_bench.rst, doc/verification.rst).
+patience = 64
 
 [vars]
 build = "build"

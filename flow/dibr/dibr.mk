@@ -72,7 +72,7 @@ ENGINE_GDS ?= $(VIEW_ENGINE)/final/view_engine.gds
 DIBR_FINAL := $(DIBR)/final
 final-dibr: $(DIBR_FINAL)/dibr.gds
 
-$(DIBR_FINAL)/dibr.sha: $(DIBR)/$(FINAL_FROM).def FORCE
+$(DIBR_FINAL)/dibr.sha: $(DIBR)/$(FINAL_FROM).def $(ENGINE_GDS) FORCE
 	$(call stamp,$< $(ENGINE_GDS) $(DIBR_SETUP) flow/dibr/finish.tcl flow/dibr/stream.py flow/dibr/bumps.py,$(VTS) $(TOOL_VERSIONS))
 
 $(DIBR_FINAL)/dibr.gds: $(DIBR_FINAL)/dibr.sha
