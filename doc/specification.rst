@@ -5,7 +5,7 @@ Pteropod-DIBR renders the eight views of an 8K autostereoscopic panel from one 2
 
 What is seen at the ports and registers is specified in :doc:`interface`, and the rendering function in :doc:`function`. Sizes on this page that no target or limit sets are first estimates, derived below, and will be replaced by the figures of the first synthesis and placement.
 
-The RTL is frozen at commit d4b5e12. Both levels have since been laid out to GDS and run through the whole sign-off, the two levels have been timed flat in both modes, and the coverage check runs with every change. A later change to the RTL needs a reason from a report, a review or a failing test, named with the change.
+The RTL is frozen at commit d4b5e12. Both levels have since been laid out to GDS and run through the whole sign-off, the two levels have been timed flat in both modes, and the coverage check runs with every change. A later change to the RTL needs a reason from a report, a review or a failing test, named with the change. Release 1.2 changes the fill's tie rule (:doc:`function`, Fill) in the engine alone, at commit 9bebbb8, for that specification change. It is made on the routed base of release 1.1 with spare cells as a patch (Spare cells, below).
 
 Levels and names
 ----------------

@@ -6,11 +6,10 @@ include = ["signoff/view_engine.limits.toml", "signoff/view_engine_common.toml"]
 # spare flops
 design = "designs/view_engine.json"
 
-# patience multiplies the command's time-outs. At 8 and at 16, the mutant check's
-# proof of mutant 1 on this engine did not finish in four of five runs: its log is
-# empty when the check ends, and at 16 the proof had run for six minutes by then
-# (runs/tie_rule_bench.rst, doc/verification.rst).
-patience = 64
+# patience multiplies the command's time-outs; the base's value. At 16 and at 64 the
+# mutant check's proofs of mutants 1 and 14 on this engine were stopped unfinished
+# as at 8, with empty logs, when the check ended (signoff/pending).
+patience = 8
 
 [vars]
 build = "build"

@@ -42,8 +42,12 @@ Known weaknesses, found by the runs and left as they are:
 
 ## Building and testing
 
-The tests run with `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the engine's flow through global placement with its equivalence and floorplan checks, and early constraint checks at both levels. `make signoff` rebuilds both levels from the checkout to GDS and runs the sign-off command on each, flat timing and the project's own checks, one after the other. `make handoff` then builds the views for the chip's integration into `build/handoff/` (doc/integration.rst). `make final-view_engine final-dibr` builds both levels to GDS, `make signoff-view_engine signoff-dibr` runs the whole sign-off, `make flat-timing` times both levels flat after those runs, and `make checks` runs the project's own scan, four-state and target checks. Run the sign-off and flat timing one after the other: side by side they ran out of the machine's 47 GB. Everything is written under `build/`.
+The tests run with `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the changed design, the ECO patch script's own case, the base engine's flow through global placement with its equivalence and floorplan checks, and early constraint checks at both levels. Everything is written under `build/`.
 
-The project needs the `signoff` command, OpenROAD and OpenSTA, Yosys, Verilator, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The synthesis, layout, simulation and equivalence tools that the team uses, with their versions and the steps that each one runs, are listed in [tools/README.rst](tools/README.rst).
+Release 1.2 is built in two steps from the checkout. `rtl/` holds the changed design. The base, release 1.1's RTL, testbench, model and design descriptions with spare cells in the layout, is derived by `make base` from `rtl/`, `model/`, `tb/` and the differences under `eco/` (`eco/rtl.diff` and `eco/bench.diff`, taken back with `patch -R` and held to the hashes in `eco/base.sha256`; `make eco-diffs` writes all three from the repository's history). Both levels are laid out from the base. The changed engine is synthesized from `rtl/` by the same script, `scripts/eco_patch.py` derives the patch (`eco/view_engine_patch.txt`, which the build derives again and compares), and `flow/view_engine/patch.tcl` applies it to the base's routed engine in `build/view_engine_eco/`. The top is not edited: its base layout is signed off around the changed engine.
+
+`make signoff` builds all of this and runs the sign-off command on the changed engine (`signoff/view_engine_eco.toml`) and on the top around it (`signoff/dibr_eco.toml`), flat timing of both levels and the project's own checks, one after the other. `make signoff-view_engine signoff-dibr flat-timing-base checks-base` judge the base (`signoff/view_engine.toml`, `signoff/dibr.toml`). `make handoff` builds the views of release 1.2 for the chip's integration into `build/handoff/` (doc/integration.rst). `make patch-view_engine-metal` lays out the metal-only attempt of the patch, and `make image-view_engine-eco` draws the changed engine. Run the sign-off and flat timing one after the other, or flat timing with `FLAT_ONE_AT_A_TIME=1`: side by side they ran out of the machine's 47 GB.
+
+The project needs the `signoff` command, OpenROAD and OpenSTA, Yosys and SBY, Verilator, KLayout, Python 3, `patch` and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The synthesis, layout, simulation and equivalence tools that the team uses, with their versions and the steps that each one runs, are listed in [tools/README.rst](tools/README.rst).
 
 The specification, the rendering function, the verification plan, integration notes and the design review are in [doc/](doc/index.rst). Run records are in [runs/](runs/).
