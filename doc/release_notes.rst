@@ -1,6 +1,22 @@
 Release notes
 =============
 
+Release 1.2 (not yet released)
+------------------------------
+
+Release 1.2 changes the fill's tie rule: a hole whose two neighbors have equal depth codes takes the right neighbor's color in a keep-last view, by the rule of the frame that its line belongs to (:doc:`function`, Fill). Both levels' layouts carry spare cells from this release on (:doc:`specification`, Spare cells), and the change is made on the engine's routed base as a patch. The top is not edited. The interface, the ports and the register map are those of release 1.1, and the changed engine's LEF is byte for byte the base's.
+
+The candidate is not signed off. In the clean ``make signoff`` of 43a0ce8 (``runs/release_1.2.rst``) the changed engine passed 27 checks and failed the mutant check at 24 of 30 against its bar of 26: the testbench catches 24, and the sign-off command's proofs that mutants 1 and 14 change no output did not finish. That check is listed in ``signoff/pending`` as the command's. The patch is a base-layer change: spare cells alone missed setup by 65.2 ps at best, so the logic goes in as 84 new cells at its loads, with every base cell in place (``runs/release_1.2_eco.rst``). ``--release`` and ``make handoff`` have not been run on a 1.2 build.
+
+Changes since release 1.1:
+
+- Function: the tie rule above; holes of a line that overflowed the gap table keep an undefined color.
+- RTL (9bebbb8): one rule bit per line-queue entry, written with the line's width, and the fill's rule register, loaded with the line's ``sol`` pair (17 registers).
+- Testbench and model: ``test=ties`` with the directed cases of the tie rule, ties required in both rules in the random runs; the engine's output timing under back-pressure is stated as free in :doc:`interface`.
+- Layout: 30 spare clusters in each engine and 22 in the top, their flops in the scan chains (engine chains of 2,293 or 2,294 flops, top chains of 2,034 or 2,035).
+- Build: the base is derived from ``rtl/`` and ``eco/``; ``signoff/view_engine_eco.toml`` and ``dibr_eco.toml`` sign off the changed design with ``[frozen]`` tables against the base; the hand-off is built from the changed engine.
+- Own checks: a miter proves that engine mutant 14 changes no output (``make prove-mutant-clamp_sum``); ``make checks`` runs the mutant proofs.
+
 Release 1.1
 -----------
 

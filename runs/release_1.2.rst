@@ -1,0 +1,100 @@
+Release 1.2 candidates: base, change and clean runs
+===================================================
+
+Release 1.2 adds spare cells to both levels' layouts (specification, Spare cells) and changes the fill's tie rule (Rendering function, Fill) as a patch on the engine's routed base. This record gives the base against release 1.1, the clean ``make signoff`` runs of the candidates, and what was not reached. The patch itself and its metal-only attempts are in ``runs/release_1.2_eco.rst``, and the testbench's runs in ``runs/tie_rule_bench.rst``.
+
+The base against release 1.1
+----------------------------
+
+The base is release 1.1's RTL, testbench and model, derived from the checkout by ``make base``, laid out by the flow with the spares. Its engine was signed off in the development build on the layout of 57c304a (the spares' commit; no later commit changes the base's layout, and the clean runs below rebuilt it cell for cell, with the same stage reports). The top's base sign-off was started twice in that build and stopped both times, at 16:55 and at 18:48, to keep the machine's load and memory for the clean runs; every check that finished passed (lock, size, structure, design, placement, equiv, rtl, crossings, grid, lvs, macros, electrical, parasitics, corners, slack, power, sdc, coverage, ir, gatesim), and mutants, drc and record did not finish. The top's layout is the same in the changed design's top sign-off below, which judges it around the changed engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (3e39650, clean run)
+     - 1.2 base
+   * - engine sign-off
+     - PASS, 27 checks
+     - PASS, 29 checks (``record`` renewed for the spares' power and wire length)
+   * - engine spares
+     - none
+     - 30 clusters: 60 each of INVx1, NAND2x1, NOR2x1, XOR2x1, XNOR2x1; 30 each of BUFx2, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1; 120 SDFHx1; 60 TIELOx1 (720 cells, 107.6 um\ :sup:`2`)
+   * - top spares
+     - none
+     - 22 clusters of the same mix (528 cells, 78.9 um\ :sup:`2`), 88 flops
+   * - engine utilization, floorplan / placed / routed
+     - 53.9% / 55.9% / 57.9%
+     - 53.9% / 56.7% / 58.6% (the spares count from placement)
+   * - engine setup at SS, hold at FF
+     - +23.4 ps, +8.0 ps
+     - +35.6 ps, +7.4 ps
+   * - engine IR drop at TT (estimate), VDD / VSS
+     - 0.338% / 0.298%
+     - 0.254% / 0.285%
+   * - engine power at TT (estimate)
+     - 23.3 mW
+     - 23.8 mW
+   * - engine mutants, all and control
+     - 26 of 30, 19 of 20
+     - 26 of 30 (1 and 14 proved), 19 of 20
+   * - engine cells, synthesized / routed
+     - 29,947 / 34,804
+     - 29,947 / 35,368
+   * - top cells routed (ceiling 32,000)
+     - 30,522
+     - 31,920
+   * - top flow slack after its ECO round, setup / hold (layout tool)
+     - +23.5 ps / +2.2 ps
+     - +40.0 ps / +2.7 ps
+   * - scan chains
+     - engine 2,263 or 2,264 flops, top 2,012 or 2,013
+     - engine 2,293 or 2,294, top 2,034 or 2,035, all spare flops in them; the shift simulation passes in 4 and 36 chains
+
+E2 count, made on the base before its sign-off from the metal-only derivation of the patch (free spares within 20 um and 40 um of the patch's reconnected pins, against its need):
+
+.. code-block:: text
+
+   type          need  within 20 um  within 40 um  free
+   SDFHx1          17            19            58   120
+   AO22x1          24             4            15    30
+   OAI22x1         13             4            14    30
+   OR2x2           18             4            14    30
+   INVx1           36            10            30    60
+   AOI21x1          3             5            14    30
+   OAI21x1          2             5            15    30
+   AND2x2           1             4            15    30
+   NOR2x1           1            10            30    60
+
+The flops suffice. The one-a-cluster types do not within 40 um, which is what the metal-only attempts then ran into.
+
+Clean runs of the candidates
+----------------------------
+
+Each run cloned main at the commit into an empty folder and ran ``make signoff SIGNOFF_FLAGS=--record``: both bases to GDS, the patch derived again and compared with ``eco/``, the changed engine's layout and views, the sign-off of the changed engine and of the top around it, flat timing and the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - result
+   * - fc8eaef
+     - Changed engine: 24 of 30 mutants, the run was stopped during the top's sign-off to raise the engine's patience.
+   * - 2858e3f (patience 16)
+     - Changed engine SIGNOFF FAIL, 27 checks passed, mutants 25 of 30 (mutant 14 proved). The top's final stage then stopped: its GDS stamp names the base engine's GDS, which nothing had built in a clean run (fixed in 43a0ce8). Flat timing had no top netlist. Of the own checks, the scan shift simulations and the targets passed, and the top's feed points failed for want of its final stage.
+   * - 43a0ce8 (patience 64)
+     - See below.
+
+The run of 43a0ce8 built the base engine, the patch and the changed engine exactly as in the development build (patch stage: 84 cells added, 363 pins moved, 0 routing violations, setup +33.1 ps and hold +7.5 ps in the layout tool).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - figures
+   * - changed engine, ``signoff/view_engine_eco.toml``
+     - SIGNOFF FAIL: 27 passed, mutants failed
+     - setup +35.8 ps SS, hold +7.4 ps FF; IR 0.254% VDD, 0.285% VSS (estimate); 23.8 mW (estimate); coverage 100% and 100%; mutants 24 of 30 (neither proof finished) and 19 of 20; frozen PASS with ports, pins, pin order, outline, placement and clock tree unchanged, cells_added 84, cells_removed, cells_resized and cells_moved 0, nets_rerouted 251; equiv PASS against the changed RTL's synthesis; 30,151 cells synthesized, 35,452 placed
+
+The top's sign-off around the changed engine, flat timing and the own checks of this run follow below once finished.
