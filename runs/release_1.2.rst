@@ -51,6 +51,10 @@ The base is release 1.1's RTL, testbench and model, derived from the checkout by
      - engine 2,263 or 2,264 flops, top 2,012 or 2,013
      - engine 2,293 or 2,294, top 2,034 or 2,035, all spare flops in them; the shift simulation passes in 4 and 36 chains
 
+The project's own checks of the base (``make checks-base``, development build) passed: the scan shift simulation of 4 and 36 chains with the spare flops in them, the four-state check, targets 9 of 9, the feed points of both levels, the port table, and the mutant proofs with their failing cases.
+
+Flat timing of the base (``make flat-timing`` one session at a time, development build: the base engine's netlist and parasitics from its sign-off, the top's netlist, and the top's parasitics from the clean run of 43a0ce8, whose top layout is the same) passed in all four sessions: ``func`` setup +39.5 ps at SS and hold +5.2 ps at FF, ``shift`` +222.6 ps and +5.2 ps, all 1,584 engine ports inside their budgets in every session, and the fabric crossing +103.4 ps setup and +17.0 ps hold on its tightest legs (release 1.1: +36.0, +2.2, +227.9, +2.2 ps; fabric +81.6 and +14.9 ps).
+
 E2 count, made on the base before its sign-off from the metal-only derivation of the patch (free spares within 20 um and 40 um of the patch's reconnected pins, against its need):
 
 .. code-block:: text
@@ -96,5 +100,8 @@ The run of 43a0ce8 built the base engine, the patch and the changed engine exact
    * - changed engine, ``signoff/view_engine_eco.toml``
      - SIGNOFF FAIL: 27 passed, mutants failed
      - setup +35.8 ps SS, hold +7.4 ps FF; IR 0.254% VDD, 0.285% VSS (estimate); 23.8 mW (estimate); coverage 100% and 100%; mutants 24 of 30 (neither proof finished) and 19 of 20; frozen PASS with ports, pins, pin order, outline, placement and clock tree unchanged, cells_added 84, cells_removed, cells_resized and cells_moved 0, nets_rerouted 251; equiv PASS against the changed RTL's synthesis; 30,151 cells synthesized, 35,452 placed
+   * - top around the changed engine, ``signoff/dibr_eco.toml``
+     - SIGNOFF FAIL: 27 passed, ``levels`` and ``frozen`` failed
+     - ``levels`` fails because the changed engine's run says FAIL. ``frozen`` could not run: the command refuses a start layout equal to the final one ("frozen.start is the final layout itself"), also for a copy of the file, and the top of 1.2 is its base unchanged (``signoff/pending``). Setup +60.7 ps at SS, hold +3.3 ps at FF; IR 0.718% VDD, 0.805% VSS (estimate, limit 1.4%); 207.1 mW (estimate); mutants 29 of 30 and 20 of 20; coverage 100% and 100%; DRC and LVS pass; 31,920 cells.
 
-The top's sign-off around the changed engine, flat timing and the own checks of this run follow below once finished.
+``--record`` wrote both levels' figures to ``runs/signoff.csv`` (rows ``view_engine_eco`` and ``dibr_eco``). ``make signoff`` took about two hours, the top's sign-off 75 minutes of it, ``drc`` the longest, beside flat timing of the base in the development build.
