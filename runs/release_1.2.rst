@@ -104,4 +104,8 @@ The run of 43a0ce8 built the base engine, the patch and the changed engine exact
      - SIGNOFF FAIL: 27 passed, ``levels`` and ``frozen`` failed
      - ``levels`` fails because the changed engine's run says FAIL. ``frozen`` could not run: the command refuses a start layout equal to the final one ("frozen.start is the final layout itself"), also for a copy of the file, and the top of 1.2 is its base unchanged (``signoff/pending``). Setup +60.7 ps at SS, hold +3.3 ps at FF; IR 0.718% VDD, 0.805% VSS (estimate, limit 1.4%); 207.1 mW (estimate); mutants 29 of 30 and 20 of 20; coverage 100% and 100%; DRC and LVS pass; 31,920 cells.
 
+   * - flat timing, both modes, SS setup and FF hold
+     - PASS in all four sessions
+     - ``func`` setup +39.5 ps, hold +4.6 ps; ``shift`` +221.7 ps, +4.6 ps; all 1,584 engine ports inside their budgets in every session; fabric crossing +102.4 ps setup and +15.4 ps hold on its tightest legs
+
 ``--record`` wrote both levels' figures to ``runs/signoff.csv`` (rows ``view_engine_eco`` and ``dibr_eco``). ``make signoff`` took about two hours, the top's sign-off 75 minutes of it, ``drc`` the longest, beside flat timing of the base in the development build.

@@ -4,7 +4,7 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 ![the assembled top from its GDS: two rows of four view engines, whose cells, SRAM macros and wires show, around the spine (M1 to M5)](doc/images/dibr_assembled.png)
 
-**Release 1.2 is not signed off yet.** Release 1.2 changes the fill's tie rule (doc/function.rst, Fill) and adds spare cells to both levels; the change is a patch on the engine's routed base, and the top is not edited (runs/release_1.2.rst, runs/release_1.2_eco.rst). In the clean `make signoff` of 43a0ce8 the changed engine passed 27 checks, `frozen` among them, and failed the mutant check at 24 of 30 against a bar of 26, because the sign-off command's proofs that mutants 1 and 14 change no output did not finish; that check now stands in `signoff/pending` as the command's. Spare cells alone could not carry the patch within timing (best -65.2 ps), so it adds 84 cells with every base cell in place, listed as the metal-only miss in `signoff/pending`. The top's and the flat figures of that run are in runs/release_1.2.rst.
+**Release 1.2 is not signed off yet.** Release 1.2 changes the fill's tie rule (doc/function.rst, Fill) and adds spare cells to both levels; the change is a patch on the engine's routed base, and the top is not edited (runs/release_1.2.rst, runs/release_1.2_eco.rst). In the clean `make signoff` of 43a0ce8 the changed engine passed 27 checks, `frozen` among them, and failed the mutant check at 24 of 30 against a bar of 26, because the sign-off command's proofs that mutants 1 and 14 change no output did not finish; that check now stands in `signoff/pending` as the command's. Spare cells alone could not carry the patch within timing (best -65.2 ps), so it adds 84 cells with every base cell in place, listed as the metal-only miss in `signoff/pending`. The top around it passed 27 checks and failed `levels`, on the engine's verdict, and `frozen`, which the command refuses for an unedited top. Flat timing of both levels passed in both modes with every engine port inside its budget (runs/release_1.2.rst).
 
 **Release 1.1 is signed off.** A clean checkout of 3e39650, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF PASS at both levels; flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and every one of the project's own checks passed (runs/closure_signoff.rst, 101 minutes). The same build then passed the sign-off command's `--release` bars at both levels and gave the hand-off views of `make handoff` (doc/release_notes.rst). Release 1.0 (498a3d4) came before it and was not signed off (runs/release_1.0.rst). The table gives release 1.1's figures, and the changed engine's of 43a0ce8 where they differ.
 
@@ -37,6 +37,7 @@ Known weaknesses, found by the runs and left as they are:
 
 - Release 1.2's engine mutant check fails its bar unless the sign-off command's proofs of mutants 1 and 14 finish, which they did in one of six runs on the changed RTL, at patience 8, 16 and 64 alike; the testbench alone catches 24 of 30. The check is listed as the command's in `signoff/pending`, and a run in which both proofs finish fails on that row until it is removed.
 - The change of release 1.2 is not metal-only: 84 new cells, with every base cell in place. Spare cells alone missed setup at SS by 65.2 ps at best, on the fill's select path (runs/release_1.2_eco.rst).
+- The top's `[frozen]` table against its own base cannot run: the sign-off command refuses a start layout equal to the final one, and the top of 1.2 is its base unchanged. It is listed as the command's in `signoff/pending`.
 - The top of the 1.2 base has 31,920 cells routed against the ceiling of 32,000; its full sign-off was started twice in the development build and stopped both times before mutants, drc and record finished, and every check that finished passed.
 - The engine's mutant check sits at its bar. The testbench catches 24 of the 30 drawn mutants; two more (1 and 14) count only when the sign-off command's own proofs that they change no output finish. At `patience = 4` those proofs were stopped before a verdict in some runs, and the same RTL, testbench and draw read 24, 25 or 26 of 30 (25 in release 1.0). At `patience = 8` (3e39650) both finished in the three runs made so far: the clean `make signoff`, its CI run and the `--release` run (doc/verification.rst). Mutant 6, which delays a line's last pairs under back-pressure, breaks no rule at the ports and stays a survivor, and three more are unproved claims of no change at the outputs.
 - The engine's sign-off feeds its IR analysis where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The columns stand about 130.2 um apart, not a multiple of the 5.4 um strap pitch, so each meets the straps at another offset. The other three sets, run through the power and IR checks alone on the signed-off engine, read within 0.01 points of it, at most 0.301% on VSS (runs/view_engine_ir.rst).
