@@ -108,4 +108,8 @@ The run of 43a0ce8 built the base engine, the patch and the changed engine exact
      - PASS in all four sessions
      - ``func`` setup +39.5 ps, hold +4.6 ps; ``shift`` +221.7 ps, +4.6 ps; all 1,584 engine ports inside their budgets in every session; fabric crossing +102.4 ps setup and +15.4 ps hold on its tightest legs
 
-``--record`` wrote both levels' figures to ``runs/signoff.csv`` (rows ``view_engine_eco`` and ``dibr_eco``). ``make signoff`` took about two hours, the top's sign-off 75 minutes of it, ``drc`` the longest, beside flat timing of the base in the development build.
+   * - the project's own checks
+     - PASS
+     - scan shift of 4 and 36 chains, four-state check, targets 9 of 9, feed points of both levels, port table, mutant proofs and their failing cases
+
+``make signoff`` exited 2 after 135 minutes, on the two sign-off verdicts alone. ``--record`` wrote both levels' figures to ``runs/signoff.csv`` (rows ``view_engine_eco`` and ``dibr_eco``). ``make signoff`` took about two hours, the top's sign-off 75 minutes of it, ``drc`` the longest, beside flat timing of the base in the development build.
