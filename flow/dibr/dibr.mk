@@ -119,7 +119,7 @@ $(DIBR_ECO)/dibr.gds: $(DIBR_ECO)/gds.sha
 	  -rd allow_empty='fakeregfile_.*' -rd out=$@ > $(DIBR_ECO)/stream.log 2>&1 || { tail -20 $(DIBR_ECO)/stream.log; exit 1; }
 	cat $(DIBR_ECO)/stream.log
 
-signoff-dibr_eco: $(DIBR_ECO)/dibr.gds $(VIEWS_ECO)/view_engine_fast.lib $(SRAM_VIEWS)
+signoff-dibr_eco: $(DIBR_ECO)/dibr.gds $(DIBR_FINAL)/dibr.v $(VIEWS_ECO)/view_engine_fast.lib $(SRAM_VIEWS)
 	signoff run signoff/dibr_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dibr_eco
 
 # flat timing of the top and the eight engines with both levels' extracted
