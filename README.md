@@ -35,7 +35,7 @@ Figures of IR drop, power and paths through the SRAM macros rest on the typical-
 
 Known weaknesses, found by the runs and left as they are:
 
-- Release 1.2's engine mutant check fails its bar unless the sign-off command's proofs of mutants 1 and 14 finish, which they did in one of six runs on the changed RTL, at patience 8, 16 and 64 alike; the testbench alone catches 24 of 30. The check is listed as the command's in `signoff/pending`, and a run in which both proofs finish fails on that row until it is removed.
+- Release 1.2's engine mutant check passes its bar only when the sign-off command's proofs of mutants 1 and 14 finish. Each proof runs under a CPU limit of 20 s, which patience does not raise, and took 19 to 20 s in the runs that finished it; four of ten runs on the changed RTL proved both, all of them with 8 jobs on an otherwise quiet machine, and the testbench alone catches 24 of 30. The check is listed as the command's in `signoff/pending`, and in a run that proves both the command notes that nothing fails under the row.
 - The change of release 1.2 is not metal-only: 84 new cells, with every base cell in place. Spare cells alone missed setup at SS by 65.2 ps at best, on the fill's select path (runs/release_1.2_eco.rst).
 - The top's `[frozen]` table holds ports, netlist and clock tree against the base's routed netlist, not its layout: the sign-off command refuses a start layout equal to the final one ("frozen.start is the final layout itself"), and the top of 1.2 is its base's layout file unchanged, so pins, outline, placement and base layers are not compared by the command (signoff/dibr_eco.toml).
 - The top of the 1.2 base has 31,920 cells routed against the ceiling of 32,000; its full sign-off was started twice in the development build and stopped both times before mutants, drc and record finished, and every check that finished passed.
@@ -52,7 +52,7 @@ The tests run with `make ci`, which `.ci/run` calls: the sign-off command's lock
 
 Release 1.2 is built in two steps from the checkout. `rtl/` holds the changed design. The base, release 1.1's RTL, testbench, model and design descriptions with spare cells in the layout, is derived by `make base` from `rtl/`, `model/`, `tb/` and the differences under `eco/` (`eco/rtl.diff` and `eco/bench.diff`, taken back with `patch -R` and held to the hashes in `eco/base.sha256`; `make eco-diffs` writes all three from the repository's history). Both levels are laid out from the base. The changed engine is synthesized from `rtl/` by the same script, `scripts/eco_patch.py` derives the patch (`eco/view_engine_patch.txt`, which the build derives again and compares), and `flow/view_engine/patch.tcl` applies it to the base's routed engine in `build/view_engine_eco/`. The top is not edited: its base layout is signed off around the changed engine.
 
-`make signoff` builds all of this and runs the sign-off command on the changed engine (`signoff/view_engine_eco.toml`) and on the top around it (`signoff/dibr_eco.toml`), flat timing of both levels and the project's own checks, one after the other. `make signoff-view_engine signoff-dibr flat-timing-base checks-base` judge the base (`signoff/view_engine.toml`, `signoff/dibr.toml`). `make handoff` builds the views of release 1.2 for the chip's integration into `build/handoff/` (doc/integration.rst). `make patch-view_engine-metal` lays out the metal-only attempt of the patch, and `make image-view_engine-eco` draws the changed engine. Run the sign-off and flat timing one after the other, or flat timing with `FLAT_ONE_AT_A_TIME=1`: side by side they ran out of the machine's 47 GB.
+`make signoff` builds all of this and runs the sign-off command on the changed engine (`signoff/view_engine_eco.toml`) and on the top around it (`signoff/dibr_eco.toml`), flat timing of both levels and the project's own checks, one after the other. `make signoff-view_engine signoff-dibr flat-timing-base checks-base` judge the base (`signoff/view_engine.toml`, `signoff/dibr.toml`). `make handoff` builds the views of release 1.2 for the chip's integration into `build/handoff/` (doc/integration.rst). `make patch-view_engine-metal` lays out the metal-only attempt of the patch, and `make image-view_engine-eco` draws the changed engine. Run the sign-off and flat timing one after the other, or flat timing with `FLAT_ONE_AT_A_TIME=1`: side by side they ran out of the machine's 47 GB. Run the engine's sign-off with nothing else on the machine: its mutant check counts two mutants only when the command's proofs of them finish within their CPU limit (see the weaknesses below).
 
 The project needs the `signoff` command, OpenROAD and OpenSTA, Yosys and SBY, Verilator, KLayout, Python 3, `patch` and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The synthesis, layout, simulation and equivalence tools that the team uses, with their versions and the steps that each one runs, are listed in [tools/README.rst](tools/README.rst).
 
