@@ -35,7 +35,7 @@ Figures of IR drop, power and paths through the SRAM macros rest on the typical-
 
 Known weaknesses, found by the runs and left as they are:
 
-- Release 1.2's engine mutant check passes its bar only when the sign-off command's proofs of mutants 1 and 14 finish. Each proof runs under a CPU limit of 20 s, which patience does not raise, and took 19 to 20 s in the runs that finished it; four of ten runs on the changed RTL proved both, all of them with 8 jobs on an otherwise quiet machine, and the testbench alone catches 24 of 30. The check is listed as the command's in `signoff/pending`, and in a run that proves both the command notes that nothing fails under the row.
+- Release 1.2's engine mutant check passes its bar only when the sign-off command's proofs of mutants 1 and 14 finish. Each proof runs under a CPU limit of 20 s, which patience does not raise, and took 17 to 20 s in the runs that finished it; four of eleven runs on the changed RTL proved both, the last three with 8 jobs on an otherwise quiet machine, and the testbench alone catches 24 of 30. The check is listed as the command's in `signoff/pending`, and in a run that proves both the command notes that nothing fails under the row.
 - The change of release 1.2 is not metal-only: 84 new cells, with every base cell in place. Spare cells alone missed setup at SS by 65.2 ps at best, on the fill's select path (runs/release_1.2_eco.rst).
 - The top's `[frozen]` table holds ports, netlist and clock tree against the base's routed netlist, not its layout: the sign-off command refuses a start layout equal to the final one ("frozen.start is the final layout itself"), and the top of 1.2 is its base's layout file unchanged, so pins, outline, placement and base layers are not compared by the command (signoff/dibr_eco.toml).
 - The top of the 1.2 base has 31,920 cells routed against the ceiling of 32,000; its full sign-off was started twice in the development build and stopped both times before mutants, drc and record finished, and every check that finished passed.
