@@ -41,7 +41,7 @@ The full contract is in :doc:`interface` (Clocks and resets).
 Fabric bus
 ----------
 
-The memory fabric's read return (``fab_in_valid``, ``fab_in_data[287:0]`` at the west edge, ``fab_out_valid``, ``fab_out_data[287:0]`` at the east edge) passes through exactly two register stages inside the block, so ``fab_out_*`` in cycle *n* + 2 carries ``fab_in_*`` of cycle *n*. Both ends of the bus count on this latency. The stages have no reset, so no reset of the block drops or delays a beat, and ``fab_out_valid`` is known two cycles after ``clk`` starts with ``fab_in_valid`` known. While ``fab_out_valid`` is low, ``fab_out_data`` holds the last valid beat. The chip's budget is 420 ps outside the block at each edge, in both directions, from the mean clock arrival at the block's registers. Flat timing of both levels checks the three legs (``fab_in`` to the first stage, between the stages, and the second stage to ``fab_out``) for setup at SS and hold at FF, and the hand-off's timing summary lists them. In the flat timing of release 1.0 (c4e6fcb) the leg from ``fab_in`` to the first stage had 68.0 ps of setup slack and 21.8 ps of hold slack, the least of the three legs.0 ps of setup slack.
+The memory fabric's read return (``fab_in_valid``, ``fab_in_data[287:0]`` at the west edge, ``fab_out_valid``, ``fab_out_data[287:0]`` at the east edge) passes through exactly two register stages inside the block, so ``fab_out_*`` in cycle *n* + 2 carries ``fab_in_*`` of cycle *n*. Both ends of the bus count on this latency. The stages have no reset, so no reset of the block drops or delays a beat, and ``fab_out_valid`` is known two cycles after ``clk`` starts with ``fab_in_valid`` known. While ``fab_out_valid`` is low, ``fab_out_data`` holds the last valid beat. The chip's budget is 420 ps outside the block at each edge, in both directions, from the mean clock arrival at the block's registers. Flat timing of both levels checks the three legs (``fab_in`` to the first stage, between the stages, and the second stage to ``fab_out``) for setup at SS and hold at FF, and the hand-off's timing summary lists them. In the flat timing of release 1.0 (c4e6fcb) the leg from ``fab_in`` to the first stage had 68.0 ps of setup slack and 21.8 ps of hold slack, the least of the three legs. In release 1.2 (0c49a9c) the same leg had 102.4 ps of setup slack and 15.4 ps of hold slack, again the least.
 
 Pins
 ----
@@ -83,12 +83,12 @@ The static IR drop limit is 2% of the supply per rail at TT (0.70 V), 1.4% in th
      - run
    * - ``dibr``
      - the package's bumps on the M9 straps, 50 um apart on each rail and 16 um wide, taken as a point every 2 um along the strap under each bump
-     - 0.70% ``VDD``, 0.79% ``VSS``
-     - top sign-off of release 1.1 (3e39650)
+     - 0.72% ``VDD``, 0.81% ``VSS`` (release 1.1: 0.70% and 0.79%)
+     - top sign-off of release 1.2 (0c49a9c)
    * - ``view_engine``
      - the crossings of the top's M7 straps, every 5.4 um, with the engine's M6 supply pins over u_view3 and u_view7 (the other columns meet the straps at other offsets and read within 0.01 points, at most 0.301% on ``VSS``)
-     - 0.338% ``VDD``, 0.298% ``VSS``
-     - engine sign-off of release 1.1 (3e39650); the other columns' points in power and IR runs on the same build (runs/view_engine_ir.rst)
+     - 0.254% ``VDD``, 0.285% ``VSS`` (release 1.1: 0.338% and 0.298%)
+     - engine sign-off of release 1.2 (0c49a9c); the other columns' points in power and IR runs on the build of release 1.1 (runs/view_engine_ir.rst)
 
 Both figures are estimates. The SRAM macros have typical views only, and their power is the specification's fixed figure (1.2 mW for each ``fakeregfile_128x64`` and 0.8 mW for each ``fakeregfile_64x64``, 8 mW per engine) rather than the views' own. The SRAM arcs are derated by 10% for the same reason, so every timing figure that runs through a macro is an estimate too.
 

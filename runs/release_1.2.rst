@@ -152,3 +152,26 @@ A clean clone of 0c49a9c with an empty build folder ran ``make signoff SIGNOFF_F
 
 Report excerpts: ``signoff/reports/view_engine_eco.txt`` and ``dibr_eco.txt``.
 
+On the same build, after ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - notes
+   * - ``signoff run signoff/view_engine_eco.toml --release``, 8 jobs, beside the top's sign-off (load 10)
+     - SIGNOFF FAIL, 28 passed, mutants failed (22 minutes)
+     - 25 of 30: the proof of mutant 14 finished, that of mutant 1 stopped in its last step; ``record`` 16 of 16 equal
+   * - the same, alone on the machine
+     - SIGNOFF FAIL, 28 passed, mutants failed (29 minutes)
+     - 25 of 30: mutant 14 proved, the log of mutant 1's proof empty 62 s after it started; ``record`` 16 of 16 equal
+   * - ``signoff run signoff/dibr_eco.toml --release``, 8 jobs
+     - SIGNOFF PASS, 30 checks (44 minutes)
+     - ``levels`` on the engine's report of ``make signoff``; ``frozen`` 3 of 3; ``record`` 17 of 17 equal
+   * - ``make handoff``
+     - built (8 minutes)
+     - 71 files, 581 MB, listed in ``manifest.tsv``; each of the six standalone SDCs (``func`` and ``shift`` at SS, TT and FF) reads back on the routed top with every object matched and no unconstrained endpoint, at the sign-off's slack (``func`` setup +60.73 ps at SS, hold +3.3 ps at FF); the flat timing summary handed over passes in all four sessions
+
+The engine's ``--release`` bars were met on the build of 43a0ce8 (section Release runs on the build of 43a0ce8), whose layouts, views and figures this build reproduced; on this build they were not, on the command's proofs alone (``signoff/pending``).
+
