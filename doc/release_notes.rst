@@ -8,7 +8,7 @@ Release 1.2 changes the fill's tie rule: a hole whose two neighbors have equal d
 
 Release 1.2 is the commit that records its run in ``runs/release_1.2.rst``. The run built release candidate 0c49a9c from a clean checkout with an empty build folder: ``make signoff`` with the sign-off command's ``--record``, then ``signoff run --release`` at both levels on that build, then ``make handoff``. The hand-off views listed in :doc:`integration` come from that build.
 
-``make signoff`` read SIGNOFF PASS at both levels: the changed engine with 28 checks, ``frozen`` among them (cells_added 84, cells_removed, cells_resized and cells_moved 0, nets_rerouted 251), and the top around it with 29 checks, ``levels`` and ``frozen`` among them. Flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and the project's own checks passed. The top passed its ``--release`` bars (30 checks, ``record`` 17 of 17 equal), and ``make handoff`` built 71 files. The engine's ``--release`` run failed twice on that build, on the mutant check alone (25 of 30): the sign-off command counts mutants 1 and 14, which change no output, only when its proofs of them finish within a CPU limit of 20 s, which they do in some runs only. It passed twice on the clean build of 43a0ce8 (26 of 30, ``record`` 16 of 16 equal), whose layouts and figures the release build reproduced. The check stands in ``signoff/pending`` as the command's.
+``make signoff`` read SIGNOFF PASS at both levels: the changed engine with 28 checks, ``frozen`` among them (cells_added 84, cells_removed, cells_resized and cells_moved 0, nets_rerouted 251), and the top around it with 29 checks, ``levels`` and ``frozen`` among them. Flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and the project's own checks passed. The top passed its ``--release`` bars (30 checks, ``record`` 17 of 17 equal), and ``make handoff`` built 71 files. The engine's ``--release`` run failed three times on that build, on the mutant check alone (25, 25 and 24 of 30): the sign-off command counts mutants 1 and 14, which change no output, only when its proofs of them finish within a CPU limit of 20 s, which they do in some runs only. It passed twice on the clean build of 43a0ce8 (26 of 30, ``record`` 16 of 16 equal), whose layouts and figures the release build reproduced. The check stands in ``signoff/pending`` as the command's.
 
 The patch is a base-layer change: spare cells alone missed setup by 65.2 ps at best, so the logic goes in as 84 new cells at its loads, with every base cell in place (``runs/release_1.2_eco.rst``); the metal-only miss is listed in ``signoff/pending``.
 

@@ -109,7 +109,7 @@ In the runs that read 24 or 25, the logs of the unfinished proofs are empty and 
 
 With the tie rule (8e7782e), the checks were run alone at each level with ``--only bench,coverage,mutants`` and four cores, while other jobs held the machine at a load of 9 to 13. The engine's runs covered 494 of 494 lines and 152 of 152 branches, and the top's 794 of 794 and 291 of 291. The top's mutant check caught 29 of 30 and 20 of 20 in control, 1 proved equivalent (build/signoff_top_fn). Its control mutant 108, which loads a line-queue entry's rule as the line's last pair is popped, survived on 9bebbb8 and is caught by ``test=ties`` since that test fills every entry with long lines of both rules. The engine's mutant check read 24 of 30 with neither proof finished, then 25 of 30 with mutant 1 proved and 14 not (build/signoff_engine_fn), and failed its bar both times, with 19 of 20 in control. On 9bebbb8, before the long lines, it had read 26 of 30 with both proved. Its survivors are the ones listed below, and none lies in the tie logic, which its draw did not reach.
 
-The clean ``make signoff`` runs of the release candidates read 24 of 30 (fc8eaef, patience 8), 25 of 30 with mutant 14 proved (2858e3f, patience 16) and 24 of 30 (43a0ce8, patience 64) in the changed engine's check, and failed it. In each the proof logs of the unproved mutants are empty, and a larger patience did not let them finish. Of the six runs on the changed RTL, one proved both mutants (26 of 30), two proved one of them (25) and three neither (24), while the testbench caught the same 24 in every run. The check is listed in ``signoff/pending`` as the command's, and the changed engine's configuration is back at ``patience = 8``. Mutant 14 is also proved to change no output by the project's own miter of the clamp (``make prove-mutant-clamp_sum``, which ``make checks`` runs). Mutant 1 lies in the gap table, which the change does not touch, and rests on the command's proofs in the base's sign-off and in the runs on this RTL that finished it. The proofs' command lines give each a CPU limit of 20 s, which patience does not raise. In the runs that proved both mutants each proof took 17 to 20 s; in the others their logs stayed empty. Five later runs on the same RTL and build steps read: 24 of 30 with ``--only mutants`` and the command's default parallelism on an idle machine, 25 of 30 with mutant 14 proved in a ``--release`` run beside the top's sign-off (load 10), and 26 of 30 with both proved in the clean ``make signoff`` of 0c49a9c and in two ``--release`` runs on the build of 43a0ce8, each with 8 jobs and nothing else on the machine. Of the eleven runs on the changed RTL, four proved both, three one of them and four neither. In a run that proves both, nothing fails under the pending row and the command notes it; the row stays, since the same check fails in the other runs.
+The clean ``make signoff`` runs of the release candidates read 24 of 30 (fc8eaef, patience 8), 25 of 30 with mutant 14 proved (2858e3f, patience 16) and 24 of 30 (43a0ce8, patience 64) in the changed engine's check, and failed it. In each the proof logs of the unproved mutants are empty, and a larger patience did not let them finish. Of the six runs on the changed RTL, one proved both mutants (26 of 30), two proved one of them (25) and three neither (24), while the testbench caught the same 24 in every run. The check is listed in ``signoff/pending`` as the command's, and the changed engine's configuration is back at ``patience = 8``. Mutant 14 is also proved to change no output by the project's own miter of the clamp (``make prove-mutant-clamp_sum``, which ``make checks`` runs). Mutant 1 lies in the gap table, which the change does not touch, and rests on the command's proofs in the base's sign-off and in the runs on this RTL that finished it. The proofs' command lines give each a CPU limit of 20 s, which patience does not raise. In the runs that proved both mutants each proof took 17 to 20 s; in the others their logs stayed empty. Six later runs on the same RTL and build steps read: 24 of 30 with ``--only mutants`` and the command's default parallelism on an idle machine; 25 of 30 with mutant 14 proved in a ``--release`` run beside the top's sign-off (load 10); 25 and 24 of 30 in two ``--release`` runs alone on the machine with 8 jobs, on the build of 0c49a9c; and 26 of 30 with both proved in the clean ``make signoff`` of 0c49a9c and in two ``--release`` runs on the build of 43a0ce8, each with 8 jobs and nothing else on the machine. Of the twelve runs on the changed RTL, four proved both, three one of them and five neither. In a run that proves both, nothing fails under the pending row and the command notes it; the row stays, since the same check fails in the other runs.
 
 The survivors and what stands against each:
 

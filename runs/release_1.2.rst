@@ -124,7 +124,7 @@ The clean build of 43a0ce8 was kept, its checkout moved to the following commits
 The changed engine's mutant proofs
 ----------------------------------
 
-The command's proof of each survivor runs under a CPU limit of 20 s (its command line under ``mutants/proofs``), which patience does not raise. In the runs that proved mutants 1 and 14, each proof took 17 to 20 s from its start to its verdict; in the others the logs are empty, or, in one run, end in the proof's last step. A run of ``--only mutants`` with the command's default parallelism on an idle machine read 24 of 30. Of eleven runs on the changed RTL, four proved both (the two ``--release`` runs above, the clean ``make signoff`` below and one earlier run), three one of them and four neither. The engine's ``--release`` run made beside the top's sign-off in the clean build below (load 10) proved mutant 14 and not mutant 1 and read 25 of 30, and failed; it was run again once ``make signoff`` had ended.
+The command's proof of each survivor runs under a CPU limit of 20 s (its command line under ``mutants/proofs``), which patience does not raise. In the runs that proved mutants 1 and 14, each proof took 17 to 20 s from its start to its verdict; in the others the logs are empty, or, in one run, end in the proof's last step. A run of ``--only mutants`` with the command's default parallelism on an idle machine read 24 of 30. Of twelve runs on the changed RTL, four proved both (the two ``--release`` runs above, the clean ``make signoff`` below and one earlier run), three one of them and five neither. The engine's ``--release`` run made beside the top's sign-off in the clean build below (load 10) proved mutant 14 and not mutant 1 and read 25 of 30, and failed; it was run twice more alone on the machine and failed both times (below).
 
 Release run
 -----------
@@ -166,6 +166,9 @@ On the same build, after ``make signoff``:
    * - the same, alone on the machine
      - SIGNOFF FAIL, 28 passed, mutants failed (29 minutes)
      - 25 of 30: mutant 14 proved, the log of mutant 1's proof empty 62 s after it started; ``record`` 16 of 16 equal
+   * - the same, alone on the machine, after ``make handoff``
+     - SIGNOFF FAIL, 28 passed, mutants failed (31 minutes)
+     - 24 of 30: neither proof finished, their logs empty; ``record`` 16 of 16 equal
    * - ``signoff run signoff/dibr_eco.toml --release``, 8 jobs
      - SIGNOFF PASS, 30 checks (44 minutes)
      - ``levels`` on the engine's report of ``make signoff``; ``frozen`` 3 of 3; ``record`` 17 of 17 equal

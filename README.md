@@ -4,7 +4,7 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 ![the assembled top from its GDS: two rows of four view engines, whose cells, SRAM macros and wires show, around the spine (M1 to M5)](doc/images/dibr_assembled.png)
 
-**Release 1.2 reads SIGNOFF PASS at both levels in its clean `make signoff`.** Release 1.2 changes the fill's tie rule (doc/function.rst, Fill) and adds spare cells to both levels; the change is a patch on the engine's routed base, and the top is not edited. A clean checkout of 0c49a9c, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF PASS for the changed engine (28 checks, `frozen` among them) and for the top around it (29 checks, `levels` and `frozen` among them); flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and every one of the project's own checks passed (runs/release_1.2.rst, 133 minutes). On that build the top passed the sign-off command's `--release` bars (30 checks) and `make handoff` built the views. The engine's `--release` run read SIGNOFF PASS twice on the clean build of 43a0ce8, whose layouts and figures this build reproduced, and SIGNOFF FAIL twice on this build, on the mutant check alone (25 of 30): the command counts mutants 1 and 14 only when its proofs of them finish within a CPU limit of 20 s, which they do in some runs only (`signoff/pending`). Spare cells alone could not carry the patch within timing (best -65.2 ps), so it adds 84 cells with every base cell in place, listed as the metal-only miss in `signoff/pending`.
+**Release 1.2 reads SIGNOFF PASS at both levels in its clean `make signoff`.** Release 1.2 changes the fill's tie rule (doc/function.rst, Fill) and adds spare cells to both levels; the change is a patch on the engine's routed base, and the top is not edited. A clean checkout of 0c49a9c, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF PASS for the changed engine (28 checks, `frozen` among them) and for the top around it (29 checks, `levels` and `frozen` among them); flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and every one of the project's own checks passed (runs/release_1.2.rst, 133 minutes). On that build the top passed the sign-off command's `--release` bars (30 checks) and `make handoff` built the views. The engine's `--release` run read SIGNOFF PASS twice on the clean build of 43a0ce8, whose layouts and figures this build reproduced, and SIGNOFF FAIL three times on this build, on the mutant check alone (25, 25 and 24 of 30): the command counts mutants 1 and 14 only when its proofs of them finish within a CPU limit of 20 s, which they do in some runs only (`signoff/pending`). Spare cells alone could not carry the patch within timing (best -65.2 ps), so it adds 84 cells with every base cell in place, listed as the metal-only miss in `signoff/pending`.
 
 **Release 1.1 is signed off.** A clean checkout of 3e39650, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF PASS at both levels; flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and every one of the project's own checks passed (runs/closure_signoff.rst, 101 minutes). The same build then passed the sign-off command's `--release` bars at both levels and gave the hand-off views of `make handoff` (doc/release_notes.rst). Release 1.0 (498a3d4) came before it and was not signed off (runs/release_1.0.rst).
 
@@ -37,7 +37,7 @@ Figures of IR drop, power and paths through the SRAM macros rest on the typical-
 
 Known weaknesses, found by the runs and left as they are:
 
-- Release 1.2's engine mutant check passes its bar only when the sign-off command's proofs of mutants 1 and 14 finish. Each proof runs under a CPU limit of 20 s, which patience does not raise, and took 17 to 20 s in the runs that finished it; four of eleven runs on the changed RTL proved both, the last three with 8 jobs on an otherwise quiet machine, and the testbench alone catches 24 of 30. The check is listed as the command's in `signoff/pending`, and in a run that proves both the command notes that nothing fails under the row.
+- Release 1.2's engine mutant check passes its bar only when the sign-off command's proofs of mutants 1 and 14 finish. Each proof runs under a CPU limit of 20 s, which patience does not raise, and took 17 to 20 s in the runs that finished it; four of twelve runs on the changed RTL proved both, and with 8 jobs on an otherwise quiet machine three of five did, and the testbench alone catches 24 of 30. The check is listed as the command's in `signoff/pending`, and in a run that proves both the command notes that nothing fails under the row.
 - The change of release 1.2 is not metal-only: 84 new cells, with every base cell in place. Spare cells alone missed setup at SS by 65.2 ps at best, on the fill's select path (runs/release_1.2_eco.rst).
 - The top's `[frozen]` table holds ports, netlist and clock tree against the base's routed netlist, not its layout: the sign-off command refuses a start layout equal to the final one ("frozen.start is the final layout itself"), and the top of 1.2 is its base's layout file unchanged, so pins, outline, placement and base layers are not compared by the command (signoff/dibr_eco.toml).
 - The top of the 1.2 base has 31,920 cells routed against the ceiling of 32,000. The base's own top sign-off (`signoff/dibr.toml`, around the base engine) never ran to its end: it was started twice in the development build and stopped both times before mutants, drc and record finished, and every check that finished passed. The same top layout passed the whole sign-off around the changed engine (0c49a9c).
