@@ -41,7 +41,7 @@ Known weaknesses, found by the runs and left as they are:
 - The change of release 1.2 is not metal-only: 84 new cells, with every base cell in place. Spare cells alone missed setup at SS by 65.2 ps at best, on the fill's select path (runs/release_1.2_eco.rst).
 - The top's `[frozen]` table holds ports, netlist and clock tree against the base's routed netlist, not its layout: the sign-off command refuses a start layout equal to the final one ("frozen.start is the final layout itself"), and the top of 1.2 is its base's layout file unchanged, so pins, outline, placement and base layers are not compared by the command (signoff/dibr_eco.toml).
 - The top of the 1.2 base has 31,920 cells routed against the ceiling of 32,000. The base's own top sign-off (`signoff/dibr.toml`, around the base engine) never ran to its end: it was started twice in the development build and stopped both times before mutants, drc and record finished, and every check that finished passed. The same top layout passed the whole sign-off around the changed engine (0c49a9c).
-- The engine's mutant check sits at its bar. The testbench catches 24 of the 30 drawn mutants; two more (1 and 14) count only when the sign-off command's own proofs that they change no output finish. At `patience = 4` those proofs were stopped before a verdict in some runs, and the same RTL, testbench and draw read 24, 25 or 26 of 30 (25 in release 1.0). At `patience = 8` (3e39650) both finished in the three runs made so far: the clean `make signoff`, its CI run and the `--release` run (doc/verification.rst). Mutant 6, which delays a line's last pairs under back-pressure, breaks no rule at the ports and stays a survivor, and three more are unproved claims of no change at the outputs.
+- In release 1.1 the engine's mutant check sat at its bar, as it does in 1.2. The testbench catches 24 of the 30 drawn mutants; two more (1 and 14) count only when the sign-off command's own proofs that they change no output finish. At `patience = 4` those proofs were stopped before a verdict in some runs, and the same RTL, testbench and draw read 24, 25 or 26 of 30 (25 in release 1.0). At `patience = 8` (3e39650) both finished in the three runs made so far: the clean `make signoff`, its CI run and the `--release` run (doc/verification.rst). Mutant 6, which delays a line's last pairs under back-pressure, breaks no rule at the ports and stays a survivor, and three more are unproved claims of no change at the outputs.
 - The engine's sign-off feeds its IR analysis where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The columns stand about 130.2 um apart, not a multiple of the 5.4 um strap pitch, so each meets the straps at another offset. The other three sets, run through the power and IR checks alone on the signed-off engine, read within 0.01 points of it, at most 0.301% on VSS (runs/view_engine_ir.rst).
 - `in_pop` keeps 15.9 ps of its 640 ps outside budget in flat timing (`u_view4`, 0c49a9c); at 3e39650 it kept 35.2 ps, and in release 1.0 4.6 ps.
 - Hold at sign-off is thin at the top: +3.3 ps at 0c49a9c, +2.2 ps at 3e39650 (on scan paths into the aligners).
