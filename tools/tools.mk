@@ -28,6 +28,9 @@ reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-
   --findings $(2).findings -o $(2) $(3) -y $(or $(4),rtl) $(or $(4),rtl)/dibr_pkg.sv $(or $(4),rtl)/$(1).sv > $(2).log 2>&1 \
   || { cat $(2).log; exit 1; }
 
+# settings of the layout tool's own for the top, which its floorplan stage sources
+DIBR_LAYOUT_HOOK := tools/dibr_layout.tcl
+
 # $(call layout,SCRIPT,LOG): one stage of the layout flow, run from the repository root
 layout = laypnr -threads $(PNR_THREADS) -exit -no_splash -log $(2) $(1) > /dev/null 2>&1 \
   || { grep -E 'Error|ERROR|error' $(2) | tail -20; exit 1; }
