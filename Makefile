@@ -473,9 +473,10 @@ doc/images/view_engine_placed.png: $(VIEW_ENGINE)/placed.def flow/lib/image.tcl
 	  openroad -no_splash -exit flow/lib/image.tcl > $(VIEW_ENGINE)/image.log 2>&1
 	convert $(VIEW_ENGINE)/placed_full.png -colors 32 PNG8:$@
 
-# what the top's flow takes from here
-ENGINE_LEF := $(VIEWS)/view_engine.lef
-ENGINE_LIB := $(VIEWS)/view_engine_slow.lib
+# what the top's flow takes from here: the changed engine's views (its LEF is the
+# base's, which the abstract step checks)
+ENGINE_LEF := $(VIEWS_ECO)/view_engine.lef
+ENGINE_LIB := $(VIEWS_ECO)/view_engine_slow.lib
 DIBR_NETLIST := $(SYNTH_DIBR)/netlist.v
 
 clean-view_engine:

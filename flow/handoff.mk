@@ -1,6 +1,6 @@
 # views for the chip's integration, built from the final databases of both levels,
-# their sign-off runs and the flat timing: release 1.2, the changed engine in the
-# top's base layout
+# their sign-off runs and the flat timing: the changed engine, and the top laid out
+# around it
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -41,7 +41,7 @@ $(TOP_DB) $(TOP_NETLIST): $(DIBR_FINAL)/dibr.gds
 $(ENGINE_SPEFS) &: $(FINAL_ECO)/view_engine.gds $(ENGINE_NETLIST)
 	$(MAKE) signoff-view_engine_eco
 
-$(TOP_SPEFS) &: $(DIBR_ECO)/dibr.gds
+$(TOP_SPEFS) &: $(DIBR_FINAL)/dibr.gds
 	$(MAKE) signoff-dibr_eco
 
 # The flat timing target fails on any fault it finds. Its reports are handed over
@@ -53,7 +53,7 @@ $(FLAT_REPORTS) &: $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(TOP_SPEFS) $(ENG
 
 # layout, abstracts and netlists
 
-$(HANDOFF)/dibr.gds: $(DIBR_ECO)/dibr.gds
+$(HANDOFF)/dibr.gds: $(DIBR_FINAL)/dibr.gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -7,7 +7,7 @@ CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard macros/*.sv)
 ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
 
-# the engine of release 1.2 by default; CHECK_ENGINE=$(VIEW_ENGINE) checks the base
+# the changed engine, which the top is laid out around
 CHECK_ENGINE ?= $(VIEW_ENGINE_ECO)
 
 # A level is checked at its later layout stage, final over placed, by the dates of their
@@ -32,15 +32,12 @@ CHECK_DIBR_DEF := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),def)
 CHECK_DIBR_NETLIST := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),v)
 CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
 
-.PHONY: checks checks-base scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
+.PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
   test-checks test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
 checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table \
   prove-mutants test-prove-mutants
 
-# the same on the base layout of both levels
-checks-base:
-	$(MAKE) checks CHECK_ENGINE=$(VIEW_ENGINE) CHECKS_DIR=$(BUILD)/checks_base TARGETS_REPORT=$(BUILD)/targets_base.txt
 test-checks: test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources test-handoff
 
 # scan shift through every chain, at gate level

@@ -1,6 +1,8 @@
 include = ["signoff/dibr.limits.toml", "signoff/dibr_common.toml"]
 
-# the base layout of release 1.2, with the base engine's views
+# the top with the base engine's views: the configuration of the early constraint
+# check of the synthesized top in CI, which reads no layout. The top's sign-off is
+# signoff/dibr_eco.toml.
 design = "$build/base/config/dibr.json"
 patience = 3
 

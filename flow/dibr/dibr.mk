@@ -7,11 +7,12 @@ DIBR_SDC ?= constraints/dibr_func.sdc
 ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
 ENGINE_LIB ?= $(VIEW_ENGINE)/views/view_engine_slow.lib
 ENGINE_LIBS = $(ENGINE_LIB) $(subst _slow.lib,_fast.lib,$(ENGINE_LIB)) $(subst _slow.lib,_slow.clock,$(ENGINE_LIB))
-DIBR_SETUP := flow/dibr/setup.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard constraints/dibr_*.sdc)) $(ENGINE_LEF) $(ENGINE_LIBS)
-DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB)
+DIBR_SETUP := flow/dibr/setup.tcl flow/dibr/scan_order.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard constraints/dibr_*.sdc)) $(ENGINE_LEF) $(ENGINE_LIBS)
+DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB) \
+  LAYOUT_HOOK=$(DIBR_LAYOUT_HOOK)
 
-.PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr engine-sources slack-dibr signoff-dibr \
-  final-dibr_eco signoff-dibr_eco flat-timing-base \
+.PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr engine-sources slack-dibr \
+  signoff-dibr_eco \
   flat-timing test-flat-timing image-dibr image-dibr-routed image-dibr-assembled clean-dibr
 
 floorplan-dibr: $(DIBR)/floorplan.odb
@@ -19,11 +20,13 @@ place-dibr: $(DIBR)/placed.def
 
 # the engine's abstract is built first, so that a clean build reaches the top
 $(DIBR)/floorplan.sha: $(DIBR_NETLIST) $(ENGINE_LEF) $(ENGINE_LIBS) FORCE
-	$(call stamp,$< $(DIBR_SETUP) flow/dibr/floorplan.tcl flow/dibr/pdn.tcl,$(VTS) $(TOOL_VERSIONS))
+	$(call stamp,$< $(DIBR_SETUP) flow/dibr/floorplan.tcl flow/dibr/pdn.tcl $(DIBR_LAYOUT_HOOK),$(VTS) $(TOOL_VERSIONS))
 
 $(DIBR)/floorplan.odb: $(DIBR)/floorplan.sha
 	$(DIBR_ENV) $(call layout,flow/dibr/floorplan.tcl,$(@D)/floorplan.log)
 	grep -h '^floorplan:' $(@D)/floorplan.log
+
+$(DIBR)/floorplan.def: $(DIBR)/floorplan.odb
 
 $(DIBR)/placed.sha: $(DIBR)/floorplan.odb FORCE
 	$(call stamp,$< $(DIBR_SETUP) flow/dibr/place.tcl,$(VTS) $(PNR_THREADS) $(TOOL_VERSIONS))
@@ -65,10 +68,12 @@ $(DIBR)/eco.def: $(DIBR)/eco.sha
 	$(DIBR_ENV) $(call layout,flow/dibr/eco.tcl,$(@D)/eco.log)
 	grep -h '^eco:' $(@D)/eco.log
 
-# the GDS takes the engine's own layout in place of its abstract; the engine's
-# files enter the stamps alone, so that no call here rebuilds the engine
+# the GDS takes the changed engine's own layout in place of its abstract; the
+# engine's files enter the stamps alone, so that no call here rebuilds the engine.
+# The flow's own drop analysis gives each engine the power of the engine's sign-off.
 FINAL_FROM ?= eco
-ENGINE_GDS ?= $(VIEW_ENGINE)/final/view_engine.gds
+ENGINE_GDS ?= $(FINAL_ECO)/view_engine.gds
+ENGINE_REPORT ?= $(BUILD)/signoff/view_engine_eco/report.json
 DIBR_FINAL := $(DIBR)/final
 final-dibr: $(DIBR_FINAL)/dibr.gds
 
@@ -77,7 +82,8 @@ $(DIBR_FINAL)/dibr.sha: $(DIBR)/$(FINAL_FROM).def $(ENGINE_GDS) FORCE
 
 $(DIBR_FINAL)/dibr.gds: $(DIBR_FINAL)/dibr.sha
 	python3 flow/dibr/bumps.py $(DIBR)/$(FINAL_FROM).def $(DIBR) 0.63 > $(DIBR)/bumps.toml
-	$(DIBR_ENV) FINAL_FROM=$(FINAL_FROM) ENGINE_GDS=$(ENGINE_GDS) $(call layout,flow/dibr/finish.tcl,$(DIBR)/finish.log)
+	$(DIBR_ENV) FINAL_FROM=$(FINAL_FROM) ENGINE_GDS=$(ENGINE_GDS) ENGINE_REPORT=$(ENGINE_REPORT) \
+	  $(call layout,flow/dibr/finish.tcl,$(DIBR)/finish.log)
 	grep -h -e '^finish:' -e '^stream:' -e 'Worst IR drop' $(DIBR)/finish.log
 	$(engine_sources)
 
@@ -99,41 +105,21 @@ engine-sources:
 # slack and limits alone between layouts; the whole sign-off once, on the final layout
 SIGNOFF_JOBS ?= 4
 slack-dibr: $(DIBR_FINAL)/dibr.gds $(SRAM_VIEWS)
-	signoff run signoff/dibr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/dibr-slack
+	signoff run signoff/dibr_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/dibr-slack
 
-signoff-dibr: $(DIBR_FINAL)/dibr.gds $(BASE)/tree.pass $(SRAM_VIEWS)
-	signoff run signoff/dibr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dibr
-
-# the top of release 1.2: its base layout, not edited, with the changed engine's
-# layout merged into the GDS in place of the base engine's
-DIBR_ECO := $(BUILD)/dibr_eco
-final-dibr_eco: $(DIBR_ECO)/dibr.gds
-
-$(DIBR_ECO)/gds.sha: $(DIBR_FINAL)/dibr.gds $(FINAL_ECO)/view_engine.gds $(VIEWS_ECO)/view_engine.lef FORCE
-	$(call stamp,$(DIBR_FINAL)/dibr.def $(FINAL_ECO)/view_engine.gds $(VIEWS_ECO)/view_engine.lef flow/dibr/stream.py,$(CELL_GDS))
-
-$(DIBR_ECO)/dibr.gds: $(DIBR_ECO)/gds.sha
-	klayout -zz -r flow/dibr/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs='$(CELL_LEFS) $(abspath $(VIEWS_ECO)/view_engine.lef)' -rd def_file=$(DIBR_FINAL)/dibr.def \
-	  -rd cell_gds='$(CELL_GDS)' -rd block_gds=$(FINAL_ECO)/view_engine.gds -rd top=dibr \
-	  -rd allow_empty='fakeregfile_.*' -rd out=$@ > $(DIBR_ECO)/stream.log 2>&1 || { tail -20 $(DIBR_ECO)/stream.log; exit 1; }
-	cat $(DIBR_ECO)/stream.log
-
-signoff-dibr_eco: $(DIBR_ECO)/dibr.gds $(DIBR_FINAL)/dibr.v $(VIEWS_ECO)/view_engine_fast.lib $(SRAM_VIEWS)
+# the top of release 1.3, laid out around the changed engine's views, whose GDS
+# holds the changed engine's layout
+signoff-dibr_eco: $(DIBR_FINAL)/dibr.gds $(DIBR_FINAL)/dibr.v $(DIBR)/floorplan.def $(VIEWS_ECO)/view_engine_fast.lib $(SRAM_VIEWS)
 	signoff run signoff/dibr_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dibr_eco
 
 # flat timing of the top and the eight engines with both levels' extracted
-# parasitics, one session for each mode and corner; release 1.2 by default, the
-# base with flat-timing-base
+# parasitics, one session for each mode and corner
 FLAT := $(BUILD)/flat_timing
 FLAT_TOP_NETLIST ?= $(DIBR_FINAL)/dibr.v
 FLAT_ENGINE_NETLIST ?= $(FINAL_ECO)/view_engine.v
 FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/dibr_eco/parasitics
 FLAT_ENGINE_PARASITICS ?= $(BUILD)/signoff/view_engine_eco/parasitics
 
-flat-timing-base:
-	$(MAKE) flat-timing FLAT=$(BUILD)/flat_timing_base FLAT_ONE_AT_A_TIME=$(FLAT_ONE_AT_A_TIME) FLAT_ENGINE_NETLIST=$(FINAL)/view_engine.v \
-	  FLAT_TOP_PARASITICS=$(BUILD)/signoff/dibr/parasitics FLAT_ENGINE_PARASITICS=$(BUILD)/signoff/view_engine/parasitics
 flat_session = MODE=$(1) CORNER=$(2) OUT=$(3) TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
   TOP_SPEF=$(4)/$(5).spef ENGINE_SPEF=$(6)/$(5).spef sta -no_splash -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 

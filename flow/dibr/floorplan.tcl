@@ -185,4 +185,12 @@ write_settings $build_dir/floorplan.settings [dict create \
   spine_rows [expr {($row_high - $row_low) / ($row_height * $dbu)}] channel_width $channel_width \
   edge_x $edge_x edge_y $edge_y cell_area $cell_area signal_layers $signal_layers \
   clock_layers $clock_layers scan_chains $scan_chains swapped $swapped]
+# settings of the layout tool's own, from the tool's folder (tools/); the database
+# keeps them for every later stage
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+  puts "floorplan: settings of $::env(LAYOUT_HOOK)"
+}
 write_db $build_dir/floorplan.odb
+# the outline, ports and pins that sign-off's [frozen] table holds the final layout to
+write_def $build_dir/floorplan.def

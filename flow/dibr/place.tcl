@@ -41,7 +41,13 @@ foreach {stage fraction} {u_fabric_stage0 0.25 u_fabric_stage1 0.75} {
     [expr {$area / $dbu / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
 }
 
-global_placement -timing_driven -density $placement_density
+# Timing weights the nets, but the placer's own repair is left out: it buffered the
+# nets for speed that their paths did not need (the fabric's legs of about 270 um got
+# four or five repeaters, where the transition limit calls for one and the paths
+# kept over 100 ps), about 3,800 cells in all. repair_design below works to the
+# limits, and the later stages' repair_timing to the paths that miss (runs:
+# release_1.3).
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $placement_density
 
 # spares along the spine, in the chains like any flop
 set spare_box [list [[$block getCoreArea] xMin] $rows_low [[$block getCoreArea] xMax] $rows_high]
@@ -58,7 +64,7 @@ buffer_ports
 # Repair may take a port's buffer out where it adds no speed, and sign-off then
 # finds the port meeting logic directly (rst_n, in one rebuild), so they stay.
 set_dont_touch [get_cells {input* output*}]
-global_placement -timing_driven -incremental -density $placement_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -incremental -density $placement_density
 
 estimate_parasitics -placement
 # scan_en stays at 0 for timing here but still needs its buffer tree
