@@ -32,13 +32,13 @@ CHECK_DIBR_DEF := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),def)
 CHECK_DIBR_NETLIST := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),v)
 CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
 
-.PHONY: checks scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
+.PHONY: checks account-dibr test-cell-account scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
   test-checks test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
-checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table \
+checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table account-dibr \
   prove-mutants test-prove-mutants
 
-test-checks: test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources test-handoff
+test-checks: test-cell-account test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources test-handoff
 
 # scan shift through every chain, at gate level
 
@@ -79,6 +79,21 @@ targets = python3 scripts/targets.py --engine-def $(1) --engine-netlist $(2) --t
 targets-check:
 	$(call targets,$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_NETLIST),$(CHECK_DIBR_DEF),$(CHECK_DIBR_NETLIST),$(TARGETS_REPORT))
 
+# the account of every cell that the top's layout adds, by net group and reason, at
+# each stage of its layout; it fails on a cell that it cannot assign, and on more
+# routed cells than the release's target
+ACCOUNT_MAX_CELLS ?= 28000
+ACCOUNT_STAGES := placed clocked routed eco
+# $(call cell_account,LAYOUT FOLDER,FINAL DEF,OUT PREFIX,EXTRA)
+cell_account = python3 scripts/cell_account.py --def $(2) --netlist $(SYNTH_DIBR)/netlist.v \
+  $(addprefix --lef ,$(CELL_LEFS) $(ENGINE_LEF)) \
+  $(addprefix --liberty ,$(filter-out %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(SLOW_LIBERTY))) \
+  $(foreach stage,$(ACCOUNT_STAGES),--stage $(stage)=$(1)/$(stage).def) --placement $(1)/placed.def --out $(3) $(4)
+
+account-dibr:
+	mkdir -p $(CHECKS_DIR)/account
+	$(call cell_account,$(DIBR),$(DIBR_FINAL)/dibr.def,$(CHECKS_DIR)/account/dibr,--max-cells $(ACCOUNT_MAX_CELLS))
+
 # each check is seen to fail on a bad input
 
 CHECK_TESTS := $(CHECKS_DIR)/tests
@@ -109,6 +124,18 @@ test-x_check:
 
 # the top with its east column of engines moved out, a top DEF cut short, and an
 # engine netlist that fills 57% of the frozen core
+# a cell whose nets reach no port, engine pin or named register; more cells than the target
+ACCOUNT_CASE := tests/cases/cell_account
+account_case = python3 scripts/cell_account.py --def $(ACCOUNT_CASE)/$(1).def --netlist $(ACCOUNT_CASE)/netlist.v \
+  --lef $(ACCOUNT_CASE)/cells.lef --liberty $(ACCOUNT_CASE)/cells.lib --out $(CHECK_TESTS)/account/$(1) $(2)
+test-cell-account:
+	mkdir -p $(CHECK_TESTS)/account
+	$(call account_case,good,--max-cells 3) > $(CHECK_TESTS)/account/good.out
+	! $(call account_case,good,--max-cells 2) > $(CHECK_TESTS)/account/over.out 2>&1
+	grep -F 'cell_account: 3 routed cells, over the target of 2' $(CHECK_TESTS)/account/over.out
+	! $(call account_case,bad) > $(CHECK_TESTS)/account/bad.out 2>&1
+	$(call expect_output,$(ACCOUNT_CASE)/bad.expected,$(CHECK_TESTS)/account/bad.out)
+
 test-targets:
 	mkdir -p $(CHECK_TESTS)/targets
 	awk -f tests/cases/targets/channel_wide.awk $(CHECK_DIBR_DEF) > $(CHECK_TESTS)/targets/channel_wide.def
