@@ -11,7 +11,7 @@ DIBR_SETUP := flow/dibr/setup.tcl flow/dibr/scan_order.tcl $(FLOW_LIB) $(sort $(
 DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB) \
   LAYOUT_HOOK=$(DIBR_LAYOUT_HOOK)
 
-.PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr engine-sources slack-dibr \
+.PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr engine-sources slack-dibr setup-reading-dibr \
   signoff-dibr_eco \
   flat-timing test-flat-timing image-dibr image-dibr-routed image-dibr-assembled clean-dibr
 
@@ -101,6 +101,29 @@ engine_sources = python3 flow/dibr/engine_sources.py $(DIBR_FINAL)/dibr.def $(EN
 
 engine-sources:
 	$(engine_sources)
+
+# setup as sign-off's timer reads each stage's layout, beside the layout tool's own
+# reading of that stage: a placed stage on the flow's wire estimate with ideal clocks,
+# the clocked one with its tree, the routed ones on the timer's extraction
+SETUP_READINGS := placed:placement clocked:tree routed:extracted eco:extracted
+setup-reading-dibr: $(DIBR)/eco.def
+	mkdir -p $(DIBR)/setup_reading
+	for reading in $(SETUP_READINGS); do \
+	  IFS=: read stage wires <<< "$$reading"; \
+	  $(DIBR_ENV) DEF=$(DIBR)/$$stage.def OUT=$(DIBR)/setup_reading/$$stage.tsv WIRES=$$wires \
+	    openroad -no_splash -threads 4 -exit flow/dibr/setup_reading.tcl > $(DIBR)/setup_reading/$$stage.log 2>&1 \
+	    || { tail -5 $(DIBR)/setup_reading/$$stage.log; exit 1; }; \
+	done
+	{ printf 'stage\tlayout_tool_ps\tsignoff_timer_ps\n'; \
+	  for stage in placed clocked routed; do \
+	    printf '%s\t%s\t%s\n' $$stage "$$(awk '{print $$4}' $(DIBR)/$${stage}_wns.txt)" \
+	      "$$(sed -n 's/^setup_reading: worst \([-0-9.]*\) ps.*/\1/p' $(DIBR)/setup_reading/$$stage.log)"; \
+	  done; \
+	  printf 'eco\t%s\t%s\n' "$$(sed -n 's/^eco: setup slow wns \([-0-9.]*\) .*/\1/p' $(DIBR)/eco.log)" \
+	    "$$(sed -n 's/^setup_reading: worst \([-0-9.]*\) ps.*/\1/p' $(DIBR)/setup_reading/eco.log)"; \
+	} > $(DIBR)/setup_reading.tsv
+	cat $(DIBR)/setup_reading.tsv
+	! grep -P '\t\t|\t$$' $(DIBR)/setup_reading.tsv
 
 # slack and limits alone between layouts; the whole sign-off once, on the final layout
 SIGNOFF_JOBS ?= 4
