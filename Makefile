@@ -453,11 +453,11 @@ test-sram-views:
 
 # what CI runs on every landing: the sign-off command's function groups at both
 # levels on the changed design, the base engine's flow through global placement
-# with its equivalence and floorplan checks, and the early constraint checks of both
-# levels
+# with its equivalence and floorplan checks, the early constraint checks of both
+# levels, and the cell account's failing cases
 SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci: tool-check sram-views test-sram-views test-eco-patch signoff-ci-dibr_eco signoff-ci-view_engine_eco ci-flow early-view_engine early-dibr
+ci: tool-check sram-views test-sram-views test-eco-patch test-cell-account signoff-ci-dibr_eco signoff-ci-view_engine_eco ci-flow early-view_engine early-dibr
 
 signoff-ci-%: $(SRAM_VIEWS) FORCE
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_GROUPS) --out $(BUILD)/signoff/ci-$*
