@@ -41,11 +41,11 @@ foreach {stage fraction} {u_fabric_stage0 0.25 u_fabric_stage1 0.75} {
     [expr {$area / $dbu / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
 }
 
-# Timing weights the nets, but the placer's own repair is left out: it buffered the
-# nets for speed that their paths did not need (the fabric's legs of about 270 um got
-# four or five repeaters, where the transition limit calls for one and the paths
-# kept over 100 ps), about 3,800 cells in all. repair_design below works to the
-# limits, and the later stages' repair_timing to the paths that miss (runs:
+# Timing weights the nets, but the placer's own repair is left out: its buffers went
+# beyond what the limits and the paths needed (the fabric's legs of about 270 um got
+# four or five repeaters, where the transition limit calls for about one and the paths
+# kept over 100 ps). Without it, repair_design below and the later stages'
+# repair_timing added about 1,270 fewer cells on release 1.2's floorplan (runs:
 # release_1.3).
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $placement_density
 
