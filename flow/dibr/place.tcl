@@ -67,7 +67,12 @@ set_dont_touch [get_cells {input* output*}]
 global_placement -timing_driven -keep_resize_below_overflow 0 -incremental -density $placement_density
 
 estimate_parasitics -placement
-# scan_en stays at 0 for timing here but still needs its buffer tree
+# Repair works to the limits of the Liberty files, the kit's 320 ps transition and
+# each output's capacitance, since the constraints set none tighter and no fanout
+# limit; no margin is added to them, so that the buffers are those that the limits
+# call for. It sizes a driver before it buffers its net, and the buffers on offer are
+# the kit's BUFx2 to BUFx16f (the x1p and xp sizes are barred at both levels).
+# scan_en stays at 0 for timing here but still needs its buffer tree.
 repair_design -case_ports
 global_connect
 detailed_placement

@@ -17,6 +17,8 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
+# the limits of the Liberty files again, on the global routes (see place.tcl); the
+# tool's crosstalk cures, which went beyond them, are off (tools/)
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
