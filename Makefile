@@ -357,7 +357,9 @@ doc/images/view_engine_eco.png: $(FINAL_ECO)/view_engine.def $(ECO_PATCH) flow/v
 	grep '^eco image' $(VIEW_ENGINE_ECO)/image.log
 	convert $(VIEW_ENGINE_ECO)/eco_full.png -colors 32 PNG8:$@
 
-$(VIEWS_ECO)/view_engine.lef $(VIEWS_ECO)/view_engine_slow.lib $(VIEWS_ECO)/view_engine_slow.clock: $(VIEW_ENGINE_ECO)/final.odb flow/view_engine/abstract.tcl
+# the base's LEF is built first, for the comparison
+$(VIEWS_ECO)/view_engine.lef $(VIEWS_ECO)/view_engine_slow.lib $(VIEWS_ECO)/view_engine_slow.clock: $(VIEW_ENGINE_ECO)/final.odb flow/view_engine/abstract.tcl \
+  $(VIEWS)/view_engine.lef
 	BLOCK_DIR=$(VIEW_ENGINE_ECO) CORNER=SS ABSTRACT_FROM=final $(call layout,flow/view_engine/abstract.tcl,$(VIEW_ENGINE_ECO)/abstract_SS.log)
 	cmp $(VIEWS)/view_engine.lef $(VIEWS_ECO)/view_engine.lef && echo "abstract: the changed engine's LEF is the base's"
 $(VIEWS_ECO)/view_engine_typical.lib: $(VIEWS_ECO)/view_engine_slow.lib
