@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come from the review of the architecture plan before design work, rows DR-16 to DR-19 from a later review of the specification, and rows E1 to E4 from the review of the plan for release 1.2 (spare cells and the fill's tie rule), E4 being the test that review added. No requirement was eased. The fixes are part of :doc:`specification`, :doc:`interface` and :doc:`function`. Each covering run names its state: passed with the run that showed it, or planned where it has not been made on the present design.
+Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come from the review of the architecture plan before design work, rows DR-16 to DR-19 from a later review of the specification, and rows E1 to E4 from the review of the plan for release 1.2 (spare cells and the fill's tie rule), E4 being the test that review added, and rows G1 to G5 from the review of the plan for release 1.3 (the top's layout-added cells). No requirement was eased. The fixes are part of :doc:`specification`, :doc:`interface` and :doc:`function`. Each covering run names its state: passed with the run that showed it, or planned where it has not been made on the present design.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come
      - The change maps the 16 line-queue bits and the rule registers onto spare scan flops with SI and SE tied, so each engine holds 18 registers that shift can neither load nor unload (144 in the chip), and the base alone carries about 70 scan flops outside the chains per engine.
      - serious
      - Every spare flop is stitched into the chains by location with every other flop in the base, D tied low. A used spare keeps SI, SE and its place in the chain, and the change moves only its D and reads its QN.
-     - Scan shift simulation: the base and the changed engine each pass in all four chains (2,293, 2,293, 2,293 and 2,294 flops, 120 spares among them), and the chip in all 36 chains (``make checks``, ``make checks-base``). The chain tables handed over include the spares.
+     - Scan shift simulation: the base and the changed engine each pass in all four chains (2,293, 2,293, 2,293 and 2,294 flops, 120 spares among them), and the chip in all 36 chains (``make checks``; the base's checks ran in release 1.2). The chain tables handed over include the spares.
    * - E2
      - The patch is about 85 cells, not 60: 16 hold muxes, a 16-to-1 read, two 10-bit equality compares and the select. With two flops a cluster a 3 x 3 block of clusters holds exactly the 18 flops, and its XOR-type cells fall short by one cluster.
      - minor
@@ -127,3 +127,28 @@ Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come
      - test
      - One-line frames of 64 pixels whose rule alternates, with earlier frames' lines still in the engine and the view port back-pressured, and a core reset between two such frames.
      - ``test=ties``: fails on the release 1.1 RTL with 2,288 mismatches, 96 of them at position 1 (runs/tie_rule_bench.rst), and passes on the changed RTL.
+   * - G1
+     - A multicycle path on ``cfg_offset`` lets repair leave 700 ps outside the engine, over the port's single-cycle 600 ps budget; the engine's issue stage takes the settings two cycles after the top loads them, so a three-cycle path gives a frame stale settings; and the testbench that would assert it is locked.
+     - serious
+     - The configuration stays single-cycle: no exception is added, and the constraints equal release 1.2's.
+     - Flat timing of every ``cfg_*`` port against its budget in both modes, in the release 1.3 run (runs/release_1.3.rst).
+   * - G2
+     - A hold floor at release 1.2's +3.3 ps rejects a signed-off layout and costs cells: padding every end under +3.3 ps cost about 1,600 cells in an earlier run.
+     - serious
+     - Hold is held to the requirement, met at FF with 8 ps of uncertainty at sign-off and in flat timing; +3.3 ps is recorded, not a floor. The flow's hold margins are release 1.2's; a run with the flow's margin at 0 saved no cells (runs/release_1.3.rst, X4).
+     - Sign-off ``slack`` at FF in both modes and flat timing, in the release 1.3 run.
+   * - G3
+     - A copy of the broadcast register per half at equal latency took the top from 30,200 to 31,022 cells with hold -7.0 ps on ``src_data``; an added stage leaves one spare credit at depth 8, and a six-cycle broadcast none.
+     - serious
+     - The broadcast stays at four cycles and its structure is unchanged: the account shows no structural change with a net cut (389 added cells once the repair's crosstalk cures and the placer's repair are off, 1,254 in 1.2).
+     - The cell account at each stage (``make account-dibr``), and the line time of the locked testbench at FIFO depth 8 (``bench_line_cycles``, at most 4,500).
+   * - G4
+     - The planned check of variability could not fail: a top around the base and one around the changed engine differ by almost nothing, and "or the difference is traced" passes every other case.
+     - serious
+     - The bound is dropped. Four layouts of the top (the engine before and after c325e2b, the port buffers kept and not kept) separate the two changes.
+     - The account of the four layouts (runs/release_1.3.rst): 3,621, 1,455, 1,873 and 2,420 hold buffers; the buffers that move sit on scan links between clock-gate subtrees and on the view output's data inputs.
+   * - G5
+     - The starting figures do not add up: release 1.1's classes sum to 13,070, and with the spares 13,598, against 14,502 added cells in 1.2; "12% below the ceiling" is 12.5%.
+     - minor
+     - The account starts from release 1.2's own routed top; the target is 28,000 cells, 12.5% below the ceiling.
+     - The account of release 1.2's top: 14,556 added cells, 54 removed, 31,920 routed, every cell assigned (runs/release_1.3.rst).

@@ -5,7 +5,7 @@ Pteropod-DIBR renders the eight views of an 8K autostereoscopic panel from one 2
 
 What is seen at the ports and registers is specified in :doc:`interface`, and the rendering function in :doc:`function`. Sizes on this page that no target or limit sets are first estimates, derived below, and will be replaced by the figures of the first synthesis and placement.
 
-The RTL is frozen at commit d4b5e12. Both levels have since been laid out to GDS and run through the whole sign-off, the two levels have been timed flat in both modes, and the coverage check runs with every change. A later change to the RTL needs a reason from a report, a review or a failing test, named with the change. Release 1.2 changes the fill's tie rule (:doc:`function`, Fill) in the engine alone, at commit 9bebbb8, for that specification change. It is made on the routed base of release 1.1 with spare cells as a patch (Spare cells, below).
+The RTL is frozen at commit d4b5e12. Both levels have since been laid out to GDS and run through the whole sign-off, the two levels have been timed flat in both modes, and the coverage check runs with every change. A later change to the RTL needs a reason from a report, a review or a failing test, named with the change. Release 1.2 changes the fill's tie rule (:doc:`function`, Fill) in the engine alone, at commit 9bebbb8, for that specification change. It is made on the routed base of release 1.1 with spare cells as a patch (Spare cells, below). Release 1.3 changes no RTL: it lays the top out anew around that changed engine, on the same floorplan, with fewer cells added by the layout.
 
 Levels and names
 ----------------
@@ -21,12 +21,12 @@ Levels and names
    * - top
      - ``dibr``
      - one
-     - ``signoff/dibr.toml``
+     - ``signoff/dibr_eco.toml`` (``signoff/dibr.toml`` for the early check of the synthesized top)
      - ``signoff/dibr.limits.toml``
    * - partition
      - ``view_engine``
      - ``u_view0`` to ``u_view7``
-     - ``signoff/view_engine.toml``
+     - ``signoff/view_engine_eco.toml`` (``signoff/view_engine.toml`` for the base of release 1.2)
      - ``signoff/view_engine.limits.toml``
 
 Instance ``u_viewN`` renders view *N*. Views 0 to 3 lie left of center and keep the first write to a position after reset, views 4 to 7 keep the last. The eight instances are one hardened block with no parameter override, so everything that differs between views comes in on the ``cfg_*`` pins. SRAMs, clock gates and synchronizers stand behind wrappers (``sram_color``, ``sram_depth``, ``clock_gate``, ``sync_cell``).
@@ -340,7 +340,7 @@ The static IR drop at TT (0.70 V) is at most 2% per rail in total, 1.4% (9.8 mV)
 Scan
 ----
 
-Full scan uses mux-D scan flops. Each engine has four chains and the top has four of its own. Chain *c* of engine *N* is wired to top ports ``scan_in[4N+c]`` and ``scan_out[4N+c]``, and the top's own chains use 32 to 35. ``scan_en`` drives the test enable of every clock gate, so every gated clock runs in the ``shift`` mode. It is buffered as a tree. No chain ends on a synchronizer's first stage, and the SRAMs are not scanned. The chains are stitched by location after the first global placement, and a shift simulation passes a pattern through every chain.
+Full scan uses mux-D scan flops. Each engine has four chains and the top has four of its own. Chain *c* of engine *N* is wired to top ports ``scan_in[4N+c]`` and ``scan_out[4N+c]``, and the top's own chains use 32 to 35. ``scan_en`` drives the test enable of every clock gate, so every gated clock runs in the ``shift`` mode. It is buffered as a tree. No chain ends on a synchronizer's first stage, and the SRAMs are not scanned. The chains are stitched by location after the first global placement; from release 1.3 the top's chains take the flops of one clock net (the clock port's, or one clock gate's) one after the other, since each gate's flops have a subtree of their own whose clock arrives at another time. A shift simulation passes a pattern through every chain.
 
 Cells and threshold voltage
 ---------------------------
