@@ -16,19 +16,19 @@ dibr,timed_endpoints,36070
 dibr,wire_length_um,478863
 dibr_eco,bench_line_cycles,3881
 dibr_eco,bench_throttle_cycles,137
-dibr_eco,cell_area_um2,5121.02
+dibr_eco,cell_area_um2,4435.7
 dibr_eco,core_area_um2,11305.3
 dibr_eco,die_area_um2,145523
 dibr_eco,excepted_endpoints,20
 dibr_eco,exceptions,5
-dibr_eco,hold_slack_ns,0.003306
+dibr_eco,hold_slack_ns,0.003766
 dibr_eco,max_delays_ns,0.84175
 dibr_eco,period_ns,0.84175
-dibr_eco,power_mw,207.146
-dibr_eco,setup_slack_ns,0.060729
+dibr_eco,power_mw,206.006
+dibr_eco,setup_slack_ns,0.05874
 dibr_eco,synth_cells,17418
 dibr_eco,timed_endpoints,36246
-dibr_eco,wire_length_um,482394
+dibr_eco,wire_length_um,480122
 view_engine,bench_line_cycles,3881
 view_engine,bench_throttle_cycles,137
 view_engine,cell_area_um2,5981.17
