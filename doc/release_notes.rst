@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 changes no RTL, testbench, constraint or limit of release 1.2, and the engine is release 1.2's changed engine, laid out as before. The top is laid out anew around that engine, on release 1.2's floorplan: the same die, pins and engine places, and the same ports and register map. It routes at 23,285 cells against 31,920 in release 1.2 and the ceiling of 32,000, below the release's target of 28,000. A script accounts for every cell that the top's layout adds, by the net group that it serves and the reason that it was inserted (``make account-dibr``, ``runs/release_1.3.rst``), and three causes were cut where they arose:
+
+- the layout tool's repair no longer buffers nets into and over the engines against crosstalk, which no limit asks for (5,260 buffers in release 1.2's repair after global routing);
+- global placement keeps its timing weights but not its own repair, which buffered beyond what the limits and the paths needed;
+- the top's scan chains take the flops of one clock net after one another, so that few links go between clock-gate subtrees whose clocks arrive up to about 35 ps apart (about 2,000 hold buffers in 1.2, 43 now).
+
+Release 1.3 is the commit that records its run in ``runs/release_1.3.rst``. The run built release candidate 0d484c0 from a clean checkout with an empty build folder: ``make signoff`` with the sign-off command's ``--record``, then ``signoff run --release`` at both levels on that build, then ``make handoff``. The hand-off views listed in :doc:`integration` come from that build.
+
+``make signoff`` read SIGNOFF OPEN at both levels, not PASS: the engine on its listed mutant check alone (24 of 30: the sign-off command's proofs that mutants 1 and 14 change no output did not finish within their CPU limit, in none of the release's five runs), and the top on ``levels`` alone, which takes the engine's verdict. Every other check passed at both levels, DRC, LVS and ``frozen`` among them; flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and the project's own checks and the cell account passed. The top's ``--release`` run failed on ``levels`` alone (29 checks passed, ``record`` 17 of 17 equal), and the engine's on its mutant check alone (24 of 30, ``record`` 16 of 16 equal). ``make handoff`` built 71 files on that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - top cells, synthesized and routed (ceiling 32,000, target 28,000)
+     - 17,418 and 31,920
+     - 17,418 and 23,285
+   * - top cell area
+     - 5,121.0 um\ :sup:`2`
+     - 4,435.7 um\ :sup:`2`
+   * - top's own power at TT, engines excluded (estimate)
+     - 16.67 mW
+     - 15.53 mW
+   * - top setup at SS, hold at FF
+     - +60.7 ps, +3.3 ps
+     - +58.7 ps, +3.8 ps
+   * - top static IR drop at TT (estimate)
+     - 0.718% VDD, 0.805% VSS
+     - 0.717% VDD, 0.804% VSS
+   * - flat timing, ``func`` setup and hold; largest ``in_pop`` share (budget 640 ps)
+     - +39.5 ps, +4.6 ps; 624.1 ps
+     - +39.4 ps, +6.5 ps; 552.1 ps
+   * - engine
+     - as in release 1.2 (its layout and views are rebuilt the same)
+     - as in release 1.2
+
+Changes since release 1.2:
+
+- Layout of the top: the three cuts above (``tools/dibr_layout.tcl``, ``flow/dibr/place.tcl``, ``flow/dibr/scan_order.tcl``); the top is laid out around the changed engine's views, and its GDS takes the changed engine's layout directly. The base top and its sign-off configuration for a full run go (``signoff/dibr.toml`` stays for the early check of the synthesized top in CI).
+- Sign-off configuration: the top's ``[frozen]`` table holds the final layout to its floorplan's ports, pins, pin order and outline.
+- Own checks: the cell account (``make account-dibr``, in ``make checks``), with its failing cases in ``make ci``; sign-off's timer reading of each stage's setup beside the layout tool's (``make setup-reading-dibr``).
+- Hand-off: the same files as in release 1.2, from the new top.
+
 Release 1.2
 -----------
 
