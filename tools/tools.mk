@@ -28,8 +28,8 @@ reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-
   --findings $(2).findings -o $(2) $(3) -y $(or $(4),rtl) $(or $(4),rtl)/dibr_pkg.sv $(or $(4),rtl)/$(1).sv > $(2).log 2>&1 \
   || { cat $(2).log; exit 1; }
 
-# settings of the layout tool's own for the top, which its floorplan stage sources
-DIBR_LAYOUT_HOOK := tools/dibr_layout.tcl
+# settings of the layout tool's own, which the floorplan stage of each level sources
+LAYOUT_HOOK := tools/layout.tcl
 
 # $(call layout,SCRIPT,LOG): one stage of the layout flow, run from the repository root
 layout = laypnr -threads $(PNR_THREADS) -exit -no_splash -log $(2) $(1) > /dev/null 2>&1 \
@@ -41,11 +41,3 @@ equivalence = sh tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(EQUIVALENCE_THR
 # $(call simulate,FILELIST,TOP,SEED): compile and run a testbench
 SIM_THREADS ?= 2
 simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
-
-# $(call map_spares): maps an ECO patch's logic onto the spare cell types; the patch
-# script appends the logic to read and the netlist to write
-map_spares = gatesyn tools/spare_map.tcl $(filter-out %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(SLOW_LIBERTY))
-
-# $(call netlist_reference,NETLIST,FILE): a synthesized netlist, without scan_out, as the
-# reference for equivalence
-netlist_reference = python3 tools/remove_port.py $(1) scan_out $(2) && : > $(2).boxes && : > $(2).findings

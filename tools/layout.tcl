@@ -1,6 +1,7 @@
-# Settings of the layout tool's own for the top level. flow/dibr/floorplan.tcl sources
-# this file, named by LAYOUT_HOOK, before it writes the floorplan database, which
-# keeps the settings for every later stage.
+# Settings of the layout tool's own for both levels. The floorplan stage of each
+# (flow/view_engine/floorplan.tcl, flow/dibr/floorplan.tcl) sources this file, named by
+# LAYOUT_HOOK, before it writes the floorplan database, which keeps the settings for
+# every later stage.
 #
 # The tool's repair buffers nets against crosstalk that no limit of the constraints
 # or of sign-off asks for: nets into the engines and wires over them are given edges
@@ -10,4 +11,5 @@
 # that the transition limit calls for on the broadcast, the fabric and the view
 # outputs. With the cures off, repair still works to every transition and
 # capacitance limit of the Liberty files and the constraints, and to setup and hold.
+# The engine takes the same setting from release 1.4.
 set_signoff_parts -noise_cures 0
