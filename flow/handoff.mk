@@ -1,6 +1,5 @@
 # views for the chip's integration, built from the final databases of both levels,
-# their sign-off runs and the flat timing: the changed engine, and the top laid out
-# around it
+# their sign-off runs and the flat timing: the engine, and the top laid out around it
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -9,11 +8,11 @@ $(HANDOFF)/%: PNR_THREADS = $(HANDOFF_THREADS)
 
 CORNERS := SS TT FF
 view_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
-HANDOFF_VIEWS := $(VIEWS_ECO)
+HANDOFF_VIEWS := $(VIEWS)
 ENGINE_VIEW_LIBS := $(foreach view,slow typical fast,$(HANDOFF_VIEWS)/view_engine_$(view).lib)
 TOP_DB := $(DIBR_FINAL)/dibr.odb
 TOP_NETLIST := $(DIBR_FINAL)/dibr.v
-ENGINE_NETLIST := $(FINAL_ECO)/view_engine.v
+ENGINE_NETLIST := $(FINAL)/view_engine.v
 TOP_SPEFS := $(foreach corner,$(CORNERS),$(FLAT_TOP_PARASITICS)/$(corner).spef)
 ENGINE_SPEFS := $(foreach corner,$(CORNERS),$(FLAT_ENGINE_PARASITICS)/$(corner).spef)
 
@@ -38,11 +37,11 @@ handoff: $(HANDOFF_FILES)
 $(TOP_DB) $(TOP_NETLIST): $(DIBR_FINAL)/dibr.gds
 
 # the sign-off runs extract the parasitics that were signed off
-$(ENGINE_SPEFS) &: $(FINAL_ECO)/view_engine.gds $(ENGINE_NETLIST)
-	$(MAKE) signoff-view_engine_eco
+$(ENGINE_SPEFS) &: $(FINAL)/view_engine.gds $(ENGINE_NETLIST)
+	$(MAKE) signoff-view_engine
 
 $(TOP_SPEFS) &: $(DIBR_FINAL)/dibr.gds
-	$(MAKE) signoff-dibr_eco
+	$(MAKE) signoff-dibr
 
 # The flat timing target fails on any fault it finds. Its reports are handed over
 # either way, with their verdicts; a session that could not run fails the summary.
@@ -83,16 +82,16 @@ $(HANDOFF)/dibr.lef $(HANDOFF)/netlist/dibr_supply.v &: $(TOP_DB) $(ENGINE_LEF) 
 	mv $(HANDOFF_WORK)/dibr.lef $(HANDOFF)/dibr.lef
 	mv $(HANDOFF_WORK)/dibr_supply.v $(HANDOFF)/netlist/dibr_supply.v
 
-$(HANDOFF)/netlist/view_engine_supply.v: $(VIEW_ENGINE_ECO)/final.odb flow/handoff/supply_netlist.tcl
+$(HANDOFF)/netlist/view_engine_supply.v: $(VIEW_ENGINE)/final.odb flow/handoff/supply_netlist.tcl
 	@mkdir -p $(HANDOFF_WORK) $(@D)
 	LEVEL=view_engine DB=$< OUT_DIR=$(HANDOFF_WORK) \
 	  $(call layout,flow/handoff/supply_netlist.tcl,$(HANDOFF_WORK)/supply_view_engine.log)
 	mv $(HANDOFF_WORK)/view_engine_supply.v $@
 
 # scan chains as stitched after the first global placement, which the later stages keep
-$(HANDOFF)/scan/view_engine_chains.tsv: $(VIEW_ENGINE_ECO)/final.odb
+$(HANDOFF)/scan/view_engine_chains.tsv: $(VIEW_ENGINE)/final.odb
 	@mkdir -p $(@D)
-	cp $(VIEW_ENGINE_ECO)/scan_chains.tsv $@
+	cp $(VIEW_ENGINE)/scan_chains.tsv $@
 
 $(HANDOFF)/scan/dibr_chains.tsv: $(TOP_DB)
 	@mkdir -p $(@D)

@@ -7,8 +7,8 @@ CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard macros/*.sv)
 ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
 
-# the changed engine, which the top is laid out around
-CHECK_ENGINE ?= $(VIEW_ENGINE_ECO)
+# the engine that the top is laid out around
+CHECK_ENGINE ?= $(VIEW_ENGINE)
 
 # A level is checked at its later layout stage, final over placed, by the dates of their
 # DEFs. Give ENGINE_STAGE or DIBR_STAGE (placed or final) to choose.

@@ -7,12 +7,12 @@ DIBR_SDC ?= constraints/dibr_func.sdc
 ENGINE_LEF ?= $(VIEW_ENGINE)/views/view_engine.lef
 ENGINE_LIB ?= $(VIEW_ENGINE)/views/view_engine_slow.lib
 ENGINE_LIBS = $(ENGINE_LIB) $(subst _slow.lib,_fast.lib,$(ENGINE_LIB)) $(subst _slow.lib,_slow.clock,$(ENGINE_LIB))
-DIBR_SETUP := flow/dibr/setup.tcl flow/dibr/scan_order.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard constraints/dibr_*.sdc)) $(ENGINE_LEF) $(ENGINE_LIBS)
+DIBR_SETUP := flow/dibr/setup.tcl $(FLOW_LIB) $(sort $(DIBR_SDC) $(wildcard constraints/dibr_*.sdc)) $(ENGINE_LEF) $(ENGINE_LIBS)
 DIBR_ENV = BLOCK_DIR=$(DIBR) NETLIST=$(DIBR_NETLIST) SDC=$(DIBR_SDC) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB) \
-  LAYOUT_HOOK=$(DIBR_LAYOUT_HOOK)
+  LAYOUT_HOOK=$(LAYOUT_HOOK)
 
 .PHONY: floorplan-dibr place-dibr cts-dibr route-dibr eco-dibr final-dibr engine-sources slack-dibr setup-reading-dibr \
-  signoff-dibr_eco \
+  signoff-dibr \
   flat-timing test-flat-timing image-dibr image-dibr-routed image-dibr-assembled clean-dibr
 
 floorplan-dibr: $(DIBR)/floorplan.odb
@@ -20,7 +20,7 @@ place-dibr: $(DIBR)/placed.def
 
 # the engine's abstract is built first, so that a clean build reaches the top
 $(DIBR)/floorplan.sha: $(DIBR_NETLIST) $(ENGINE_LEF) $(ENGINE_LIBS) FORCE
-	$(call stamp,$< $(DIBR_SETUP) flow/dibr/floorplan.tcl flow/dibr/pdn.tcl $(DIBR_LAYOUT_HOOK),$(VTS) $(TOOL_VERSIONS))
+	$(call stamp,$< $(DIBR_SETUP) flow/dibr/floorplan.tcl flow/dibr/pdn.tcl $(LAYOUT_HOOK),$(VTS) $(TOOL_VERSIONS))
 
 $(DIBR)/floorplan.odb: $(DIBR)/floorplan.sha
 	$(DIBR_ENV) $(call layout,flow/dibr/floorplan.tcl,$(@D)/floorplan.log)
@@ -68,12 +68,12 @@ $(DIBR)/eco.def: $(DIBR)/eco.sha
 	$(DIBR_ENV) $(call layout,flow/dibr/eco.tcl,$(@D)/eco.log)
 	grep -h '^eco:' $(@D)/eco.log
 
-# the GDS takes the changed engine's own layout in place of its abstract; the
-# engine's files enter the stamps alone, so that no call here rebuilds the engine.
+# the GDS takes the engine's own layout in place of its abstract; the engine's
+# files enter the stamps alone, so that no call here rebuilds the engine.
 # The flow's own drop analysis gives each engine the power of the engine's sign-off.
 FINAL_FROM ?= eco
-ENGINE_GDS ?= $(FINAL_ECO)/view_engine.gds
-ENGINE_REPORT ?= $(BUILD)/signoff/view_engine_eco/report.json
+ENGINE_GDS ?= $(FINAL)/view_engine.gds
+ENGINE_REPORT ?= $(BUILD)/signoff/view_engine/report.json
 DIBR_FINAL := $(DIBR)/final
 final-dibr: $(DIBR_FINAL)/dibr.gds
 
@@ -128,20 +128,19 @@ setup-reading-dibr: $(DIBR)/eco.def
 # slack and limits alone between layouts; the whole sign-off once, on the final layout
 SIGNOFF_JOBS ?= 4
 slack-dibr: $(DIBR_FINAL)/dibr.gds $(SRAM_VIEWS)
-	signoff run signoff/dibr_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/dibr-slack
+	signoff run signoff/dibr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/dibr-slack
 
-# the top of release 1.3, laid out around the changed engine's views, whose GDS
-# holds the changed engine's layout
-signoff-dibr_eco: $(DIBR_FINAL)/dibr.gds $(DIBR_FINAL)/dibr.v $(DIBR)/floorplan.def $(VIEWS_ECO)/view_engine_fast.lib $(SRAM_VIEWS)
-	signoff run signoff/dibr_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dibr_eco
+# the top, laid out around the engine's views, whose GDS holds the engine's layout
+signoff-dibr: $(DIBR_FINAL)/dibr.gds $(DIBR_FINAL)/dibr.v $(DIBR)/floorplan.def $(VIEWS)/view_engine_fast.lib $(SRAM_VIEWS)
+	signoff run signoff/dibr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dibr
 
 # flat timing of the top and the eight engines with both levels' extracted
 # parasitics, one session for each mode and corner
 FLAT := $(BUILD)/flat_timing
 FLAT_TOP_NETLIST ?= $(DIBR_FINAL)/dibr.v
-FLAT_ENGINE_NETLIST ?= $(FINAL_ECO)/view_engine.v
-FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/dibr_eco/parasitics
-FLAT_ENGINE_PARASITICS ?= $(BUILD)/signoff/view_engine_eco/parasitics
+FLAT_ENGINE_NETLIST ?= $(FINAL)/view_engine.v
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/dibr/parasitics
+FLAT_ENGINE_PARASITICS ?= $(BUILD)/signoff/view_engine/parasitics
 
 flat_session = MODE=$(1) CORNER=$(2) OUT=$(3) TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
   TOP_SPEF=$(4)/$(5).spef ENGINE_SPEF=$(6)/$(5).spef sta -no_splash -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1

@@ -1,6 +1,5 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
-source flow/dibr/scan_order.tcl
 source flow/lib/checks.tcl
 source flow/lib/spares.tcl
 

@@ -135,4 +135,12 @@ write_settings $build_dir/floorplan.settings [dict create \
   macro_halo $macro_halo channel $channel pin_layer $pin_layer signal_layers $signal_layers \
   clock_layers $clock_layers scan_chains $scan_chains swapped $swapped \
   scan_utilization [format %.4f $scan_utilization]]
+# settings of the layout tool's own, from the tool's folder (tools/); the database
+# keeps them for every later stage
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+  puts "floorplan: settings of $::env(LAYOUT_HOOK)"
+}
 write_db $build_dir/floorplan.odb
+# the outline, ports and pins that sign-off's [frozen] table holds the final layout to
+write_def $build_dir/floorplan.def

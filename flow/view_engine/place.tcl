@@ -6,7 +6,8 @@ read_timing SS
 read_constraints $sdc
 read_parasitic_model
 
-global_placement -timing_driven -density $placement_density
+# timing weights the nets, and the placer's own repair is left out, as at the top
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $placement_density
 
 # spares over the logic region above the SRAM row, in the chains like any flop
 set block [ord::get_db_block]
@@ -28,7 +29,7 @@ global_connect
 buffer_ports
 # buffer_ports passes over inputs under case analysis, and scan_en switches in shift mode
 insert_buffer -buffer_cell $buffer_cell -net scan_en -buffer_name scan_en_input -net_name scan_en_buffered
-global_placement -timing_driven -incremental -density $placement_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -incremental -density $placement_density
 
 estimate_parasitics -placement
 # scan_en stays at 0 for timing here but still needs its buffer tree

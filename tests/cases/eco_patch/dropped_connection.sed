@@ -1,1 +1,0 @@
-/^connect r1\$_DFF_P_ D /d

@@ -1,1 +1,0 @@
-/XOR2x1_ASAP7_75t_L spare_/d
