@@ -304,7 +304,7 @@ test-sram-views:
 # cases of the project's own checks
 SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci: tool-check sram-views test-sram-views test-cell-account \
+ci: tool-check sram-views test-sram-views test-cell-account test-power-account \
   signoff-ci-dibr signoff-ci-view_engine ci-flow early-view_engine early-dibr
 
 signoff-ci-%: $(SRAM_VIEWS) FORCE
@@ -334,6 +334,9 @@ clean-view_engine:
 
 # the project's own checks of what the sign-off command does not measure
 include scripts/checks.mk
+
+# sign-off power by kind of cell and by unit
+include scripts/power.mk
 
 # views for the chip's integration
 include flow/handoff.mk
