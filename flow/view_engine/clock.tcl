@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the tree"
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
 
 # leaves of the tree below a net, reached through buffers alone, so never behind a clock gate
 proc buffer_master {master} {
@@ -109,7 +110,7 @@ foreach {iterm root} $macro_clock_pins {
   }
 
   set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]_clock
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   set width [[$buffer getMaster] getWidth]

@@ -35,9 +35,19 @@ set spare_grid {6 5}
 
 # clock tree: cells of the first threshold, which also gives the flops
 set first_vt [dict get $vt_suffix [lindex $vts 0]]
-set clock_root_buffer BUFx12_ASAP7_75t_$first_vt
 set clock_buffers [lmap size {4 8 12} { string cat BUFx${size}_ASAP7_75t_ $first_vt }]
 set clock_max_skew 30
+
+# Sign-off allows 60 ps of clock slew at TT, and release 1.3's tree reached 27 ps with
+# 579 buffers, a third of them BUFx12. Aiming at 60 ps at SS, with a BUFx8 root,
+# gives longer leaves of smaller buffers: on the trial layout the tree's power at
+# sign-off fell from 3.56 to 3.17 mW and hold buffers from 820 to 739
+# (runs: release_1.4).
+set clock_root_buffer BUFx8_ASAP7_75t_$first_vt
+set clock_max_slew 60
+
+# each SRAM's clock pins take 25 fF, so their own buffer is the largest
+set macro_clock_buffer BUFx12_ASAP7_75t_$first_vt
 
 # repair, in ps; a block's hold reads a few ps worse in flat timing at the top
 set setup_margin 5
