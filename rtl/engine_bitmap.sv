@@ -3,6 +3,7 @@ module engine_bitmap
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [9:0] sample_index0,
   input  logic [9:0] sample_index1,
   output logic       sample_bit0,
@@ -16,6 +17,9 @@ module engine_bitmap
   input  logic       clear,
   input  logic [8:0] clear_index
 );
+
+  localparam int GROUP = 16;
+  localparam int GROUPS = WINDOW / GROUP;
 
   logic [WINDOW-1:0] written;
   logic [WINDOW-1:0] set_mask;
@@ -45,11 +49,30 @@ module engine_bitmap
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written <= '0;
-    end else begin
-      written <= (written | set_mask) & ~clear_mask;
+  // A group's clock runs only in the cycle that sets or clears one of its bits, and in
+  // reset. The enable decodes the same strobes and indices as the masks, never the
+  // bitmap test's outcome, so the test-and-set loop keeps its depth.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic group_clk;
+    logic group_enable;
+
+    assign group_enable = (set0 && set_index0[9:4] == 6'(g)) || (set1 && set_index1[9:4] == 6'(g)) ||
+                          (clear_q && clear_index_q[8:3] == 6'(g)) || !rst_n;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (group_enable),
+      .test_enable(scan_en),
+      .gated_clk  (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        written[g*GROUP +: GROUP] <= '0;
+      end else begin
+        written[g*GROUP +: GROUP] <= (written[g*GROUP +: GROUP] | set_mask[g*GROUP +: GROUP]) &
+                                     ~clear_mask[g*GROUP +: GROUP];
+      end
     end
   end
 

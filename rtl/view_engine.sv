@@ -231,6 +231,7 @@ module view_engine
   engine_bitmap u_bitmap (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .sample_index0(warp_target0[9:0]),
     .sample_index1(warp_target1[9:0]),
     .sample_bit0  (sample_bit0),
