@@ -53,9 +53,18 @@ module engine_fill
     logic [COLOR_BITS-1:0] color;
   } pixel_t;
 
+  // The slots stay still: a shift writes the arriving pair into the head's slot, behind the
+  // line, and moves the head to the next slot. Slot h + k (modulo SLOTS) holds the pair k
+  // shifts behind the head.
   logic                  slot_clk;
   logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      slot_written;
+  logic [SLOTS-1:0]      slot_end;
   pair_t                 slot [SLOTS];
+  logic [SLOTS-1:0]      from_head;
+  logic [SLOTS-1:0]      head_at;
+  logic [SLOTS-1:0]      before_head;
+  logic                  head_valid;
   logic [SEARCH_SLOT:1]  slot_found0;
   logic [SEARCH_SLOT:1]  slot_found1;
   logic [4:0]            slot_index0 [1:SEARCH_SLOT];
@@ -101,12 +110,25 @@ module engine_fill
   };
 
   // bubbles enter only behind a line end, so a line stays contiguous in the delay line
-  assign flush         = !arrival && last_eol && |slot_valid && (!slot_valid[0] || credit_pair);
+  assign flush         = !arrival && last_eol && |slot_valid && (!head_valid || credit_pair);
   assign shift         = arrival || flush;
-  assign head          = slot[0];
-  assign emit          = shift && slot_valid[0];
-  assign flush_emit    = flush && slot_valid[0];
-  assign unused_credit = arrival && !slot_valid[0];
+  assign emit          = shift && head_valid;
+  assign flush_emit    = flush && head_valid;
+  assign unused_credit = arrival && !head_valid;
+
+  // from_head marks the slots from the head's to the last, so the head is its lowest set bit
+  // and the slot before the head (the farthest look-ahead pair) is the highest clear one, or the last
+  assign head_at     = from_head & ~{from_head[SLOTS-2:0], 1'b0};
+  assign before_head = {head_at[0], head_at[SLOTS-1:1]};
+
+  always_comb begin
+    head       = '0;
+    head_valid = 1'b0;
+    for (int p = 0; p < SLOTS; p++) begin
+      head       = head | (head_at[p] ? slot[p] : '0);
+      head_valid = head_valid | (head_at[p] && slot_valid[p]);
+    end
+  end
 
   clock_gate u_gate (
     .clk        (clk),
@@ -117,21 +139,54 @@ module engine_fill
 
   always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-      last_eol   <= 1'b0;
+      from_head <= '1;
+      last_eol  <= 1'b0;
     end else begin
-      slot_valid <= {arrival, slot_valid[SLOTS-1:1]};
+      from_head <= from_head[SLOTS-2] ? {from_head[SLOTS-2:0], 1'b0} : '1;
       if (arrival) begin
         last_eol <= arrival_marker[1];
       end
     end
   end
 
-  always_ff @(posedge slot_clk) begin
-    for (int k = 0; k < SLOTS - 1; k++) begin
-      slot[k] <= slot[k+1];
+  // each slot is clocked only as it is written, flushes included
+  for (genvar p = 0; p < SLOTS; p++) begin : g_slot
+    logic  write_clk;
+    logic  stored_valid;
+    logic  stored_written;
+    logic  stored_end;
+    pair_t stored;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (shift && head_at[p] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (!rst_n) begin
+        stored_valid   <= 1'b0;
+        stored_written <= 1'b0;
+        stored_end     <= 1'b0;
+      end else begin
+        stored_valid   <= arrival;
+        stored_written <= arrival && (arrival_written0 || arrival_written1);
+        stored_end     <= arrival && arrival_marker[1];
+      end
     end
-    slot[SLOTS-1] <= incoming;
+
+    always_ff @(posedge write_clk) begin
+      stored <= incoming;
+    end
+
+    assign slot_valid[p]   = stored_valid;
+    assign slot_written[p] = stored_written;
+    assign slot_end[p]     = stored_end;
+    assign slot[p]         = stored;
+  end
+
+  always_ff @(posedge slot_clk) begin
     for (int k = 1; k < SEARCH_SLOT; k++) begin
       slot_found0[k] <= slot_found0[k+1];
       slot_found1[k] <= slot_found1[k+1];
@@ -147,45 +202,49 @@ module engine_fill
   end
 
   // nearest written position ahead of the head pair on its line, positions q + 2 to q + 33
-  localparam int AHEAD = 2 * SLOTS - 2;
-
+  // The slots are searched in circular order from the head's: first those from the head's slot
+  // up, then, where none of these holds a written position or a line end, those below it.
+  // A slot's written positions come before its line end, and the head's count only as a line end.
+  // Only a valid head uses the search, so the head's line end counts as a valid slot's does.
   always_comb begin
+    logic [SLOTS-1:0] written;
     logic [SLOTS-1:0] ends;
-    logic [AHEAD-1:0] candidate;
-    logic [AHEAD-1:0] first;
-    pixel_t           pixel [AHEAD];
+    logic [SLOTS-1:0] found;
+    logic [SLOTS-1:0] first;
+    logic [SLOTS-1:0] found_up;
+    logic [SLOTS-1:0] lane1;
+    pixel_t           pixel [SLOTS];
 
-    for (int k = 0; k < SLOTS; k++) begin
-      ends[k] = (k == 0 || slot_valid[k]) && slot[k].marker[1];
+    for (int p = 0; p < SLOTS; p++) begin
+      written[p] = slot_written[p] && !head_at[p];
+      ends[p]    = slot_end[p];
+      lane1[p]   = !slot[p].written0;
+      pixel[p]   = slot[p].written0 ? '{valid: 1'b1, depth: slot[p].depth0, color: slot[p].color0} :
+                                      '{valid: 1'b1, depth: slot[p].depth1, color: slot[p].color1};
     end
-    for (int k = 1; k < SLOTS; k++) begin
-      logic in_line;
-      in_line = slot_valid[k] && !(|(ends & SLOTS'((1 << k) - 1)));
-      candidate[2*k-2] = in_line && slot[k].written0;
-      candidate[2*k-1] = in_line && slot[k].written1;
-      pixel[2*k-2] = '{valid: 1'b1, depth: slot[k].depth0, color: slot[k].color0};
-      pixel[2*k-1] = '{valid: 1'b1, depth: slot[k].depth1, color: slot[k].color1};
-    end
-    for (int j = 0; j < AHEAD; j++) begin
-      first[j] = candidate[j] && !(|(candidate & AHEAD'((64'd1 << j) - 1)));
+    found    = written | ends;
+    found_up = found & from_head;
+    for (int p = 0; p < SLOTS; p++) begin
+      first[p] = written[p] && (from_head[p] ? !(|(found_up & SLOTS'((1 << p) - 1))) :
+                                               !(|found_up) && !(|(found & SLOTS'((1 << p) - 1))));
     end
 
-    ahead.valid = |candidate;
+    ahead.valid = |first;
     for (int b = 0; b < DEPTH_BITS; b++) begin
-      logic [AHEAD-1:0] column;
-      for (int j = 0; j < AHEAD; j++) begin
-        column[j] = first[j] && pixel[j].depth[b];
+      logic [SLOTS-1:0] column;
+      for (int p = 0; p < SLOTS; p++) begin
+        column[p] = first[p] && pixel[p].depth[b];
       end
       ahead.depth[b] = |column;
     end
     for (int b = 0; b < COLOR_BITS; b++) begin
-      logic [AHEAD-1:0] column;
-      for (int j = 0; j < AHEAD; j++) begin
-        column[j] = first[j] && pixel[j].color[b];
+      logic [SLOTS-1:0] column;
+      for (int p = 0; p < SLOTS; p++) begin
+        column[p] = first[p] && pixel[p].color[b];
       end
       ahead.color[b] = |column;
     end
-    ahead_far = first[AHEAD-1];
+    ahead_far = |(first & before_head & lane1);
   end
 
   // nearest written position behind, restarted at each line
