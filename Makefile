@@ -343,3 +343,6 @@ include flow/handoff.mk
 
 # proofs that surviving mutants change no output
 include tests/mutants/mutants.mk
+
+# the fill unit's miter against release 1.3's delay line
+-include tests/fill/fill.mk
