@@ -159,7 +159,7 @@ View engine
    * - read
      - two positions a cycle, in order, as soon as no pixel still to come can reach them. Each bitmap bit is cleared as its position is read.
    * - fill
-     - a hole takes the farther of its nearest written neighbors. The left one is the last written position output. The right one is searched in a 32-position delay line of registers after the read, or else taken from the gap table.
+     - a hole takes the farther of its nearest written neighbors. The left one is the last written position output. The right one is searched in the 32 positions of the 16 pairs after the head, held in a ring of 17 pair slots after the read, or else taken from the gap table.
    * - output
      - ``out_valid``, ``out_data`` and ``out_marker`` from registers. ``out_valid`` rises in cycle *n* + 1 only if ``out_ready`` was high in cycle *n*.
 
@@ -169,6 +169,51 @@ Memories
 ~~~~~~~~
 
 Each engine holds four ``fakeregfile_128x64`` macros for color behind ``sram_color`` and four ``fakeregfile_64x64`` macros for depth behind ``sram_depth``. Both clock pins of every macro are on ``clk``. A color word holds two 30-bit lanes and a depth word four 10-bit lanes, written through the macros' bit masks, so a lane is written without reading its word. Bank, word and lane come from the continuous position modulo 1,024 as given in :doc:`function` (Engine structure). With that mapping two neighboring targets never conflict, and stalls come only from depth edges. A depth word's later lanes become final four cycles after its earlier ones, so the read pipeline holds the earlier pair until then. No word is written in the cycle in which it is read.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` wrapper around the kit's ``ICGx1`` cell, with ``scan_en`` on its test enable, so every register is clocked in the ``shift`` mode. Where the registers behind a gate have a synchronous reset, its enable includes the reset (``!rst_n``). The gates of the engine are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - registers behind each
+     - enable
+   * - input FIFO
+     - 8
+     - one entry (84)
+     - the entry's write
+   * - disparity, warp, write
+     - 1 each
+     - the pipeline stage
+     - the stage's advance
+   * - bitmap
+     - 64
+     - a group of 16 bits
+     - a set or clear in the group
+   * - gap table
+     - 32, 1 and 1
+     - one entry, the record stage, and the search levels
+     - the entry's write, the stage's advance, and the fill's shift
+   * - line queue
+     - 16
+     - one line's settings
+     - the line's start and its end
+   * - fill
+     - 17 and 1
+     - one pair slot (89), and the search results and head pointer
+     - the slot's write at a shift, and the shift
+   * - output
+     - 6
+     - one output entry
+     - the entry's write
+
+From release 1.4 the bitmap and the fill are gated so that a register is clocked only in the cycle that changes it. The workload sets at most two bitmap bits and clears at most one pair a cycle, so most groups are shut at any time. Each group's enable decodes the same strobes and indices as the bitmap's update (``set0`` and ``set1`` with their indices, and the registered clear with its registered index), never the test's outcome, so the one-cycle test-and-update loop keeps its depth and no set or clear is lost. The enable is timed against the gate's own clock arrival, which is earlier than its registers'.
+
+The fill's 17 pair slots stay still. A shift writes the arriving pair, or an empty one in a flush, into the slot at the head pointer and moves the pointer to the next slot, so one slot in 17 is clocked at each shift. Slot *h* + *k* (modulo 17) holds the pair *k* shifts behind the head *h*. The head pair is a 17-to-1 select, and the look-ahead search for the nearest written position runs in circular order from the head, first over the slots from the head's up and then over the slots below it, stopping at the first line end as before. The gap search results keep their 11-stage line behind the shift's gate. The structure is equal to release 1.3's delay line at the unit's ports in every cycle in which its results are used (``make test-fill-miter``).
 
 Window budget
 ~~~~~~~~~~~~~
