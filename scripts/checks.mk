@@ -32,13 +32,14 @@ CHECK_DIBR_DEF := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),def)
 CHECK_DIBR_NETLIST := $(call stage_file,$(DIBR),dibr,$(DIBR_STAGE),v)
 CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
 
-.PHONY: checks account-dibr test-cell-account scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
+.PHONY: checks account-dibr test-cell-account gate-enables-view_engine test-gate-enables scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources \
   test-checks test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
 checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table account-dibr \
+  gate-enables-view_engine \
   prove-mutants test-prove-mutants
 
-test-checks: test-cell-account test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources test-handoff
+test-checks: test-cell-account test-gate-enables test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources test-handoff
 
 # scan shift through every chain, at gate level
 
@@ -185,3 +186,20 @@ test-engine-sources:
 	  --instance u_view3 > $(CHECK_TESTS)/engine_sources/no_vias.out 2>&1
 	$(call expect_output,tests/cases/engine_sources/no_vias.expected,$(CHECK_TESTS)/engine_sources/no_vias.out)
 	rm $(CHECK_TESTS)/engine_sources/no_vias.def
+
+# setup at every clock gate's enable in the engine, at SS with sign-off's parasitics
+GATE_ENABLES := $(CHECKS_DIR)/gate_enables
+gate_enables = NETLIST=$(1) SPEF=$(2) OUT=$(3)/gates.tsv sta -no_splash -exit scripts/gate_enables.tcl > $(3)/gate_enables.log 2>&1
+
+gate-enables-view_engine:
+	mkdir -p $(GATE_ENABLES)
+	$(call gate_enables,$(FINAL)/view_engine.v,$(BUILD)/signoff/view_engine/parasitics/SS.spef,$(GATE_ENABLES)) \
+	  || { tail -5 $(GATE_ENABLES)/gate_enables.log; exit 1; }
+	grep -h '^gate_enables:' $(GATE_ENABLES)/gate_enables.log
+
+# the check is seen to fail on an empty parasitics file
+test-gate-enables:
+	mkdir -p $(GATE_ENABLES)/tests
+	: > $(GATE_ENABLES)/tests/empty.spef
+	! $(call gate_enables,$(FINAL)/view_engine.v,$(GATE_ENABLES)/tests/empty.spef,$(GATE_ENABLES)/tests)
+	grep -F -f tests/cases/gate_enables/empty_spef.expected $(GATE_ENABLES)/tests/gate_enables.log
