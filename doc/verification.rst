@@ -75,6 +75,11 @@ The model takes each line's occlusion rule, for the store and for the tie, from 
 
 Every run also checks the frame drain of :doc:`interface` (View port): from a rise of ``view_ready`` that qualifies to the frame's last pair, a pair must be transferred in every cycle. The runs of build/signoff/bench-view_engine met 43 such drains (24 in ``test=random``, 8 in ``test=random_start``, 6 in ``test=fill`` and 5 in ``test=backpressure``), none with an idle cycle.
 
+Unit checks
+-----------
+
+The fill's ring of slots (release 1.4) is compared with release 1.3's delay line, kept as ``tests/fill/engine_fill_shift.sv``, by a miter testbench (``tests/fill/fill_miter_tb.sv``, ``make test-fill-miter``). Both units take the same constrained-random stimulus: arrivals with and without line ends, bubbles and flushes after line ends, credits, written and unwritten pixels, search results, keep-first and keep-last lines, and resets in mid-stream. The gap-table reads are answered from a table that is rewritten at random, by each unit's own fetch index. Every output is compared in every cycle after the first reset, except ``result_data`` and ``result_marker``, which are compared only while ``result_valid`` is high, because the output stage stores them only then. Five seeds of 1,000,000 cycles each pass, and the run fails if any of its listed cases (flushes, wraps of the head, a right neighbor near, far and absent, gap entries, both rules) goes uncovered. ``make test-fill-miter-bad`` runs it on a copy with the head select one slot off and expects the mismatch. The miter covers the ``func`` mode only. With ``scan_en`` high every slot loads the arriving pair, which differs from the delay line and is not a functional state.
+
 Coverage and mutants
 --------------------
 
@@ -111,6 +116,10 @@ With the tie rule (8e7782e), the checks were run alone at each level with ``--on
 
 The clean ``make signoff`` runs of the release candidates read 24 of 30 (fc8eaef, patience 8), 25 of 30 with mutant 14 proved (2858e3f, patience 16) and 24 of 30 (43a0ce8, patience 64) in the changed engine's check, and failed it. In each the proof logs of the unproved mutants are empty, and a larger patience did not let them finish. Of the six runs on the changed RTL, one proved both mutants (26 of 30), two proved one of them (25) and three neither (24), while the testbench caught the same 24 in every run. The check is listed in ``signoff/pending`` as the command's, and the changed engine's configuration is back at ``patience = 8``. Mutant 14 is also proved to change no output by the project's own miter of the clamp (``make prove-mutant-clamp_sum``, which ``make checks`` runs). Mutant 1 lies in the gap table, which the change does not touch, and rests on the command's proofs in the base's sign-off and in the runs on this RTL that finished it. The proofs' command lines give each a CPU limit of 20 s, which patience does not raise. In the runs that proved both mutants each proof took 17 to 20 s; in the others their logs stayed empty. Six later runs on the same RTL and build steps read: 24 of 30 with ``--only mutants`` and the command's default parallelism on an idle machine; 25 of 30 with mutant 14 proved in a ``--release`` run beside the top's sign-off (load 10); 25 and 24 of 30 in two ``--release`` runs alone on the machine with 8 jobs, on the build of 0c49a9c; and 26 of 30 with both proved in the clean ``make signoff`` of 0c49a9c and in two ``--release`` runs on the build of 43a0ce8, each with 8 jobs and nothing else on the machine. Of the twelve runs on the changed RTL, four proved both, three one of them and five neither. In a run that proves both, nothing fails under the pending row and the command notes it; the row stays, since the same check fails in the other runs.
 
+Release 1.4 changes the bitmap (64 gated groups) and the fill (a ring of slots), and the draw follows the RTL's text, so the engine's mutants are drawn anew: 35 in the ``all`` group and 20 in ``control``. Run alone on the machine with eight jobs, on the new RTL before any layout of it (``signoff run signoff/view_engine.toml --only mutants``), the check caught 26 of 30 and 19 of 20 and passed. The command proved five mutants equivalent: 0 (release 1.3's mutant 1, in the gap table), 14 (the clamp's sum), and 2, 11 and 28, which hold a bitmap group's gate enable at 1, in whole or in part. Each proof took 2 to 15 s. The surviving mutants 5, 10, 21, 24 and 94 are the same changes as release 1.3's 6, 10, 21, 24 and 95, in RTL that the release does not change, and none lies in the new logic. The figure still rests on the command's proofs: with any one of the five unfinished the check reads under its bar (``signoff/pending``).
+
+That mutants 2, 11 and 28 change no output is an unproved claim. A group's registers load ``(written | set) & ~clear`` over their own bits, and with no set or clear in the group that is their present value, so a clock edge that the original gate would have blocked leaves them unchanged. In the ``shift`` mode every gate is open in both copies. An SBY miter of mutant 11 (PDR, the bitmap with and without the gate of group 25 held open) had not reached a verdict after two minutes at about 4,400 flops and was stopped.
+
 The survivors and what stands against each:
 
 .. list-table::
@@ -125,18 +134,18 @@ The survivors and what stands against each:
    * - engine 10, ``rtl/engine_warp.sv`` line 47
      - bit 3 of ``line_target0`` stuck at 1
      - proved to change no output. The target is compared only with 0 and with the line end, a multiple of 16, and setting bit 3 moves neither result. Miter of the warp stage with and without the mutant (``make prove-mutant-warp_target``)
-   * - engine 95 (control), ``rtl/engine_read.sv`` line 100
+   * - engine 94 (control; 95 in release 1.3), ``rtl/engine_read.sv`` line 100
      - ``color_read_enable[1]`` held at 1
-     - unproved claim that it changes no output in the functional mode. The macro then reads the word at the reader's position in every cycle instead of about one in four, which costs read power, and a read can now meet a write of the same word in the same cycle, which the design never does, because a word is read only once it is final. The macro model returns the old word on such a collision and the write is unharmed. The fill stage takes the read register's word only in the cycle after a read (arrival), when it holds the word of that read with or without the mutant. A flush or a reset shifts a bubble into the delay line with whatever the register holds, and a bubble's colors reach no output while ``scan_en`` is low. With ``scan_en`` high every clock gate opens and the output entries take bubbles, so the outputs differ in the ``shift`` mode.
+     - unproved claim that it changes no output in the functional mode. The macro then reads the word at the reader's position in every cycle instead of about one in four, which costs read power, and a read can now meet a write of the same word in the same cycle, which the design never does, because a word is read only once it is final. The macro model returns the old word on such a collision and the write is unharmed. The fill stage takes the read register's word only in the cycle after a read (arrival), when it holds the word of that read with or without the mutant. A flush or a reset writes a bubble into the fill's slots with whatever the register holds, and a bubble's colors reach no output while ``scan_en`` is low. With ``scan_en`` high every clock gate opens and the output entries take bubbles, so the outputs differ in the ``shift`` mode.
 
        The read side's miter (``make prove-mutant-read_enable``) found the ``shift``-mode difference when ``scan_en`` was free. With ``scan_en`` low, PDR gave no verdict in 24 minutes, and none in 22 minutes on the same miter with the enable stuck at 0, a mutant that does change an output, so the miter is kept out of ``make prove-mutants``
-   * - engine 21, ``rtl/engine_bitmap.sv`` line 44
+   * - engine 21, ``rtl/engine_bitmap.sv`` line 48 (44 in release 1.3)
      - the clear of pair 18's bits (window positions 36 and 37) compared with pair 22
      - unproved claim that it changes no output. The bits are cleared at the read of pair 22 instead of pair 18, four reads late. While the reader is between those pairs the oldest unread word is at position 36 or earlier, the writer stays below 575 positions beyond it and a target lies at most 448 beyond its pixel, so no write or test reaches position 1,060 (36 of the next pass) before the late clear. Every target also lies beyond the pair being read, so the bits left set are never tested again
    * - engine 24 (25 before the tie rule), ``rtl/engine_gap_table.sv`` line 182
      - the clock gate of gap entry 16 opened whenever that entry is the lowest free one
-     - unproved claim that it changes no output. A free entry is then loaded with the gap on offer, which the original does only when it records the gap. A free entry's fields are read only through ``used``, ``holding`` and ``beginning``, all clear for it, or through a fetch by the index of an earlier search. An entry is freed only by a search at least 36 positions past its end, so at least 19 arrivals after any search that found it. The pair that found it reaches the head of the 17-slot delay line, where its entry is fetched, within 16 shifts, so at most 15 further searches, 30 positions on, come before the fetch
-   * - engine 6, ``rtl/engine_output.sv`` line 99
+     - unproved claim that it changes no output. A free entry is then loaded with the gap on offer, which the original does only when it records the gap. A free entry's fields are read only through ``used``, ``holding`` and ``beginning``, all clear for it, or through a fetch by the index of an earlier search. An entry is freed only by a search at least 36 positions past its end, so at least 19 arrivals after any search that found it. The pair that found it reaches the head of the fill's 17 slots, where its entry is fetched, within 16 shifts, so at most 15 further searches, 30 positions on, come before the fetch
+   * - engine 5 (6 in release 1.3), ``rtl/engine_output.sv`` line 99
      - bit 1 of ``credits`` read as 0 in ``credits > 1``
      - not caught, and the timing that it changes is left free. The fill stage then flushes a line's last pairs only with four credits or more, where the design needs two, and the reader takes the credits that a flush would have used. Under back-pressure at a line end the output queue holds three pairs instead of five, which still cover the three cycles from a returned credit to the next flushed pair. In 336 runs of the engine alone with and without the mutant, from pictures and ``out_ready`` patterns that do not depend on the engine, and in seven runs of this testbench, the port traces were equal, or the first difference was an ``in_pop`` that came earlier with the mutant, with every output pair equal up to it (run record Engine output timing under back-pressure: mutant 6). A rule that caught it would fix which of a flush and a read the engine does first, and :doc:`interface` (View engine partition) leaves that timing to the design, so it stays a listed survivor
 
