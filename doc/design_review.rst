@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come from the review of the architecture plan before design work, rows DR-16 to DR-19 from a later review of the specification, and rows E1 to E4 from the review of the plan for release 1.2 (spare cells and the fill's tie rule), E4 being the test that review added, and rows G1 to G5 from the review of the plan for release 1.3 (the top's layout-added cells). No requirement was eased. The fixes are part of :doc:`specification`, :doc:`interface` and :doc:`function`. Each covering run names its state: passed with the run that showed it, or planned where it has not been made on the present design.
+Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come from the review of the architecture plan before design work, rows DR-16 to DR-19 from a later review of the specification, and rows E1 to E4 from the review of the plan for release 1.2 (spare cells and the fill's tie rule), E4 being the test that review added, rows G1 to G5 from the review of the plan for release 1.3 (the top's layout-added cells), and rows H1 to H6 from the review of the plan for release 1.4 (the engine's power). No requirement was eased. The fixes are part of :doc:`specification`, :doc:`interface` and :doc:`function`. Each covering run names its state: passed with the run that showed it, or planned where it has not been made on the present design.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,33 @@ Each row is a fault shown with a concrete failing case. Rows DR-01 to DR-15 come
      - minor
      - The account starts from release 1.2's own routed top; the target is 28,000 cells, 12.5% below the ceiling.
      - The account of release 1.2's top: 14,556 added cells, 54 removed, 31,920 routed, every cell assigned (runs/release_1.3.rst).
+   * - H1
+     - The target needs more than the bitmap, the spares and the tree: 23.81 - 21.0 = 2.81 mW, against about 1.5 mW from the bitmap's gates net of their own cost, 0.17 mW from the spares and 0.3 to 0.8 mW from the tree and repair, so the engine would stay near 21.4 mW.
+     - serious
+     - The fill's ring of slots is a planned cut with a trial synthesis before layout, and the budget is stated net: bitmap 1.5, fill 1.5, tree and repair 0.3 to 0.8 mW.
+     - The power account of each trial layout (runs/release_1.4.rst): bitmap 1.65 mW, tree 0.42 mW, fill 2.74 mW, repair and scan order 0.39 mW; the engine read 18.62 mW on the last trial. The release run's engine sign-off gives the figure that stands.
+   * - H2
+     - A gate in front of the spare flops breaks the tree and the ECO: a ``dont_touch`` sink stays off the tree, each cluster holds only tie-low cells to open a gate, and the patch script models every new register on the ungated clock.
+     - serious
+     - The spare flops stay on the ungated tree (0.18 mW with the other spares).
+     - The scan shift simulation of both levels and hold at FF in both modes, in the release run.
+   * - H3
+     - A pending row keyed by the patched engine's name matches nothing once the engine signs off under ``signoff/view_engine.toml``, and a mutant drawn in a power-only enable counts only when the command's proof of it finishes.
+     - serious
+     - The mutant check runs on the new RTL before layout, and the engine's row is restated under ``view_engine`` from that draw.
+     - The engine's mutant check on the new RTL alone on the machine, and the engine's sign-off in the release run (runs/release_1.4.rst).
+   * - H4
+     - The repair cut without the clock-net scan order costs hold buffers: at the top, the placer's repair off with chains stitched by place raised hold buffers from 2,520 to 4,196, and the engine gains about 64 gate subtrees.
+     - serious
+     - The engine's chains are stitched in clock-net order in the same step as the repair cut, and the account gives hold buffers by stage.
+     - The trial layouts: hold buffers 812 with both cuts against 1,873 in release 1.3's engine, 837 with the bitmap's and the fill's 81 new gates; hold at FF at sign-off in the release run.
+   * - H5
+     - The bitmap's enable must match its update's cycle: the set takes effect one cycle after the sample, and the clear one cycle after the ``clear_index`` port, so an enable built from the sampled targets or from that port opens the group a cycle early and loses the set or clear.
+     - minor
+     - Each group's enable decodes ``set0`` and ``set1`` with their indices and the registered clear with its registered index, the signals that the update itself uses.
+     - The locked testbench's ``ties`` and keep-first runs, the equivalence of the placed netlist with its RTL, and the gates' enable slack at SS (``make gate-enables-view_engine``).
+   * - H6
+     - The fill's figures and costs: 273 of its 1,966 registers are on the ungated clock, and the ring needs a 17-to-1 head select, a select of the gap index at the slot after the head, a second write for the search result, and writes on every shift, flushes included.
+     - minor
+     - The plan states them; the ring keeps the search results in their 11-stage line behind the shift's gate, so neither the index select nor the second write is needed.
+     - The trial synthesis and the account (runs/release_1.4.rst), and the fill's miter against release 1.3's delay line (``make test-fill-miter``).
