@@ -36,7 +36,7 @@ CHECK_DIBR_CHAINS := $(call chain_table,$(DIBR),$(DIBR_STAGE))
   test-checks test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources
 
 checks: scan-sim-view_engine scan-sim-dibr x-check targets-check check-sources check-engine-sources check-port-table account-dibr \
-  gate-enables-view_engine \
+  gate-enables-view_engine power-account-view_engine power-account-dibr \
   prove-mutants test-prove-mutants
 
 test-checks: test-cell-account test-gate-enables test-scan_shift_sim test-x_check test-targets test-check-sources test-engine-sources test-handoff

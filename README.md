@@ -53,12 +53,12 @@ Known weaknesses, found by the runs and left as they are:
 
 ## Building and testing
 
-The tests run with `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the changed design, the ECO patch script's own case, the cell account's failing cases, the base engine's flow through global placement with its equivalence and floorplan checks, and early constraint checks at both levels. Everything is written under `build/`.
+The tests run with `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the failing cases of the project's own checks (the cell account, the power account, the gates' enable slack, the fill's miter against release 1.3's delay line), the engine's flow through global placement with its equivalence and floorplan checks, and early constraint checks at both levels. Everything is written under `build/`.
 
-Releases 1.2 and 1.3 are built in two steps from the checkout. `rtl/` holds the changed design. The base, release 1.1's RTL, testbench, model and design descriptions with spare cells in the layout, is derived by `make base` from `rtl/`, `model/`, `tb/` and the differences under `eco/` (`eco/rtl.diff` and `eco/bench.diff`, taken back with `patch -R` and held to the hashes in `eco/base.sha256`; `make eco-diffs` writes all three from the repository's history). The engine is laid out from the base. The changed engine is synthesized from `rtl/` by the same script, `scripts/eco_patch.py` derives the patch (`eco/view_engine_patch.txt`, which the build derives again and compares), and `flow/view_engine/patch.tcl` applies it to the base's routed engine in `build/view_engine_eco/`. From release 1.3 the top is laid out around the changed engine's views, on release 1.2's floorplan, and its GDS takes the changed engine's layout.
+The engine is synthesized from `rtl/` and laid out in `build/view_engine/`, and the top is laid out around the engine's views in `build/dibr/`, on the floorplan of releases 1.2 and 1.3. The engine's abstract step compares its LEF with release 1.3's outline and pins (`flow/view_engine/pins_1.3.txt`). Release 1.3, whose engine was a patch on the routed base of release 1.1, builds from d1af1f7 by that commit's README.
 
-`make signoff` builds all of this and runs the sign-off command on the changed engine (`signoff/view_engine_eco.toml`) and on the top (`signoff/dibr_eco.toml`), flat timing of both levels and the project's own checks, one after the other. `make signoff-view_engine` judges the base engine (`signoff/view_engine.toml`). `make account-dibr` (part of `make checks`) accounts for every cell that the top's layout adds, by net group and reason, and fails on a cell that it cannot assign or on more than 28,000 routed cells; `make setup-reading-dibr` sets sign-off's timer reading of each stage of the top beside the layout tool's. `make handoff` builds the views for the chip's integration into `build/handoff/` (doc/integration.rst). `make patch-view_engine-metal` lays out the metal-only attempt of the patch, and `make image-view_engine-eco` draws the changed engine. Run the sign-off and flat timing one after the other, or flat timing with `FLAT_ONE_AT_A_TIME=1`: side by side they ran out of the machine's 47 GB. Run the engine's sign-off with nothing else on the machine: its mutant check counts two mutants only when the command's proofs of them finish within their CPU limit (see the weaknesses below).
+`make signoff` builds both levels and runs the sign-off command on the engine (`signoff/view_engine.toml`) and on the top (`signoff/dibr.toml`), flat timing of both levels and the project's own checks, one after the other. `make power-account-view_engine` and `make power-account-dibr` account for each level's power at sign-off by kind of cell and by unit, and fail on an instance that they cannot assign. `make account-dibr` (part of `make checks`) accounts for every cell that the top's layout adds, by net group and reason, and fails on a cell that it cannot assign or on more than 28,000 routed cells; `make setup-reading-dibr` sets sign-off's timer reading of each stage of the top beside the layout tool's. `make handoff` builds the views for the chip's integration into `build/handoff/` (doc/integration.rst). Run the sign-off and flat timing one after the other, or flat timing with `FLAT_ONE_AT_A_TIME=1`: side by side they ran out of the machine's 47 GB. Run the engine's sign-off with nothing else on the machine: its mutant check counts the mutants that the testbench does not catch only when the command's proofs of them finish within their CPU limit (see the weaknesses above).
 
-The project needs the `signoff` command, OpenROAD and OpenSTA, Yosys and SBY, Verilator, KLayout, Python 3, `patch` and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The synthesis, layout, simulation and equivalence tools that the team uses, with their versions and the steps that each one runs, are listed in [tools/README.rst](tools/README.rst).
+The project needs the `signoff` command, OpenROAD and OpenSTA, Yosys and SBY, Verilator, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The synthesis, layout, simulation and equivalence tools that the team uses, with their versions and the steps that each one runs, are listed in [tools/README.rst](tools/README.rst).
 
 The specification, the rendering function, the verification plan, integration notes and the design review are in [doc/](doc/index.rst). Run records are in [runs/](runs/).
