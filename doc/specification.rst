@@ -5,7 +5,7 @@ Pteropod-DIBR renders the eight views of an 8K autostereoscopic panel from one 2
 
 What is seen at the ports and registers is specified in :doc:`interface`, and the rendering function in :doc:`function`. Sizes on this page that no target or limit sets are first estimates, derived below, and will be replaced by the figures of the first synthesis and placement.
 
-The RTL is frozen at commit d4b5e12. Both levels have since been laid out to GDS and run through the whole sign-off, the two levels have been timed flat in both modes, and the coverage check runs with every change. A later change to the RTL needs a reason from a report, a review or a failing test, named with the change. Release 1.2 changes the fill's tie rule (:doc:`function`, Fill) in the engine alone, at commit 9bebbb8, for that specification change. It is made on the routed base of release 1.1 with spare cells as a patch (Spare cells, below). Release 1.3 changes no RTL: it lays the top out anew around that changed engine, on the same floorplan, with fewer cells added by the layout.
+The RTL is frozen at commit d4b5e12. Both levels have since been laid out to GDS and run through the whole sign-off, the two levels have been timed flat in both modes, and the coverage check runs with every change. A later change to the RTL needs a reason from a report, a review or a failing test, named with the change. Release 1.2 changes the fill's tie rule (:doc:`function`, Fill) in the engine alone, at commit 9bebbb8, for that specification change. It is made on the routed base of release 1.1 with spare cells as a patch (Spare cells, below). Release 1.3 changes no RTL: it lays the top out anew around that changed engine, on the same floorplan, with fewer cells added by the layout. Release 1.4 gates the bitmap's clock by group and holds the fill's pairs in a ring of slots, for the engine's power (Clock gating, below), and lays out both levels anew from ``rtl/``: the engine keeps its outline, pins and pin order, and the top its floorplan.
 
 Levels and names
 ----------------
@@ -21,12 +21,12 @@ Levels and names
    * - top
      - ``dibr``
      - one
-     - ``signoff/dibr_eco.toml`` (``signoff/dibr.toml`` for the early check of the synthesized top)
+     - ``signoff/dibr.toml``
      - ``signoff/dibr.limits.toml``
    * - partition
      - ``view_engine``
      - ``u_view0`` to ``u_view7``
-     - ``signoff/view_engine_eco.toml`` (``signoff/view_engine.toml`` for the base of release 1.2)
+     - ``signoff/view_engine.toml``
      - ``signoff/view_engine.limits.toml``
 
 Instance ``u_viewN`` renders view *N*. Views 0 to 3 lie left of center and keep the first write to a position after reset, views 4 to 7 keep the last. The eight instances are one hardened block with no parameter override, so everything that differs between views comes in on the ``cfg_*`` pins. SRAMs, clock gates and synchronizers stand behind wrappers (``sram_color``, ``sram_depth``, ``clock_gate``, ``sync_cell``).
@@ -294,7 +294,7 @@ The engine carries 30 clusters (660 cells and 60 tie cells, 107.6 um\ :sup:`2`),
 
 Every spare gate input is tied to one of its cluster's tie cells and every output is left open. The gates and tie cells are ``dont_touch``, so that repair neither sizes nor removes them. The spare flops are clocked by the ungated ``clk``, like any register on the tree, and are not ``dont_touch``, because the tree builder would otherwise leave them off the tree. Their D inputs are tied low, and they are stitched into the scan chains by location with every other flop, so that a used spare keeps full scan and a change moves only its D and QN. A spare flop that takes a register held by a clock gate needs a hold mux in front of its D. The chain tables handed over include the spare flops.
 
-The clusters are created after global placement, at legal sites that no fixed cell takes, and are fixed there. Stitching, the clock tree, repair and routing follow, so the base flow places, stitches, times and signs off the spares with the rest. The floorplan's utilization is taken on the scan netlist before they exist, so they first count at placement.
+The clusters are created after global placement, at legal sites that no fixed cell takes, and are fixed there. Stitching, the clock tree, repair and routing follow, so the flow places, stitches, times and signs off the spares with the rest. The floorplan's utilization is taken on the scan netlist before they exist, so they first count at placement.
 
 Sizes
 ~~~~~
