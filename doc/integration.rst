@@ -97,7 +97,7 @@ Scan
 
 The block has 36 scan chains. Chain *c* of engine *N* runs from ``scan_in[4N+c]`` to ``scan_out[4N+c]``, and chains 32 to 35 belong to the top. ``scan_en`` opens every clock gate, and shifting runs at 100 MHz. ASAP7's scan flop has only an inverting output, so every flop of a chain inverts the data it passes on.
 
-The chains are stitched by location after the first global placement, and their lengths, inversions and end flops come with the netlists in the hand-off (``scan/view_engine_chains.tsv`` and ``scan/dibr_chains.tsv``). From release 1.2 the chains also hold the spare flops (120 in each engine, 88 in the top), stitched by location with the rest, and the change of release 1.2 moved none of them. In that release each engine chain holds 2,293 or 2,294 flops and each of the top's chains 2,034 or 2,035, so the longest chain of the block is 2,294 flops long (release 1.1: 2,264). From release 1.3 the top's chains take the flops of one clock net (the clock port's or a clock gate's) one after the other, by location within each.
+The chains are stitched by location after the first global placement, and their lengths, inversions and end flops come with the netlists in the hand-off (``scan/view_engine_chains.tsv`` and ``scan/dibr_chains.tsv``). From release 1.2 the chains also hold the spare flops (120 in each engine, 88 in the top), stitched by location with the rest, and the change of release 1.2 moved none of them. In that release each engine chain holds 2,293 or 2,294 flops and each of the top's chains 2,034 or 2,035, so the longest chain of the block is 2,294 flops long (release 1.1: 2,264). From release 1.3 the top's chains take the flops of one clock net (the clock port's or a clock gate's) one after the other, by location within each, and from release 1.4 the engine's chains do the same. In release 1.4 each engine chain holds 2,310 or 2,311 flops (9,121 registers and 120 spare flops), the longest chain of the block.
 
 Port budgets
 ------------
