@@ -3,7 +3,7 @@ Release 1.4: the engine's power
 
 Release 1.3's sign-off estimated 206.0 mW at TT on the sustained workload, 190.5 mW of it in the eight engines at 23.81 mW each. Release 1.4 accounts for the engine's power by unit and by kind, cuts it where it arises, and lays out both levels anew: the engine from ``rtl/`` under ``signoff/view_engine.toml``, and the top around it on release 1.3's floorplan and flow under ``signoff/dibr.toml``. The base and patch steps of releases 1.2 and 1.3 left the build (08c0320); release 1.3 builds from d1af1f7.
 
-The power check's workload, window, corner and macro figures are those of release 1.3. ``git diff d1af1f7 -- signoff/view_engine.limits.toml signoff/view_engine_common.toml signoff/dibr.limits.toml signoff/dibr_common.toml tb/ constraints/`` is empty, so the figures before and after come from the same activity, limits and constraints.
+The power check's workload, window, corner and macro figures are those of release 1.3. ``git diff d1af1f7 -- signoff/view_engine.limits.toml signoff/view_engine_common.toml signoff/dibr.limits.toml signoff/dibr_common.toml tb/ constraints/`` is empty, so the figures before and after come from the same activity, limits and constraints. Against d1af1f7's ``signoff/view_engine_eco.toml`` and ``signoff/dibr_eco.toml``, the configurations that now sign off (``view_engine.toml`` and ``dibr.toml``) differ only in their name, the design description (``designs/view_engine.json`` for the engine), the build paths of the engine's files and views, and the engine's ``[frozen]`` table, which holds its ports, pins, pin order and outline to its floorplan instead of every base cell to the base layout. The power check's workload, window, corner, macro figures and feed points sit in the unchanged limits and common files.
 
 The power account
 -----------------
@@ -118,6 +118,67 @@ The 60 ps aim with a BUFx8 root took the least power without losing setup or add
 
 **Fill (t3).** The account gave the fill 3.82 mW, 1,694 registers of its 17-slot delay line behind one gate open in about 96% of the workload. In the ring of slots a shift writes one slot, so 232 of the fill's registers remain on the shift's gate (the 11-stage search line, the head's gap entries and the head pointer) and 1,513 sit behind 17 slot gates. The fill fell to 1.53 mW and the tree to 2.58 mW, and repair rose by 180 buffers for the 17-way head select and the arriving pair's fanout to the slots. The head select and the rotated search left the search's worst path in trial synthesis at 37.2 ps (51.1 ps before). ``make test-fill-miter`` compares the unit with release 1.3's delay line (``tests/fill/engine_fill_shift.sv``) over five seeds of 1,000,000 random cycles each, every output in every cycle and the results whenever ``result_valid`` is high, and ``make test-fill-miter-bad`` shows it failing on a copy with the head select one slot off.
 
+Hold buffers by stage, counted by name in each stage's database:
+
+.. code-block:: text
+
+   engine                              clock tree   global route   routed, ECO, final
+   1.3 (the base layout of 1.1 and 1.2)     1,193          1,873               1,873
+   t0 (1.3's RTL, this release's flow)        569            812                 812
+   1.4 release build (28d311d)                512            837                 837
+
 The 120 spare flops stay on the ungated tree (0.18 mW with the other spares), and no threshold-voltage or macro-access change was made.
 
 On t3 the sign-off command's slack, electrical and clocks checks passed (setup +15.4 ps at SS, hold +7.2 ps at FF, clock slew and port skew in their limits).
+
+Mutants on the new RTL
+----------------------
+
+The draw follows the RTL's text, so the engine's mutant check was run on the new RTL before any layout of it, alone on the machine with eight jobs (``signoff run signoff/view_engine.toml --only mutants``). It caught 26 of 30 and 19 of 20 in control and passed. The command proved five mutants equivalent, each in 2 to 15 s: 0 (release 1.3's mutant 1), 14, and 2, 11 and 28, which hold a bitmap group's gate enable at 1 in whole or in part and change only power. The survivors 5, 10, 21, 24 and 94 are the same changes as release 1.3's 6, 10, 21, 24 and 95, in RTL that this release does not touch, so no survivor lies in the new logic and none is listed as the testbench's miss. The row in ``signoff/pending`` is restated under ``view_engine``, since the figure still rests on the five proofs.
+
+Release run
+-----------
+
+A clean clone of 28d311d with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` in 75 minutes, exit 0. Small jobs of the development build ran beside its first minutes, and CI ran beside the top's sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS view_engine: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 1032 s
+   PASS  power        3 of 3 items passed, 1064 s   18.62 mW on the run test=workload, mode func, corner TT
+   PASS  ir           2 of 2 items passed, 1166 s   0.23386 % VDD, 0.23514 % VSS (at most 0.6)
+   SIGNOFF PASS dibr: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   levels view_engine build/signoff/view_engine/report.json says PASS
+   flat_timing func slow: PASS, worst setup slack 38.0 ps, TNS 0.0 ps
+   flat_timing func fast: PASS, worst hold slack 2.8 ps, TNS 0.0 ps
+   flat_timing shift slow: PASS, worst setup slack 212.7 ps, TNS 0.0 ps
+   flat_timing shift fast: PASS, worst hold slack 2.8 ps, TNS 0.0 ps
+   engine ports: 1584 timed, 0 over their share or negative
+   targets: PASS: 9 of 9 met
+   scan_shift_sim: PASS: 36 chains
+   gate_enables: PASS, 149 gates
+   cell account: routed cells 23702
+
+The power account of the release build (``make checks``) reads the engine as the trial t3 did, to the instance: 18.620 mW, of which registers on the ungated tree 1.236 mW (749), behind gates 4.157 mW (8,372), 149 gates 0.083 mW, tree buffers 2.580 mW (611), repair 0.745 mW, hold 0.088 mW (837), spares 0.183 mW, logic 1.480 mW and the macros 8.032 mW. The top reads 164.802 mW: 148.958 mW in the eight engines and 15.844 mW in its own cells, of which tree buffers 4.223 mW (915), port buffers 1.549 mW, repair 1.751 mW and hold 0.144 mW (1,406).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (0d484c0)
+     - release 1.4 (28d311d)
+   * - engine power, cells and macros
+     - 23.810 mW: 15.783 and 8.026
+     - 18.620 mW: 10.587 and 8.032
+   * - engine routed cells, cell area
+     - 35,452, 6,085.2 um2
+     - 33,826, 6,068.7 um2
+   * - top's own power, routed cells, cell area
+     - 15.527 mW, 23,285, 4,435.7 um2
+     - 15.844 mW, 23,702, 4,514.1 um2
+   * - whole block (eight engines and the top)
+     - 206.006 mW
+     - 164.802 mW
+
+The top's own power rose by 0.32 mW, 0.19 mW of it in 87 more tree buffers, and its hold buffers from 896 to 1,406, 774 of them on the view output's data inputs (529 in 1.3), which follow the engine's views. Its setup fell from +58.7 to +43.7 ps, on ``fab_in_valid`` into the fabric stage's gate. The engine's setup is +15.4 ps at SS on ``cfg_gain[7]``, against +35.8 ps in release 1.3.
+
