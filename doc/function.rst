@@ -78,7 +78,7 @@ The function is built as a forward warp into a window of 1,024 positions, so tha
 
 A 1,024-bit register bitmap marks the positions written. The test-and-update of a pair reads the bitmap as the previous pair left it, and both targets' bits are set whether or not their data are written. Two neighboring targets *p* and *p* + 1 share a color word or lie in different banks. The two targets of a pair conflict when they are in one bank and in different color words; the engine then writes them in two cycles and the FIFO holds the next pair for one cycle.
 
-A pixel at *x* reaches positions from *x* - 448 to *x* + 448, so a position is final once the pixel 448 positions beyond it has been written, or once its line's last pair has. The reader outputs two positions a cycle as soon as they are final, reads each word only when all of its positions are final, and clears each bitmap bit as its position is read. No word is written in the cycle in which it is read. The writer never runs 575 (1,024 - 449) or more positions ahead of the oldest word not yet read, and stalls when it would, which happens only under back-pressure at the output. The fill looks ahead through a 32-position delay line of registers after the read, so the look-ahead costs no window space.
+A pixel at *x* reaches positions from *x* - 448 to *x* + 448, so a position is final once the pixel 448 positions beyond it has been written, or once its line's last pair has. The reader outputs two positions a cycle as soon as they are final, reads each word only when all of its positions are final, and clears each bitmap bit as its position is read. No word is written in the cycle in which it is read. The writer never runs 575 (1,024 - 449) or more positions ahead of the oldest word not yet read, and stalls when it would, which happens only under back-pressure at the output. The fill looks ahead through 32 positions held in registers after the read, so the look-ahead costs no window space.
 
 Throughput
 ----------

@@ -83,12 +83,12 @@ The static IR drop limit is 2% of the supply per rail at TT (0.70 V), 1.4% in th
      - run
    * - ``dibr``
      - the package's bumps on the M9 straps, 50 um apart on each rail and 16 um wide, taken as a point every 2 um along the strap under each bump
-     - 0.72% ``VDD``, 0.80% ``VSS`` (release 1.2: 0.72% and 0.81%)
-     - top sign-off of release 1.3 (0d484c0)
+     - 0.56% ``VDD``, 0.63% ``VSS`` (release 1.3: 0.72% and 0.80%)
+     - top sign-off of release 1.4 (28d311d)
    * - ``view_engine``
      - the crossings of the top's M7 straps, every 5.4 um, with the engine's M6 supply pins over u_view3 and u_view7 (the other columns meet the straps at other offsets and read within 0.01 points, at most 0.301% on ``VSS``)
-     - 0.254% ``VDD``, 0.285% ``VSS`` (release 1.1: 0.338% and 0.298%)
-     - engine sign-off of release 1.3 (0d484c0), the same as in release 1.2; the other columns' points in power and IR runs on the build of release 1.1 (runs/view_engine_ir.rst)
+     - 0.234% ``VDD``, 0.235% ``VSS`` (release 1.3: 0.254% and 0.285%)
+     - engine sign-off of release 1.4 (28d311d); the other columns' points in power and IR runs on the build of release 1.1 (runs/view_engine_ir.rst), not repeated since
 
 Both figures are estimates. The SRAM macros have typical views only, and their power is the specification's fixed figure (1.2 mW for each ``fakeregfile_128x64`` and 0.8 mW for each ``fakeregfile_64x64``, 8 mW per engine) rather than the views' own. The SRAM arcs are derated by 10% for the same reason, so every timing figure that runs through a macro is an estimate too.
 

@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 cuts the view engine's power. The bitmap's registers are clocked by 64 gates, one for each group of 16 bits, that open only for a set or clear in the group, and the fill's 17 pair slots form a ring in which one slot is written at each shift (:doc:`specification`, Clock gating). The ports, the register map, the line time and the rendered output are those of release 1.3, and the testbench, constraints and limits are unchanged. Both levels are laid out anew: the engine from ``rtl/`` with release 1.3's outline, pins and pin order, under ``signoff/view_engine.toml``, and the top around it on release 1.3's floorplan and flow, under ``signoff/dibr.toml``. The base and patch steps of releases 1.2 and 1.3 have left the build.
+
+Release 1.4 is the commit that records its run in ``runs/release_1.4.rst``. The run built release candidate 28d311d from a clean checkout with an empty build folder: ``make signoff`` with the sign-off command's ``--record``, then ``signoff run --release`` at both levels on that build, then ``make handoff``.
+
+``make signoff`` read SIGNOFF PASS at both levels: the engine with 28 checks, its mutant check at 26 of 30 with the command's proofs of all five equivalent mutants finished, and the top with 29 checks, ``levels`` and ``frozen`` among them. Flat timing of both levels passed in both modes with every one of the 1,584 engine ports inside its budget, and the project's own checks, the cell account and both power accounts passed.
+
+On the same build the engine's ``--release`` run read SIGNOFF PASS with 29 checks (``record`` 16 of 16 equal, mutants 26 of 30), and the top's SIGNOFF PASS with 30 checks (``record`` 17 of 17 equal). ``make handoff`` built 71 files (587 MB), and all six standalone SDCs read back with every object matched and no unconstrained endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - engine power at TT, sustained workload (estimate; target 21.0 mW)
+     - 23.81 mW
+     - 18.62 mW
+   * - engine power by unit: fill, gap table, bitmap; tree buffers
+     - 3.88, 2.01, 1.43 mW; 4.21 mW
+     - 1.53, 2.00, 0.16 mW; 2.58 mW
+   * - engine cells routed, cell area; hold buffers
+     - 35,452, 6,085.2 um\ :sup:`2`; 1,873
+     - 33,826, 6,068.7 um\ :sup:`2`; 837
+   * - engine setup at SS, hold at FF
+     - +35.8 ps, +7.4 ps
+     - +15.4 ps, +7.2 ps
+   * - whole block at TT, and the top's own cells (estimates)
+     - 206.01 mW, 15.53 mW
+     - 164.80 mW, 15.84 mW
+   * - top cells routed (target 28,000), setup at SS, hold at FF
+     - 23,285, +58.7 ps, +3.8 ps
+     - 23,702, +43.7 ps, +2.8 ps
+   * - flat timing, ``func`` setup and hold; largest ``in_pop`` share (budget 640 ps)
+     - +39.4 ps, +6.5 ps; 552.1 ps
+     - +38.0 ps, +2.8 ps; 555.7 ps
+   * - static IR drop at TT, engine and top (estimates)
+     - 0.254% and 0.804%
+     - 0.235% and 0.629%
+
+Changes since release 1.3:
+
+- RTL: the bitmap's gated groups and the fill's ring of slots (``rtl/engine_bitmap.sv``, ``rtl/engine_fill.sv``), each made for a figure of the power account.
+- Layout of the engine: the layout tool's crosstalk cures off (``tools/layout.tcl``, now sourced by both levels), global placement without its own repair, scan chains in clock-net order at both levels (``flow/lib/scan.tcl``), and a clock tree that aims at 60 ps of slew at SS with a BUFx8 root (``flow/view_engine/setup.tcl``).
+- Build: the engine is synthesized and laid out from ``rtl/``, and its abstract step compares its LEF with release 1.3's outline and pins; ``eco/``, the patch script and stages, the base tree and the ``*_eco`` configurations are gone. Release 1.3 builds from d1af1f7.
+- Sign-off configuration: the engine's ``[frozen]`` table holds its ports, pins, pin order and outline to its floorplan; the engine's mutant row in ``signoff/pending`` is restated under ``view_engine``, and release 1.2's metal-only row is gone with its ECO step.
+- Own checks: the power account of each level (``make power-account-view_engine``, ``make power-account-dibr``, in ``make checks``), the setup of every clock gate's enable in the engine (``make gate-enables-view_engine``), and the fill's miter against release 1.3's delay line (``make test-fill-miter``), each with a failing case in ``make ci``.
+
 Release 1.3
 -----------
 

@@ -220,7 +220,7 @@ Window budget
 
 A disparity of at most 448 lets the pair at *x* write from *x* - 448 to *x* + 449, that is 449 positions ahead of the writer and 448 behind it. A position is final once the writer has passed 448 positions beyond it. The window holds 1,024 positions, so the writer may never be 1,024 - 449 = 575 or more positions ahead of the oldest word not yet read. It stalls at that point, which happens only under back-pressure at the view port.
 
-In steady flow the oldest unread word trails the writer by the 448 positions of finality and the 8 positions for which a depth word holds its earlier pair. That leaves 575 - 448 - 8 = 119 positions, or about 110 after rounding to whole pairs and words. At two positions a cycle the write and read pipelines together may therefore take about 55 cycles, which the stages above need only a fraction of. The fill's delay line sits after the read and takes no window space.
+In steady flow the oldest unread word trails the writer by the 448 positions of finality and the 8 positions for which a depth word holds its earlier pair. That leaves 575 - 448 - 8 = 119 positions, or about 110 after rounding to whole pairs and words. At two positions a cycle the write and read pipelines together may therefore take about 55 cycles, which the stages above need only a fraction of. The fill's slots sit after the read and take no window space.
 
 Throughput
 ~~~~~~~~~~
@@ -256,7 +256,7 @@ The channels between neighboring engines of a row are plain channels of at most 
 
 The north-south wires of the top cross the engines on M7, which runs vertically. The source, AXI4-Lite, scan, clock and reset wires come up from the south edge across the south row, and the view outputs go up to the north edge across the north row. Over each engine M7 offers about 1,640 tracks (105 um at a 64 nm pitch), of which these wires take at most a few hundred. The fabric bus runs east-west, across M7, so it stays in the spine on M6 and below.
 
-Inside an engine the eight macros sit unrotated in one row along the edge away from the pins, each bank's color and depth macros side by side. Their pins are on the west edge on M4, and each faces a channel of logic sized from its 210 signal pins. The macros block M1 to M4 only, so M5 and M6 cross them. The input FIFO, the disparity stages and the bitmap are placed toward the input pins, and the read, the delay line and the output toward the output pins.
+Inside an engine the eight macros sit unrotated in one row along the edge away from the pins, each bank's color and depth macros side by side. Their pins are on the west edge on M4, and each faces a channel of logic sized from its 210 signal pins. The macros block M1 to M4 only, so M5 and M6 cross them. The input FIFO, the disparity stages and the bitmap are placed toward the input pins, and the read, the fill's slots and the output toward the output pins.
 
 Engine pins
 ~~~~~~~~~~~

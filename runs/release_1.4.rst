@@ -182,3 +182,16 @@ The power account of the release build (``make checks``) reads the engine as the
 
 The top's own power rose by 0.32 mW, 0.19 mW of it in 87 more tree buffers, and its hold buffers from 896 to 1,406, 774 of them on the view output's data inputs (529 in 1.3), which follow the engine's views. Its setup fell from +58.7 to +43.7 ps, on ``fab_in_valid`` into the fabric stage's gate. The engine's setup is +15.4 ps at SS on ``cfg_gain[7]``, against +35.8 ps in release 1.3.
 
+On the same build, one after the other with nothing else on the machine: the engine's ``signoff run --release`` read SIGNOFF PASS with 29 checks in 19 minutes (``record`` 16 of 16 equal, mutants 26 of 30 with all five proofs finished), the top's SIGNOFF PASS with 30 checks in 28 minutes (``record`` 17 of 17 equal), and ``make handoff`` built 71 files (587 MB) in 4 minutes, every standalone SDC reading back with every object matched and no unconstrained endpoint.
+
+.. code-block:: text
+
+   clean: commit 28d311d, start 2026-12-27T15:21:43Z
+   clean: make signoff exit 0 after 75 min, 2026-12-27T16:37:13Z
+   clean: signoff --release view_engine exit 0 after 19 min, 2026-12-27T16:56:51Z
+   clean: signoff --release dibr exit 0 after 28 min, 2026-12-27T17:25:26Z
+   clean: make handoff exit 0 after 4 min, 2026-12-27T17:30:06Z
+
+A clean clone of 6efb1ad (no build-affecting change after 28d311d) passed ``.ci/run`` with an empty ``HOME`` in 16 minutes beside the top's sign-off; the engine's mutant check there read 26 of 30 as well.
+
+Not done or not checked: the engine's IR with the feed points of the other three columns of engines was not run on this release's engine; the fill's miter is random and covers the ``func`` mode only; the bitmap's gate mutants rest on the command's proofs and the project's reasoning, since the project's own SBY miter of one of them gave no verdict in two minutes.

@@ -6,7 +6,7 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 **Release 1.4 cuts the engine's power from 23.81 mW to 18.62 mW at TT on the sustained workload, against a target of 21.0 mW, and the whole block's from 206.0 mW to 164.8 mW (estimates).** A script accounts for each level's power at sign-off by unit and by kind of cell (`make power-account-view_engine`, `make power-account-dibr`), and the cuts were made where it showed the power (runs/release_1.4.rst): the bitmap's 1,024 registers, on the ungated clock until now, sit in 64 groups behind clock gates that open only for a set or clear in the group (1.43 to 0.16 mW); the fill's 17 pair slots stay still in a ring, one written at each shift, where every slot used to move at every shift (3.82 to 1.53 mW); the engine's clock tree aims at 60 ps of slew at SS with a BUFx8 root; and the engine's layout takes the top's cuts of release 1.3 (no crosstalk cures, no placer repair, scan chains in clock-net order), which took its hold buffers from 1,873 to 837. Ports, register map, line time and rendered output are unchanged, and no constraint or limit was loosened. Both levels are laid out anew: the engine from `rtl/` with its outline, pins and pin order of release 1.3, the top around it on release 1.3's floorplan.
 
-A clean checkout of 28d311d, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF PASS at both levels in 75 minutes: the engine with 28 checks (mutants 26 of 30, with the sign-off command's proofs of all five equivalent mutants finished), the top with 29. Flat timing passed in both modes with every one of the 1,584 engine ports inside its budget, and the project's own checks, the cell account and the power accounts passed (runs/release_1.4.rst).
+A clean checkout of 28d311d, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF PASS at both levels in 75 minutes: the engine with 28 checks (mutants 26 of 30, with the sign-off command's proofs of all five equivalent mutants finished), the top with 29. Flat timing passed in both modes with every one of the 1,584 engine ports inside its budget, and the project's own checks, the cell account and the power accounts passed (runs/release_1.4.rst). On the same build the `--release` runs read SIGNOFF PASS at both levels (29 checks at the engine, 30 at the top, `record` equal), and `make handoff` built the views (71 files).
 
 Release 1.3 (d1af1f7) routed the top at 23,285 cells and read SIGNOFF OPEN at both levels on the engine's mutant proofs; release 1.2 (0c49a9c) changed the fill's tie rule as a patch on the routed base of release 1.1, and release 1.1 (3e39650) was the first signed off. Their records are in runs/ and doc/release_notes.rst. Release 1.3 builds from d1af1f7, by that commit's README.
 
