@@ -1,4 +1,4 @@
-// The delay-line structure of release 1.3 (every slot moves at every shift), kept as the reference of the fill miter.
+// release 1.3's fill, every slot moving at every shift, kept as the miter's reference
 module engine_fill_shift
   import dibr_pkg::*;
 (

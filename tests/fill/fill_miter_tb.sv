@@ -1,12 +1,7 @@
 `timescale 1ns/1ps
 
-// Miter of the fill unit: engine_fill (one slot written a shift, a moving head) against
-// engine_fill_shift (release 1.3's delay line, every slot moving at every shift). Both take the
-// same constrained-random stimulus, each reads the gap table at its own fetch index, and every
-// output is compared at every cycle after the first reset, with these exceptions:
-// - result_data and result_marker only where result_valid is high: view_engine.sv feeds them to
-//   engine_output's push_data and push_marker, which store them only on push (= result_valid).
-// The run prints FILL MITER PASS as its last line, or FILL MITER FAIL lines and ends by $fatal.
+// result_data and result_marker are compared only while result_valid is high, since
+// engine_output stores them only on push, which is result_valid
 module fill_miter_tb;
   import dibr_pkg::*;
 
