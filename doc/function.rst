@@ -76,11 +76,11 @@ The function is built as a forward warp into a window of 1,024 positions, so tha
      - *p*\ [9:4]
      - {*p*\ [3], *p*\ [0]}, 10 bits
 
-A 1,024-bit register bitmap marks the positions written. The test-and-update of a pair reads the bitmap as the previous pair left it, and both targets' bits are set whether or not their data are written. Two neighboring targets *p* and *p* + 1 share a color word or lie in different banks. The two targets of a pair conflict when they are in one bank and in different color words; the engine then writes them in two cycles and the FIFO holds the next pair for one cycle.
+A 1,024-bit register bitmap marks the positions written. The test-and-update of a pair reads the bitmap as the previous pair left it, and both targets' bits are set whether or not their data are written. Two neighboring targets *p* and *p* + 1 share a color word or lie in different banks. The two targets of a pair conflict when both pixels are written and their targets lie in one bank and in different color words. The engine then writes them in two cycles and the FIFO holds the next pair for one cycle.
 
 A pixel at *x* reaches positions from *x* - 448 to *x* + 448, so a position is final once the pixel 448 positions beyond it has been written, or once its line's last pair has. The reader outputs two positions a cycle as soon as they are final, reads each word only when all of its positions are final, and clears each bitmap bit as its position is read. No word is written in the cycle in which it is read. The writer never runs 575 (1,024 - 449) or more positions ahead of the oldest word not yet read, and stalls when it would, which happens only under back-pressure at the output. The fill looks ahead through 32 positions held in registers after the read, so the look-ahead costs no window space.
 
 Throughput
 ----------
 
-With no conflict an engine takes one pair a cycle and outputs one pair a cycle, so a line of 7,680 pixels takes 3,840 cycles. Each conflict holds the FIFO for one cycle, and so does a pair whose two pixels both open a gap, because the table records one gap a cycle. The top throttles the source when any engine runs out of credits, so stalls of different engines at different places in the line add up once the spare credits are used. A line takes 3,840 cycles plus the cycles in which the source was throttled. The bound is 4,500 cycles, the 8K60 line time, on the sustained workload defined in :doc:`verification`.
+With no conflict an engine takes one pair a cycle and outputs one pair a cycle, so a line of 7,680 pixels takes 3,840 cycles. Each conflict holds the FIFO for one cycle, and so does a pair whose two pixels both open a gap, because the table records one gap a cycle. A pair that does both holds it for one cycle. The top throttles the source when any engine runs out of credits, so stalls of different engines at different places in the line add up once the spare credits are used. A line takes 3,840 cycles plus the cycles in which the source was throttled. The bound is 4,500 cycles, the 8K60 line time, on the sustained workload defined in :doc:`verification`.

@@ -155,7 +155,7 @@ View engine
    * - test-and-update
      - a one-cycle loop on the 1,024-bit register bitmap. A keep-first view writes only where the bit is clear, a keep-last view always writes. Pixel 0 goes before pixel 1, and the bit is set either way.
    * - write
-     - color and depth words written with lane masks. A pair whose targets fall in one bank and in two color words is written in two cycles and holds the FIFO for one.
+     - color and depth words written with lane masks. A pair whose two pixels are both written, with targets in one bank and in two color words, is written in two cycles and holds the FIFO for one.
    * - read
      - two positions a cycle, in order, as soon as no pixel still to come can reach them. Each bitmap bit is cleared as its position is read.
    * - fill
