@@ -25,7 +25,7 @@ Resets
      - ready again after the rise
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - ``src_ready`` no earlier than 10 cycles
+     - ``src_ready`` high no earlier than after the tenth rising edge of ``clk``
    * - ``axi_rst_n``
      - 8 cycles of ``clk_axi`` (16 of ``clk`` with ``s_axi_aclken`` toggling)
      - first request accepted no earlier than 4 ``clk_axi`` cycles

@@ -30,14 +30,14 @@ A core reset (``rst_n``) alone:
 
 - clears the source stage to the frame search state (see `Source framing`_), every credit counter to the FIFO depth, all eight engines, the aligners, the output stage, the throttle and stall counters and the error flags;
 - takes ``src_ready`` and ``view_valid`` low no later than 4 cycles after ``rst_n`` falls and keeps them low until the core is out of reset. A pair accepted in the cycles between the fall of ``rst_n`` and that point is discarded;
-- leaves the AXI4-Lite domain running. While the core is in reset the slave accepts no new request (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low), and a response already owed completes normally. The committed settings survive.
+- leaves the AXI4-Lite domain running. While the core is in reset the slave accepts no new request (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low), and a response already owed completes normally. No request is accepted after the sixth rising edge of ``clk`` that follows the fall of ``rst_n``, nor before the seventh that follows its rise. The committed settings survive, and a waiting commit stays waiting.
 
-``src_ready`` can rise again 10 cycles after ``rst_n`` rises at the earliest.
+``src_ready`` is high no earlier than after the tenth rising edge of ``clk`` that follows the rise of ``rst_n``.
 
 An AXI4-Lite reset (``axi_rst_n``) alone:
 
 - takes ``s_axi_bvalid`` and ``s_axi_rvalid`` low in the same cycle as ``axi_rst_n`` falls (both are gated by the pin itself) and drops any transaction in progress;
-- returns the staged and committed register sets to their reset values;
+- returns the staged and committed register sets to their reset values and clears a waiting commit. A frame start up to the eighth rising edge of ``clk`` after ``axi_rst_n`` falls may still take the set from before the reset;
 - leaves the core running. A frame in progress finishes with the settings it took at its start. The next frame start loads the committed set, which is then the reset set with enable clear, so the source stops at the end of the current frame.
 
 The slave accepts its first request no earlier than 4 ``clk_axi`` cycles after ``axi_rst_n`` rises. A request presented earlier waits for its ready.
@@ -185,7 +185,7 @@ Inside a frame every accepted pair is broadcast. Line boundaries are counted by 
 - ``sof`` on the frame's first pair only;
 - ``eof`` on the last pair of the line in which the source sent ``eof`` on any pair. The frame ends with that line, and the source stage goes back to the frame search.
 
-The source's own ``sol`` and ``eol`` must agree with the count, ``sof`` must appear only on the frame's first pair, and ``eof`` only on a line's last pair. Any disagreement sets the sticky error flag ``SRC_MARKER``. The count still decides where lines end, so a short or long line from the source is cut or continued at the configured width. A frame is at least one line. Clearing the enable bit, or an AXI4-Lite reset, stops the source after the frame in progress.
+The source's own ``sol`` and ``eol`` must agree with the count, ``sof`` must appear only on the frame's first pair, and ``eof`` only on a line's last pair. Any disagreement sets the sticky error flag ``SRC_MARKER``. Pairs discarded in the frame search are not checked and never set ``SRC_MARKER``. The count still decides where lines end, so a short or long line from the source is cut or continued at the configured width. A frame is at least one line. Clearing the enable bit, or an AXI4-Lite reset, stops the source after the frame in progress.
 
 View port
 ---------
@@ -208,7 +208,7 @@ View port
 
 ``view_marker`` is {``eof``, ``sof``, ``eol``, ``sol``} for the pair, with the same meaning as at the source port. A pair is transferred at each rising edge at which ``view_valid`` and ``view_ready`` are both high. ``view_valid`` and the data stay stable until the transfer. Each line of each frame comes out as width / 2 pairs in position order, the frames in the order in which they were sent. The markers of the eight engines must agree pair by pair. A disagreement sets ``ALIGN_MARKER`` and ``view_marker`` then follows view 0.
 
-With ``view_ready`` high, ``src_valid`` high and no engine stalling, the view port delivers one pair per cycle once the pipeline is full. Its first pair of a frame leaves several hundred cycles after the source's first pair, because a position is output only once no later pixel can reach it.
+With ``view_ready`` high, ``src_valid`` high and no engine stalling, the view port delivers one pair per cycle once the pipeline is full. In a line of 7,680 pixels its first pair of a frame is transferred at the 263rd rising edge of ``clk`` after the one at which the source's first pair is accepted, because a position is output only once no later pixel can reach it.
 
 The end of a frame drains without a gap. Let ``view_ready`` rise while ``view_valid`` is high, at least 64 cycles after the frame's last pair was accepted at the source port, and then stay high. From that cycle on a pair is transferred in every cycle up to and including the frame's last pair, so that pair leaves *P* - 1 cycles after the rise, where *P* is the number of pairs still owed at the rise (the frame's and any earlier frame's). The view interleaver may rely on this latency. Before the 64 cycles have passed, the engines may still be writing the frame's last pairs, and gaps may occur.
 
@@ -251,7 +251,7 @@ Reads return zero in unused bits. A read of an unmapped address returns zero wit
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``IN_FRAME``, bit 1 ``CORE_RESET``
+     - bit 0 ``IN_FRAME``, bit 1 ``CORE_RESET`` (1 while the core is in reset). Only a read accepted at the sixth rising edge of ``clk`` after ``rst_n`` falls can return ``CORE_RESET`` as 1.
    * - 0x014
      - ``ERROR``
      - W1C
@@ -287,7 +287,7 @@ Reads return zero in unused bits. A read of an unmapped address returns zero wit
 
 Staged registers are the set that software writes; reads return the staged value. Writing 1 to ``COMMIT`` bit 0 copies the whole staged set into the committed set at once, and ``COMMIT`` bit 0 then reads 1 until a frame start loads the committed set into the core. A frame start at the same edge as the commit loads the set as it stood before the commit, and the commit waits for the next frame start. Staged writes after a commit do not change the committed set.
 
-``ERROR``, ``THROTTLE``, ``STALLS`` and ``STATUS`` belong to the core domain and are read through a synchronous crossing, so a read returns their value a few cycles before the response. Writing 1 to an ``ERROR`` bit clears it; an event in the cycle of the clear sets it again. A core reset clears these registers; an AXI4-Lite reset does not.
+``ERROR``, ``THROTTLE``, ``STALLS`` and ``STATUS`` belong to the core domain and are read through a synchronous crossing, so a read returns their value a few cycles before the response. Writing 1 to an ``ERROR`` bit clears it; an event in the cycle of the clear sets it again. A core reset clears these registers; an AXI4-Lite reset does not. ``THROTTLE`` counts again every throttled cycle after the third rising edge of ``clk`` that follows the rise of ``rst_n``, including those in which ``src_ready`` is still held low.
 
 Fabric crossing
 ---------------
