@@ -31,7 +31,7 @@ The sustained workload measures throughput and gives the activity for power. It 
        - 976, near object C
 
   The slopes move the disparity by 7 positions a pixel in views 0 and 7, so that without noise every pair there lands 8 positions apart, in one bank and two words. View 7 stalls on most pairs of A's slope and view 0 on most pairs of C's, at opposite ends of the line.
-- Noise: a 16-bit Fibonacci LFSR with taps 16, 14, 13 and 11, seeded with 0xACE1 at the frame start, steps once per pixel; its value modulo 13, minus 6, is added to the depth, which is then clamped to 0 to 1,023.
+- Noise: a 16-bit Fibonacci LFSR with taps 16, 14, 13 and 11, seeded with 0xACE1 at the frame start, steps before each pixel's draw, so the seed itself is never drawn. The register's value modulo 13, minus 6, is added to the depth, which is then clamped to 0 to 1,023.
 - Color of pixel *x* on line *y*: R = *x* mod 1,024, G = (*x* / 8 + 64 *y*) mod 1,024, B = the depth before noise.
 
 The run prints ``FIGURE line_cycles N``, the longest interval in cycles between the last pairs of two consecutive lines at ``view_data``, and ``FIGURE throttle_cycles N`` from the ``THROTTLE`` register. The bound is 4,500 cycles. The script ``scripts/fifo_depths.sh`` runs the same workload at FIFO depths 8, 16 and 32 and records both figures for each in ``runs/``.
