@@ -186,10 +186,14 @@ Every clock gate is a ``clock_gate`` wrapper around the kit's ``ICGx1`` cell, wi
      - 8
      - one entry (84)
      - the entry's write
-   * - disparity, warp, write
+   * - disparity, warp
      - 1 each
      - the pipeline stage
      - the stage's advance
+   * - write
+     - 1 and 1
+     - the test stage, and the write stage
+     - the test stage's advance, and the write stage's
    * - bitmap
      - 64
      - a group of 16 bits
@@ -197,15 +201,15 @@ Every clock gate is a ``clock_gate`` wrapper around the kit's ``ICGx1`` cell, wi
    * - gap table
      - 32, 1 and 1
      - one entry, the record stage, and the search levels
-     - the entry's write, the stage's advance, and the fill's shift
+     - the entry's write, the stage's advance, and the fill's step
    * - line queue
      - 16
      - one line's settings
      - the line's start and its end
    * - fill
-     - 17 and 1
-     - one pair slot (89), and the search results and head pointer
-     - the slot's write at a shift, and the shift
+     - 17, 17 and 1
+     - one pair slot (89), one slot's search result (12), and the pointers and the slots of the searches in flight
+     - a pair landing in the slot or leaving it in a flush, the slot's search result, and the step
    * - output
      - 6
      - one output entry
@@ -213,7 +217,7 @@ Every clock gate is a ``clock_gate`` wrapper around the kit's ``ICGx1`` cell, wi
 
 From release 1.4 the bitmap and the fill are gated so that a register is clocked only in the cycle that changes it. The workload sets at most two bitmap bits and clears at most one pair a cycle, so most groups are shut at any time. Each group's enable decodes the same strobes and indices as the bitmap's update (``set0`` and ``set1`` with their indices, and the registered clear with its registered index), never the test's outcome, so the one-cycle test-and-update loop keeps its depth and no set or clear is lost. The enable is timed against the gate's own clock arrival, which is earlier than its registers'.
 
-The fill's 17 pair slots stay still. A shift writes the arriving pair, or an empty one in a flush, into the slot at the head pointer and moves the pointer to the next slot, so one slot in 17 is clocked at each shift. Slot *h* + *k* (modulo 17) holds the pair *k* shifts behind the head *h*. The head pair is a 17-to-1 select, and the look-ahead search for the nearest written position runs in circular order from the head, first over the slots from the head's up and then over the slots below it, stopping at the first line end as before. The gap search results keep their 11-stage line behind the shift's gate. The structure is equal to release 1.3's delay line at the unit's ports in every cycle in which its results are used (``make test-fill-miter``).
+The fill's 17 pair slots stay still. The pairs held lie in arrival order in the slots from the head pointer up, with no empty slot between them, and an arriving pair is written into the slot after the last one. An arrival into a full ring also sends the head pair on. Without one the head pair leaves only while a line end is held (a flush), because its look-ahead then ends inside the ring. A read that lands in a free slot needs no output credit, so under back-pressure the reader fills the ring, and a drain never passes an empty slot. The head pair is a 17-to-1 select, and the look-ahead search for the nearest written position runs in circular order from the head, first over the slots from the head's up and then over the slots below it, stopping at the first line end. Each pair's gap search result is written into its own slot at the fifth step after its arrival, and its gap entries are read as it leaves, which is at least 15 steps after its arrival because a line has at least 32 pairs.
 
 Window budget
 ~~~~~~~~~~~~~

@@ -316,42 +316,35 @@ package dibr_model;
     return d;
   endfunction
 
-  // gap table occupancy, bounded from both sides
+  // gap table occupancy of one line, bounded from both sides
+  // A gap that finds the table held by earlier lines waits for them, so only the line's own entries
+  // count. output_done stays in the interface of the callers but decides nothing.
 
   class gap_tracker;
     longint entry_end [$];
-    int entry_line [$];
     int limit = GAP_ENTRIES;
 
     function void reset();
       entry_end = {};
-      entry_line = {};
     endfunction
 
     function overflow_t add_line(pixel_line line, gap_t gaps [$], ref longint output_done [int]);
       overflow_t result = OVERFLOW_NONE;
       int early [$];
+      reset();
       for (int i = 0; i < gaps.size(); i++) begin
         longint here = line.base + gaps[i].pixel;
-        longint accepted = line.accept_cycle[gaps[i].pixel / 2];
         int kept [$];
 
         // latest possible release
-        for (int e = entry_end.size() - 1; e >= 0; e--) begin
-          bit released = entry_end[e] + GAP_FREE_LAG <= here;
-          if (output_done.exists(entry_line[e]) && output_done[entry_line[e]] <= accepted)
-            released = 1;
-          if (released) begin
+        for (int e = entry_end.size() - 1; e >= 0; e--)
+          if (entry_end[e] + GAP_FREE_LAG <= here)
             entry_end.delete(e);
-            entry_line.delete(e);
-          end
-        end
         if (entry_end.size() >= limit && result == OVERFLOW_NONE)
           result = OVERFLOW_POSSIBLE;
         entry_end.push_back(line.base + gaps[i].finish);
-        entry_line.push_back(line.serial);
 
-        // earliest possible release, within the line
+        // earliest possible release
         foreach (early[e])
           if (early[e] + MAX_DISPARITY >= gaps[i].pixel)
             kept.push_back(early[e]);

@@ -14,9 +14,12 @@ module engine_fill
   input  logic [DEPTH_BITS-1:0] arrival_depth1,
   input  logic                  line_keep_first,
   input  logic                  credit_pair,
-  output logic                  shift,
+  input  logic                  read_credit,
+  output logic                  room,
+  output logic                  step,
   output logic                  flush_emit,
   output logic                  unused_credit,
+  output logic                  line_out,
   input  logic                  search_found0,
   input  logic [4:0]            search_index0,
   input  logic                  search_found1,
@@ -34,8 +37,8 @@ module engine_fill
 
   // the head pair and 16 pairs of look-ahead
   localparam int SLOTS = FILL_REACH / 2 + 1;
-  // the gap search result joins its pair after the containment test and four search levels
-  localparam int SEARCH_SLOT = SLOTS - 6;
+  // the gap search result of a pair arrives after the containment test and four search levels
+  localparam int SEARCH_STEPS = 5;
 
   typedef struct packed {
     logic [3:0]            marker;
@@ -53,26 +56,39 @@ module engine_fill
     logic [COLOR_BITS-1:0] color;
   } pixel_t;
 
-  // The slots stay still: a shift writes the arriving pair into the head's slot, behind the
-  // line, and moves the head to the next slot. Slot h + k (modulo SLOTS) holds the pair k
-  // shifts behind the head.
+  typedef struct packed {
+    logic       found0;
+    logic [4:0] index0;
+    logic       found1;
+    logic [4:0] index1;
+  } search_t;
+
+  // The slots stay still. The pairs held lie in the slots from the head's up, in arrival order and
+  // without empty slots between them. An arrival takes the slot after the last pair, and the head
+  // leaves only when the ring is full or its line end is held, so a stall never leaves a hole that
+  // a later drain would have to pass.
   logic                  slot_clk;
   logic [SLOTS-1:0]      slot_valid;
   logic [SLOTS-1:0]      slot_written;
   logic [SLOTS-1:0]      slot_end;
   pair_t                 slot [SLOTS];
+  search_t               slot_search [SLOTS];
   logic [SLOTS-1:0]      from_head;
   logic [SLOTS-1:0]      head_at;
   logic [SLOTS-1:0]      before_head;
+  logic [4:0]            tail;
+  logic [SLOTS-1:0]      tail_at;
+  logic [4:0]            count;
+  logic                  full;
+  logic                  arrival_credit;
   logic                  head_valid;
-  logic [SEARCH_SLOT:1]  slot_found0;
-  logic [SEARCH_SLOT:1]  slot_found1;
-  logic [4:0]            slot_index0 [1:SEARCH_SLOT];
-  logic [4:0]            slot_index1 [1:SEARCH_SLOT];
+  logic                  end_held;
+  search_t               head_search;
+  logic                  pending_valid [SEARCH_STEPS];
+  logic [4:0]            pending_slot [SEARCH_STEPS];
   pixel_t                head_gap0;
   pixel_t                head_gap1;
   pair_t                 incoming;
-  logic                  last_eol;
   logic                  flush;
   logic                  emit;
   pair_t                 head;
@@ -109,12 +125,18 @@ module engine_fill
     color0:   arrival_color0
   };
 
-  // bubbles enter only behind a line end, so a line stays contiguous in the delay line
-  assign flush         = !arrival && last_eol && |slot_valid && (!head_valid || credit_pair);
-  assign shift         = arrival || flush;
-  assign emit          = shift && head_valid;
-  assign flush_emit    = flush && head_valid;
-  assign unused_credit = arrival && !head_valid;
+  // An arrival into a full ring sends the head on. Without one, the head leaves only while its line
+  // end is held, because its look-ahead then ends inside the ring.
+  assign end_held      = |slot_end;
+  assign flush         = !(arrival && full) && head_valid && end_held && credit_pair;
+  assign emit          = arrival && full || flush;
+  assign step          = arrival || flush;
+  assign flush_emit    = flush;
+  assign unused_credit = arrival && arrival_credit && !full;
+  assign line_out      = emit && head.marker[1];
+
+  // a read that lands in a free slot sends nothing on, so it needs no output credit
+  assign room = count + 5'(arrival) < 5'(SLOTS);
 
   // from_head marks the slots from the head's to the last, so the head is its lowest set bit
   // and the slot before the head (the farthest look-ahead pair) is the highest clear one, or the last
@@ -122,17 +144,25 @@ module engine_fill
   assign before_head = {head_at[0], head_at[SLOTS-1:1]};
 
   always_comb begin
-    head       = '0;
-    head_valid = 1'b0;
     for (int p = 0; p < SLOTS; p++) begin
-      head       = head | (head_at[p] ? slot[p] : '0);
-      head_valid = head_valid | (head_at[p] && slot_valid[p]);
+      tail_at[p] = tail == 5'(p);
+    end
+  end
+
+  always_comb begin
+    head        = '0;
+    head_valid  = 1'b0;
+    head_search = '0;
+    for (int p = 0; p < SLOTS; p++) begin
+      head        = head | (head_at[p] ? slot[p] : '0);
+      head_valid  = head_valid | (head_at[p] && slot_valid[p]);
+      head_search = head_search | (head_at[p] ? slot_search[p] : '0);
     end
   end
 
   clock_gate u_gate (
     .clk        (clk),
-    .enable     (shift || !rst_n),
+    .enable     (step || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (slot_clk)
   );
@@ -140,26 +170,45 @@ module engine_fill
   always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       from_head <= '1;
-      last_eol  <= 1'b0;
+      tail      <= '0;
+      count     <= '0;
+      full      <= 1'b0;
     end else begin
-      from_head <= from_head[SLOTS-2] ? {from_head[SLOTS-2:0], 1'b0} : '1;
-      if (arrival) begin
-        last_eol <= arrival_marker[1];
+      if (emit) begin
+        from_head <= from_head[SLOTS-2] ? {from_head[SLOTS-2:0], 1'b0} : '1;
       end
+      if (arrival) begin
+        tail <= tail == 5'(SLOTS - 1) ? '0 : tail + 1'b1;
+      end
+      count <= count + 5'(arrival) - 5'(emit);
+      full  <= count + 5'(arrival) - 5'(emit) == 5'(SLOTS);
     end
   end
 
-  // each slot is clocked only as it is written, flushes included
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_credit <= 1'b0;
+    end else begin
+      arrival_credit <= read_credit;
+    end
+  end
+
+  // each slot is clocked only as a pair lands in it or leaves it by a flush
   for (genvar p = 0; p < SLOTS; p++) begin : g_slot
-    logic  write_clk;
-    logic  stored_valid;
-    logic  stored_written;
-    logic  stored_end;
-    pair_t stored;
+    logic    write_clk;
+    logic    search_clk;
+    logic    lands;
+    logic    stored_valid;
+    logic    stored_written;
+    logic    stored_end;
+    pair_t   stored;
+    search_t stored_search;
+
+    assign lands = arrival && tail_at[p];
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (shift && head_at[p] || !rst_n),
+      .enable     (lands || flush && head_at[p] || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (write_clk)
     );
@@ -170,9 +219,9 @@ module engine_fill
         stored_written <= 1'b0;
         stored_end     <= 1'b0;
       end else begin
-        stored_valid   <= arrival;
-        stored_written <= arrival && (arrival_written0 || arrival_written1);
-        stored_end     <= arrival && arrival_marker[1];
+        stored_valid   <= lands;
+        stored_written <= lands && (arrival_written0 || arrival_written1);
+        stored_end     <= lands && arrival_marker[1];
       end
     end
 
@@ -180,26 +229,52 @@ module engine_fill
       stored <= incoming;
     end
 
+    clock_gate u_search_gate (
+      .clk        (clk),
+      .enable     (step && pending_valid[SEARCH_STEPS-1] && pending_slot[SEARCH_STEPS-1] == 5'(p)),
+      .test_enable(scan_en),
+      .gated_clk  (search_clk)
+    );
+
+    always_ff @(posedge search_clk) begin
+      stored_search <= '{found0: search_found0, index0: search_index0, found1: search_found1, index1: search_index1};
+    end
+
     assign slot_valid[p]   = stored_valid;
     assign slot_written[p] = stored_written;
     assign slot_end[p]     = stored_end;
     assign slot[p]         = stored;
+    assign slot_search[p]  = stored_search;
+  end
+
+  // the slot of each search in flight, which moves with the search levels
+  // A pair leaves at least 15 steps after it arrived, since a line has at least 32 pairs, so its
+  // result is in its slot by then.
+  always_ff @(posedge slot_clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < SEARCH_STEPS; k++) begin
+        pending_valid[k] <= 1'b0;
+      end
+    end else begin
+      pending_valid[0] <= arrival;
+      for (int k = 1; k < SEARCH_STEPS; k++) begin
+        pending_valid[k] <= pending_valid[k-1];
+      end
+    end
   end
 
   always_ff @(posedge slot_clk) begin
-    for (int k = 1; k < SEARCH_SLOT; k++) begin
-      slot_found0[k] <= slot_found0[k+1];
-      slot_found1[k] <= slot_found1[k+1];
-      slot_index0[k] <= slot_index0[k+1];
-      slot_index1[k] <= slot_index1[k+1];
+    pending_slot[0] <= tail;
+    for (int k = 1; k < SEARCH_STEPS; k++) begin
+      pending_slot[k] <= pending_slot[k-1];
     end
-    slot_found0[SEARCH_SLOT] <= search_found0;
-    slot_found1[SEARCH_SLOT] <= search_found1;
-    slot_index0[SEARCH_SLOT] <= search_index0;
-    slot_index1[SEARCH_SLOT] <= search_index1;
-    head_gap0 <= '{valid: slot_found0[1], depth: fetch_depth0, color: fetch_color0};
-    head_gap1 <= '{valid: slot_found1[1], depth: fetch_depth1, color: fetch_color1};
   end
+
+  // gap entries of the head pair, read as it leaves
+  assign fetch_index0 = head_search.index0;
+  assign fetch_index1 = head_search.index1;
+  assign head_gap0    = '{valid: head_search.found0, depth: fetch_depth0, color: fetch_color0};
+  assign head_gap1    = '{valid: head_search.found1, depth: fetch_depth1, color: fetch_color1};
 
   // nearest written position ahead of the head pair on its line, positions q + 2 to q + 33
   // The slots are searched in circular order from the head's: first those from the head's slot
@@ -262,9 +337,7 @@ module engine_fill
     end
   end
 
-  // neighbors of both positions of the head pair, with the gap entries read as the pair became the head
-  assign fetch_index0 = slot_index0[1];
-  assign fetch_index1 = slot_index1[1];
+  // neighbors of both positions of the head pair
   assign right1       = ahead.valid ? ahead : head_gap1;
   assign right0       = head.written1 ? '{valid: 1'b1, depth: head.depth1, color: head.color1} :
                         (ahead.valid && !ahead_far) ? ahead : head_gap0;

@@ -5,6 +5,7 @@ module engine_gap_table
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  advance,
+  input  logic                  hold,
   input  logic                  in_valid,
   input  logic                  in_sol,
   input  logic [12:0]           in_position,
@@ -21,10 +22,13 @@ module engine_gap_table
   input  logic [DEPTH_BITS-1:0] test_depth0,
   input  logic [DEPTH_BITS-1:0] test_depth1,
   output logic                  double_gap,
-  input  logic                  shift,
+  output logic                  table_wait,
+  input  logic                  step,
   input  logic                  search_start,
   input  logic [12:0]           search_position,
   input  logic                  search_written0,
+  input  logic                  search_eol,
+  input  logic                  line_out,
   output logic                  result_found0,
   output logic [4:0]            result_index0,
   output logic                  result_found1,
@@ -89,7 +93,14 @@ module engine_gap_table
   logic [GAP_ENTRIES-1:0] used;
   logic [GAP_ENTRIES-1:0] lowest_free;
   logic [GAP_ENTRIES-1:0] passed;
+  logic [GAP_ENTRIES-1:0] line_passed;
+  logic [GAP_ENTRIES-1:0] freed;
+  logic [GAP_ENTRIES-1:0] used_next;
+  logic [GAP_ENTRIES-1:0] older;
   logic                   any_free;
+  logic                   two_free;
+  logic [12:0]            end_position;
+  logic                   waiting_older;
   gap_t                   first_gap;
   gap_t                   waiting_gap;
   gap_t                   record_gap;
@@ -146,9 +157,11 @@ module engine_gap_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting <= 1'b0;
+      waiting       <= 1'b0;
+      waiting_older <= 1'b0;
     end else begin
-      waiting <= advance && double_gap;
+      waiting       <= advance && double_gap;
+      waiting_older <= advance && double_gap && in_valid && in_sol;
     end
   end
 
@@ -158,10 +171,16 @@ module engine_gap_table
     end
   end
 
-  assign request    = advance ? open0 || open1 : waiting;
+  assign request    = waiting || !hold && (open0 || open1);
   assign record_gap = waiting ? waiting_gap : first_gap;
   assign any_free   = !(&used);
-  assign record     = request && any_free;
+  assign two_free   = |(~used & ~lowest_free);
+  assign record     = request && any_free && !table_wait;
+
+  // Each line has the whole table. A gap that finds it full while earlier lines still hold entries
+  // waits in the test stage until their lines have left the fill, and a pair with two gaps waits for
+  // two free entries, so that its second gap never waits behind its own line.
+  assign table_wait = !waiting && !hold && (open0 || open1) && |older && (double_gap ? !two_free : !any_free);
 
   always_comb begin
     lowest_free = '0;
@@ -191,13 +210,27 @@ module engine_gap_table
     assign entry[i] = stored;
   end
 
+  // the end of the line in the fill, whose entries all go as its last pair leaves
+  always_ff @(posedge clk) begin
+    if (search_start && search_eol) begin
+      end_position <= search_position;
+    end
+  end
+
+  assign freed     = (search_start ? passed : '0) | (line_out ? line_passed : '0);
+  assign used_next = (used & ~freed) | (record ? lowest_free : '0);
+
+  // entries of lines before the one in the test stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used  <= '0;
+      older <= '0;
       error <= 1'b0;
     end else begin
-      used  <= (used & ~(search_start ? passed : '0)) | (record ? lowest_free : '0);
-      error <= request && !any_free;
+      used  <= used_next;
+      older <= advance && in_valid && in_sol ? used_next :
+               older & used_next | (record && waiting && waiting_older ? lowest_free : '0);
+      error <= request && !any_free && !table_wait;
     end
   end
 
@@ -239,10 +272,10 @@ module engine_gap_table
   logic                   upper_wins;
   logic                   odd_wins;
 
-  // the search levels move with the delay line, one level per shift
+  // the search levels move with the delay line, one level per step
   clock_gate u_shift_gate (
     .clk        (clk),
-    .enable     (shift || !rst_n),
+    .enable     (step || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (shift_clk)
   );
@@ -259,6 +292,7 @@ module engine_gap_table
       holds[i]   = used[i] && $signed(from_start) >= 0 && $signed(to_close) > 0;
       begins[i]  = holds[i] && from_start == '0 && !search_written0;
       passed[i]  = used[i] && $signed(to_close) <= -13'(FREE_LAG);
+      line_passed[i] = used[i] && $signed(entry[i].close - end_position) <= 0;
     end
     for (int k = 0; k < 16; k++) begin
       node_t a;
@@ -323,7 +357,7 @@ module engine_gap_table
   assign result_found1 = result_found0 || odd4.valid;
   assign result_index1 = odd_wins ? odd4.index : result_index0;
 
-  // the winning entries are read as their pair moves to the head of the delay line
+  // the winning entries are read as their pair leaves the delay line
   assign fetch_color0 = entry[fetch_index0].color;
   assign fetch_depth0 = entry[fetch_index0].depth;
   assign fetch_color1 = entry[fetch_index1].color;

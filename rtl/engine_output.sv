@@ -7,7 +7,7 @@ module engine_output
   input  logic                 push,
   input  logic [VIEW_BITS-1:0] push_data,
   input  logic [3:0]           push_marker,
-  input  logic                 read_go,
+  input  logic                 read_credit,
   input  logic                 flush_emit,
   input  logic                 unused_credit,
   output logic                 credit,
@@ -86,12 +86,12 @@ module engine_output
     {out_marker, out_data} <= head;
   end
 
-  // credits: a read or a flushed pair takes one, an output pair returns one
+  // credits: a read into a full delay line or a flushed pair takes one, an output pair returns one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= COUNT_BITS'(DEPTH);
     end else begin
-      credits <= credits - read_go - flush_emit + unused_credit + send;
+      credits <= credits - read_credit - flush_emit + unused_credit + send;
     end
   end
 

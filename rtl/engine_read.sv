@@ -13,7 +13,9 @@ module engine_read
   output logic [3:0]            next_line_slot,
   input  logic [8:0]            next_line_width,
   input  logic                  credit,
+  input  logic                  room,
   output logic                  read_go,
+  output logic                  read_credit,
   output logic [12:0]           oldest_unread,
   output logic [8:0]            bitmap_index,
   input  logic [1:0]            bitmap_bits,
@@ -58,7 +60,8 @@ module engine_read
   assign margin        = written_through - (position | 13'd9);
   assign line_done     = lines_written != line_index;
   assign final_pair    = line_done || $signed(margin) >= 13'(REACH);
-  assign read_go       = line_known && credit && final_pair;
+  assign read_go       = line_known && (credit || room) && final_pair;
+  assign read_credit   = read_go && !room;
   assign next_position = position + 13'd2;
   assign last_pair     = next_position == line_end;
   assign next_line_index = line_index + 1'b1;

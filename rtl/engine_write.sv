@@ -22,6 +22,8 @@ module engine_write
   input  logic                  sample_bit0,
   input  logic                  sample_bit1,
   input  logic                  double_gap,
+  input  logic                  table_wait,
+  output logic                  hold,
   output logic                  advance,
   output logic [12:0]           test_target0,
   output logic [12:0]           test_target1,
@@ -46,6 +48,7 @@ module engine_write
 );
 
   logic stage_clk;
+  logic store_clk;
 
   // test stage
   logic       test_valid;
@@ -94,8 +97,11 @@ module engine_write
   logic                  active1;
 
   // a pair with a bank conflict or two new gaps holds the front of the pipeline for a second cycle
+  // A pair whose gap waits for a table entry stays in the test stage, and the write stage runs on
+  // empty, so that the lines ahead of it are written and can leave.
   assign freeze  = store_valid && store_hold && !store_second;
-  assign advance = !freeze;
+  assign hold    = freeze;
+  assign advance = !freeze && !table_wait;
 
   clock_gate u_gate (
     .clk        (clk),
@@ -104,17 +110,30 @@ module engine_write
     .gated_clk  (stage_clk)
   );
 
+  clock_gate u_store_gate (
+    .clk        (clk),
+    .enable     (!freeze || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (store_clk)
+  );
+
   always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       test_valid  <= 1'b0;
       last_land0  <= 1'b0;
       last_land1  <= 1'b0;
-      store_valid <= 1'b0;
     end else begin
       test_valid  <= in_valid;
       last_land0  <= lands0;
       last_land1  <= lands1;
-      store_valid <= test_valid;
+    end
+  end
+
+  always_ff @(posedge store_clk) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= test_valid && !table_wait;
     end
   end
 
@@ -163,7 +182,7 @@ module engine_write
   assign set0     = advance && lands0;
   assign set1     = advance && lands1;
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge store_clk) begin
     store_conflict <= conflict;
     store_hold     <= conflict || double_gap;
     store_eol      <= test_eol;

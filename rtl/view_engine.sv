@@ -208,6 +208,8 @@ module view_engine
   logic [DEPTH_BITS-1:0] test_depth1;
   logic [12:0]           written_through;
   logic                  double_gap;
+  logic                  table_wait;
+  logic                  write_hold;
   logic [4:0]            lines_written;
   logic                  read_go;
   logic [8:0]            bitmap_index;
@@ -268,6 +270,8 @@ module view_engine
     .sample_bit0        (sample_bit0),
     .sample_bit1        (sample_bit1),
     .double_gap         (double_gap),
+    .table_wait         (table_wait),
+    .hold               (write_hold),
     .advance            (advance),
     .test_target0       (test_target0),
     .test_target1       (test_target1),
@@ -349,6 +353,8 @@ module view_engine
   // read
   logic                  credit;
   logic                  credit_pair;
+  logic                  room;
+  logic                  read_credit;
   logic                  arrival;
   logic [12:1]           arrival_pair;
   logic [3:0]            arrival_marker;
@@ -372,7 +378,9 @@ module view_engine
     .next_line_slot    (next_line_slot),
     .next_line_width   (next_line_width),
     .credit            (credit),
+    .room              (room),
     .read_go           (read_go),
+    .read_credit       (read_credit),
     .oldest_unread     (oldest_unread),
     .bitmap_index      (bitmap_index),
     .bitmap_bits       (bitmap_bits),
@@ -394,7 +402,8 @@ module view_engine
   );
 
   // gap table
-  logic                  shift;
+  logic                  step;
+  logic                  line_out;
   logic                  search_found0;
   logic [4:0]            search_index0;
   logic                  search_found1;
@@ -411,6 +420,7 @@ module view_engine
     .rst_n          (reset_n),
     .scan_en        (scan_en),
     .advance        (advance),
+    .hold           (write_hold),
     .in_valid       (warp_valid),
     .in_sol         (warp_marker[0]),
     .in_position    (warp_position),
@@ -427,10 +437,13 @@ module view_engine
     .test_depth0    (test_depth0),
     .test_depth1    (test_depth1),
     .double_gap     (double_gap),
-    .shift          (shift),
+    .table_wait     (table_wait),
+    .step           (step),
     .search_start   (arrival),
     .search_position({arrival_pair, 1'b1}),
     .search_written0(arrival_written0),
+    .search_eol     (arrival_marker[1]),
+    .line_out       (line_out),
     .result_found0  (search_found0),
     .result_index0  (search_index0),
     .result_found1  (search_found1),
@@ -465,9 +478,12 @@ module view_engine
     .arrival_depth1  (arrival_depth1),
     .line_keep_first (line_keep_first),
     .credit_pair     (credit_pair),
-    .shift           (shift),
+    .read_credit     (read_credit),
+    .room            (room),
+    .step            (step),
     .flush_emit      (flush_emit),
     .unused_credit   (unused_credit),
+    .line_out        (line_out),
     .search_found0   (search_found0),
     .search_index0   (search_index0),
     .search_found1   (search_found1),
@@ -490,7 +506,7 @@ module view_engine
     .push         (result_valid),
     .push_data    (result_data),
     .push_marker  (result_marker),
-    .read_go      (read_go),
+    .read_credit  (read_credit),
     .flush_emit   (flush_emit),
     .unused_credit(unused_credit),
     .credit       (credit),

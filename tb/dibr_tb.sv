@@ -1831,7 +1831,7 @@ module dibr_tb;
   task automatic test_backpressure();
     settings setup;
     longint accepted;
-    watchdog = 50000;
+    watchdog = 80000;
     start_run(0);
     setup = bench_settings(512, 700);
     configure(setup);
@@ -1898,6 +1898,37 @@ module dibr_tb;
         step();
         quiet = pairs_accepted == accepted_before ? quiet + 1 : 0;
       end
+      ready_low_left = 0;
+      wait_idle();
+    end
+
+    // drains after a stall that begins while the engines wait for the next line: every other pair of
+    // a 64-pixel line is a bank conflict, so the engines write more slowly than they read, and the
+    // view port stops after k pairs
+    for (int k = 1; k <= 40; k++) begin
+      picture frame = new(64);
+      longint received;
+      int waited;
+      setup = uniform_settings(64, 256, -500);
+      for (int n = 0; n < VIEWS; n++)
+        setup.keep_first[n] = 1'b0;
+      for (int y = 0; y < 3; y++) begin
+        picture_line line = frame.add_line();
+        for (int x = 0; x < 64; x++) begin
+          line.depth[x] = x % 4 == 1 && x < 60 ? 528 : 500;
+          line.color[x] = rgb(x, 100 * y, k);
+        end
+      end
+      wait_frames_started();
+      configure(setup);
+      received = pairs_checked + receive_queue.size();
+      send_picture(frame);
+      for (waited = 0; waited < 2000 && pairs_checked + receive_queue.size() < received + k; waited++)
+        step();
+      ready_low_left = 100000;
+      for (waited = 0; waited < 4000 && (src_queue.size() > 0 || src_valid === 1'b1 || source.in_frame); waited++)
+        step();
+      step(150);
       ready_low_left = 0;
       wait_idle();
     end
@@ -2047,8 +2078,30 @@ module dibr_tb;
     return frame;
   endfunction
 
+  // 20 gaps near the end of the first line and 14 at the start of the second, each line within the 32
+  // entries: background at disparity 0, runs of four pixels 100 to the right, and a run 200 to the right
+  // whose holes reach past the look-ahead
+  function automatic picture carry_picture();
+    picture frame = new(2048);
+    for (int y = 0; y < 2; y++) begin
+      picture_line line = frame.add_line();
+      for (int x = 0; x < 2048; x++) begin
+        int depth = 500;
+        if (y == 0 && x >= 1778 && x < 1938 && (x - 1778) % 8 < 4)
+          depth = 400;
+        if (y == 1 && x >= 8 && x < 96 && (x - 8) % 8 < 4)
+          depth = 400;
+        if (y == 1 && x >= 104 && x < 304)
+          depth = 300;
+        line.depth[x] = depth;
+        line.color[x] = rgb(x % 1024, depth, 300 + y);
+      end
+    end
+    return frame;
+  endfunction
+
   task automatic test_fill();
-    watchdog = 35000;
+    watchdog = 45000;
     start_run(0);
     ready_percent = 90;
     send_checked(curved_edge_picture(), curved_edge_settings());
@@ -2069,6 +2122,10 @@ module dibr_tb;
     ready_percent = 100;
     send_checked(contest_picture(), uniform_settings(512, -256, 448));
     send_checked(clipped_start_picture(), uniform_settings(512, 2047, -448));
+    wait_idle();
+
+    // a line of 14 gaps after one that ends with 20, whose entries the output has not yet passed
+    send_checked(carry_picture(), uniform_settings(2048, -256, 500));
     wait_idle();
     expect_error_bits(32'h0000_FF03, 0, "fill");
     expect_no_loose_lines();
