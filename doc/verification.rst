@@ -53,9 +53,9 @@ Runs
    * - ``test=aclken``
      - ``s_axi_aclken`` starting on either parity of ``clk``, register traffic on both
    * - ``test=backpressure``
-     - long ``view_ready`` low periods at the window limit, random ready, each engine in turn out of credits alone through a bank conflict on every pair, and frames of 256, 1,024 and 2,048 pixels with every engine alike, drained after a full stall
+     - long ``view_ready`` low periods at the window limit, random ready, each engine in turn out of credits alone through a bank conflict on every pair, frames of 256, 1,024 and 2,048 pixels with every engine alike, drained after a full stall, and drains of three-line frames of 64 pixels with a bank conflict in every other pair, the view port stopped after 1 to 40 pairs
    * - ``test=fill``
-     - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps, holes contested between neighboring gap-table entries, gaps with equal ends, and a span clipped to an odd start
+     - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps, holes contested between neighboring gap-table entries, gaps with equal ends, a span clipped to an odd start, and in all eight views a line of 14 gaps after one that ends with 20 whose spans the output has not yet passed
    * - ``test=ties``
      - holes whose neighbors tie in depth, in views of both rules: at position 1 with position 0 as the left neighbor, beside the last position, in mid-line, and with a gap's closing pixel as the right neighbor, in two frames of 16 lines of 768 pixels with the rules swapped between them. Each line's fill starts before its last pair is popped, and every line-queue entry is loaded with one rule and then with the other. Then one-line frames of 64 pixels whose rule flips in every view at each frame, while ``view_ready`` is low in about three cycles of four and in longer spells, so that the engines still hold the lines of several earlier frames. Two core resets fall between such frames with earlier lines inside
    * - ``test=gap_overflow``
@@ -78,7 +78,7 @@ Every run also checks the frame drain of :doc:`interface` (View port): from a ri
 Unit checks
 -----------
 
-The fill's ring of slots (release 1.4) is compared with release 1.3's delay line, kept as ``tests/fill/engine_fill_shift.sv``, by a miter testbench (``tests/fill/fill_miter_tb.sv``, ``make test-fill-miter``). Both units take the same constrained-random stimulus: arrivals with and without line ends, bubbles and flushes after line ends, credits, written and unwritten pixels, search results, keep-first and keep-last lines, and resets in mid-stream. The gap-table reads are answered from a table that is rewritten at random, by each unit's own fetch index. Every output is compared in every cycle after the first reset, except ``result_data`` and ``result_marker``, which are compared only while ``result_valid`` is high, because the output stage stores them only then. Five seeds of 1,000,000 cycles each pass, and the run fails if any of its listed cases (flushes, wraps of the head, a right neighbor near, far and absent, gap entries, both rules) goes uncovered. ``make test-fill-miter-bad`` runs it on a copy with the head select one slot off and expects the mismatch. The miter covers the ``func`` mode only. With ``scan_en`` high every slot loads the arriving pair, which differs from the delay line and is not a functional state.
+The fill's ring of slots is compared with release 1.3's delay line, kept as ``tests/fill/engine_fill_shift.sv``, by a miter testbench (``tests/fill/fill_miter_tb.sv``, ``make test-fill-miter``). The ring sends pairs on at other cycles than the delay line, whose flushes left empty slots, so the miter compares the two units' results in order rather than cycle by cycle. Both units take the same arriving pairs in the same cycles: lines of 32 to 80 pairs and some of 200 to 600, bubbles, credits, written and unwritten pixels, keep-first and keep-last lines, and resets in mid-stream. Each unit has its own model of the gap table's five search steps, moved by its own steps, and its own line rule, taken from the first line that it has not begun to send. A gap entry is rewritten at random only while no pair held by either unit refers to it. Results that one unit sent beyond the other at a reset are dropped and counted. At the end both units drain, and their counts must match the pairs sent. In every cycle the miter also checks the ring's credit rules: no arrival into a full ring without a credit, every pair sent covered by a credit or a flush, a flush whenever a line end is held and credit allows, and ``room`` high whenever the ring cannot fill. Five seeds of 1,000,000 cycles each pass, and the run fails if any of its listed cases (flushes, unused credits, wraps of the head, a right neighbor near, far and absent, gap entries, both rules, arrivals into a ring with room) goes uncovered. ``make test-fill-miter-bad`` runs it on a copy with the head select one slot off and expects the mismatch. Search results are drawn at random, so the lifetime of a gap entry until its pair leaves is checked by the engine's testbench, not by the miter. The miter covers the ``func`` mode only.
 
 Coverage and mutants
 --------------------
