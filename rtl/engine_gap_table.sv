@@ -93,13 +93,14 @@ module engine_gap_table
   logic [GAP_ENTRIES-1:0] used;
   logic [GAP_ENTRIES-1:0] lowest_free;
   logic [GAP_ENTRIES-1:0] passed;
-  logic [GAP_ENTRIES-1:0] line_passed;
   logic [GAP_ENTRIES-1:0] freed;
   logic [GAP_ENTRIES-1:0] used_next;
   logic [GAP_ENTRIES-1:0] older;
   logic                   any_free;
   logic                   two_free;
-  logic [12:0]            end_position;
+  logic [12:0]            release_position;
+  logic                   line_left;
+  logic [12:0]            compare_position;
   logic                   waiting_older;
   gap_t                   first_gap;
   gap_t                   waiting_gap;
@@ -210,14 +211,26 @@ module engine_gap_table
     assign entry[i] = stored;
   end
 
-  // the end of the line in the fill, whose entries all go as its last pair leaves
+  // A line's entries all go once its last pair has left the fill: in the next cycle without a
+  // search, the free test runs at the line's end instead, unless a search has passed it first.
   always_ff @(posedge clk) begin
     if (search_start && search_eol) begin
-      end_position <= search_position;
+      release_position <= search_position + 13'(FREE_LAG);
     end
   end
 
-  assign freed     = (search_start ? passed : '0) | (line_out ? line_passed : '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_left <= 1'b0;
+    end else if (line_out) begin
+      line_left <= 1'b1;
+    end else if (!search_start || $signed(search_position - release_position) >= 0) begin
+      line_left <= 1'b0;
+    end
+  end
+
+  assign compare_position = search_start ? search_position : release_position;
+  assign freed            = search_start || line_left ? passed : '0;
   assign used_next = (used & ~freed) | (record ? lowest_free : '0);
 
   // entries of lines before the one in the test stage
@@ -288,11 +301,10 @@ module engine_gap_table
       logic [12:0] from_start;
       logic [12:0] to_close;
       from_start = search_position - entry[i].start;
-      to_close   = entry[i].close - search_position;
+      to_close   = entry[i].close - compare_position;
       holds[i]   = used[i] && $signed(from_start) >= 0 && $signed(to_close) > 0;
       begins[i]  = holds[i] && from_start == '0 && !search_written0;
       passed[i]  = used[i] && $signed(to_close) <= -13'(FREE_LAG);
-      line_passed[i] = used[i] && $signed(entry[i].close - end_position) <= 0;
     end
     for (int k = 0; k < 16; k++) begin
       node_t a;
