@@ -33,7 +33,7 @@ Gap table
 
 Walk the pixels that are not dropped in source order, with *p* the target of the previous one (*p* = -1 before the line's first). A pixel *x* with target *t* > *p* + 33 opens a gap: the table records the span max(*p* + 1, *x* - 448) to *t* - 1 and the color and filtered depth of this pixel, which closed it. The span starts no earlier than *x* - 448 because positions before that are final, and may already be output, when pixel *x* arrives. Then *p* = *t*, also when *t* < *p*. The line start counts as a gap like any other, so a first pixel landing far from position 0 records the span from 0.
 
-The table has 32 entries, and every line may use all of them. An entry is freed when the output has passed its span, and at the latest when the last pair of its line has been output. A gap that finds every entry in use while earlier lines still hold some of them waits until one is freed, and a pair that opens two gaps waits until two are free. When a gap opens with all entries in use by its own line, it is not recorded and the engine pulses ``stat_error``, which sets ``GAP_FULL`` of its view. Holes of that line then come out with the mask set, but their color is not defined. A line that does not overflow the table is rendered exactly as this page says. The 32 entries cover any line with at most 32 gaps whose spans are still ahead of the output when they open; the sustained workload and every case of the testbench without a deliberate overflow stay within that.
+The table has 32 entries, and every line may use all of them. An entry is freed when the output has passed its span. Once the last pair of a line has been output, the line's remaining entries are freed in the first cycle in which the engine reads no pair. A gap that finds every entry in use while earlier lines still hold some of them waits until one is freed, and a pair that opens two gaps waits until two are free. When a gap opens with all entries in use by its own line, it is not recorded and the engine pulses ``stat_error``, which sets ``GAP_FULL`` of its view. Holes of that line then come out with the mask set, but their color is not defined. A line that does not overflow the table is rendered exactly as this page says. The 32 entries cover any line with at most 32 gaps whose spans are still ahead of the output when they open; the sustained workload and every case of the testbench without a deliberate overflow stay within that.
 
 Fill
 ----
