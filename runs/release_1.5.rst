@@ -48,7 +48,7 @@ The draw follows the RTL's text, so the engine's mutants are drawn anew. The tes
 Release run
 -----------
 
-A clean clone of b0528e7 with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record``, from 03:11 UTC. Development benches at FIFO depths 16 and 32, the power account of the engine and CI on a clean clone ran beside parts of it.
+A clean clone of b0528e7 with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record`` in 152 minutes and exited with status 2, on flat timing alone: both levels' sign-off ran to their verdicts, and every project check (scan shift simulation of all 36 chains, X check, targets, cell account, power accounts, gate enables, mutant miters) passed. Development benches at FIFO depths 16 and 32, the power account of the engine and CI on a clean clone ran beside parts of it.
 
 .. code-block:: text
 
@@ -114,5 +114,9 @@ The engine's power account reads 19.230 mW: registers on the ungated tree 1.311 
      - +38.0 ps, +2.8 ps
      - +32.0 ps, +3.6 ps
      - +20.3 ps, -3.4 ps (not met)
+
+``runs/signoff.csv`` keeps release 1.4's recorded figures, since this build is not signed off.
+
+CI: a clean clone of 71041f0 and one of b0528e7 (every build-affecting change) each passed ``.ci/run`` with an empty ``HOME`` in about 20 minutes, beside the clean runs.
 
 Not done or not checked: the ``--release`` runs and ``make handoff`` on this build; the engine's IR with the feed points of the other three columns of engines; a count of the gap table's waits on the sustained workload; proofs of the five survivors that change no output (the command's stopped at their CPU limit, the project's miters of three gave no verdict in 10 minutes).
