@@ -151,13 +151,13 @@ View engine
    * - disparity
      - *d* = clamp(((*g* × *D* + 128) >>> 8) + *o*, -448, 448) for both pixels in parallel, two stages
    * - warp
-     - target *t* = *x* + *d*. A target outside the line is dropped. A gap of more than 32 positions between neighboring pixels is recorded in the 32-entry gap table.
+     - target *t* = *x* + *d*. A target outside the line is dropped. A gap of more than 32 positions between neighboring pixels is recorded in the 32-entry gap table. A gap that finds the table held by earlier lines waits; meanwhile a scan of the bitmap over those lines, one pair a cycle in cycles that the reader leaves free, frees their entries whose spans hold no 33 positions in a row that are not written, which no hole can take a color from.
    * - test-and-update
      - a one-cycle loop on the 1,024-bit register bitmap. A keep-first view writes only where the bit is clear, a keep-last view always writes. Pixel 0 goes before pixel 1, and the bit is set either way.
    * - write
      - color and depth words written with lane masks. A pair whose two pixels are both written, with targets in one bank and in two color words, is written in two cycles and holds the FIFO for one.
    * - read
-     - two positions a cycle, in order, as soon as no pixel still to come can reach them. Each bitmap bit is cleared as its position is read.
+     - two positions a cycle, in order, as soon as no pixel still to come can reach them. Each bitmap bit is cleared as its position is read. While the gap table's scan runs, the reader leaves the bitmap's read port to it in each cycle that follows one in which the reader wanted no pair.
    * - fill
      - a hole takes the farther of its nearest written neighbors. The left one is the last written position output. The right one is searched in the 32 positions of the 16 pairs after the head, held in a ring of 17 pair slots after the read, or else taken from the gap table.
    * - output
@@ -199,9 +199,9 @@ Every clock gate is a ``clock_gate`` wrapper around the kit's ``ICGx1`` cell, wi
      - a group of 16 bits
      - a set or clear in the group
    * - gap table
-     - 32, 1 and 1
-     - one entry, the record stage, and the search levels
-     - the entry's write, the stage's advance, and the fill's step
+     - 32, 1, 1 and 1
+     - one entry, the record stage, the search levels, and the scan of earlier lines' entries
+     - the entry's write, the stage's advance, the fill's step, and a gap waiting or a scan under way
    * - line queue
      - 16
      - one line's settings

@@ -53,7 +53,7 @@ Runs
    * - ``test=aclken``
      - ``s_axi_aclken`` starting on either parity of ``clk``, register traffic on both
    * - ``test=backpressure``
-     - long ``view_ready`` low periods at the window limit, random ready, each engine in turn out of credits alone through a bank conflict on every pair, frames of 256, 1,024 and 2,048 pixels with every engine alike, drained after a full stall, and drains of three-line frames of 64 pixels with a bank conflict in every other pair, the view port stopped after 1 to 40 pairs
+     - long ``view_ready`` low periods at the window limit, random ready, each engine in turn out of credits alone through a bank conflict on every pair, frames of 256, 1,024 and 2,048 pixels with every engine alike, drained after a full stall, and drains of three-line frames of 64 pixels with a bank conflict in every other pair, the view port stopped after 1 to 40 pairs, and a drain after a gap that waits for an earlier line's entries: two lines of 288 pixels, the first with seven gaps whose spans end near its end, the second with 26, the last in its second-last pair, so that the table is full with seven of the first line's entries, and the view port stopped from before the frame until 150 cycles after its last pair
    * - ``test=fill``
      - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps, holes contested between neighboring gap-table entries, gaps with equal ends, a span clipped to an odd start, and in all eight views a line of 14 gaps after one that ends with 20 whose spans the output has not yet passed
    * - ``test=ties``
@@ -146,7 +146,7 @@ The survivors and what stands against each:
      - unproved claim that it changes no output. The bits are cleared at the read of pair 22 instead of pair 18, four reads late. While the reader is between those pairs the oldest unread word is at position 36 or earlier, the writer stays below 575 positions beyond it and a target lies at most 448 beyond its pixel, so no write or test reaches position 1,060 (36 of the next pass) before the late clear. Every target also lies beyond the pair being read, so the bits left set are never tested again
    * - engine 28 (24 in release 1.4), ``rtl/engine_gap_table.sv`` line 202
      - the clock gate of gap entry 16 opened whenever that entry is the lowest free one
-     - unproved claim that it changes no output. A free entry is then loaded with the gap on offer, which the original does only when it records the gap. A free entry's fields are read only through ``used``, ``holding`` and ``beginning``, all clear for it, or through a fetch by the index of an earlier search. An entry is freed by a search at least 36 positions past its end, so at least 19 arrivals after any search that found it, or as the last pair of its line leaves the fill, after every pair of that line. The pair that found it leaves the fill's 17 slots, where its entry is fetched, before 17 further pairs arrive. The project's miter of the gap table (``make prove-mutant-entry_gate``) gave no verdict in 10 minutes
+     - unproved claim that it changes no output. A free entry is then loaded with the gap on offer, which the original does only when it records the gap. A free entry's fields are read only through ``used``, ``holding`` and ``beginning``, all clear for it, or through a fetch by the index of an earlier search. An entry is freed by a search at least 36 positions past its end, so at least 19 arrivals after any search that found it, or as the last pair of its line leaves the fill, after every pair of that line, or by the scan of a waiting gap, which frees only entries that no hole can take a color from, so that a fetch of such an entry reaches no output. The pair that found it leaves the fill's 17 slots, where its entry is fetched, before 17 further pairs arrive. The project's miter of the gap table (``make prove-mutant-entry_gate``) gave no verdict in 10 minutes
    * - engine 0, ``rtl/engine_fill.sv`` line 234
      - the clock gate of slot 2's search result opened without a step
      - unproved claim that it changes no output. The slot pointers of the searches in flight and the gap table's result registers change only at a step, so a capture between steps writes the value that the step wrote. The project's miter of the fill (``make prove-mutant-search_gate``) gave no verdict in 10 minutes

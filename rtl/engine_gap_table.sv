@@ -29,6 +29,11 @@ module engine_gap_table
   input  logic                  search_written0,
   input  logic                  search_eol,
   input  logic                  line_out,
+  input  logic                  read_want,
+  output logic                  scan_own,
+  input  logic [12:0]           oldest_unread,
+  output logic [8:0]            scan_index,
+  input  logic [1:0]            scan_bits,
   output logic                  result_found0,
   output logic [4:0]            result_index0,
   output logic                  result_found1,
@@ -102,6 +107,19 @@ module engine_gap_table
   logic                   line_left;
   logic [12:0]            compare_position;
   logic                   waiting_older;
+  logic [12:0]            search_point;
+  logic                   scanning;
+  logic                   scan_step;
+  logic                   scan_end;
+  logic [12:1]            scan_pair;
+  logic [12:1]            line_start;
+  logic [3:0]             run;
+  logic                   run_full;
+  logic                   fire;
+  logic [GAP_ENTRIES/2-1:0] needed;
+  logic [GAP_ENTRIES-1:0] kept;
+  logic [GAP_ENTRIES-1:0] unneeded;
+  logic                   scan_clk;
   gap_t                   first_gap;
   gap_t                   waiting_gap;
   gap_t                   record_gap;
@@ -179,8 +197,9 @@ module engine_gap_table
   assign record     = request && any_free && !table_wait;
 
   // Each line has the whole table. A gap that finds it full while earlier lines still hold entries
-  // waits in the test stage until their lines have left the fill, and a pair with two gaps waits for
-  // two free entries, so that its second gap never waits behind its own line.
+  // waits in the test stage until one is freed: by the search passing it, by its line leaving the
+  // fill, or by the scan below. A pair with two gaps waits for two free entries, so that its second
+  // gap never waits behind its own line.
   assign table_wait = !waiting && !hold && (open0 || open1) && |older && (double_gap ? !two_free : !any_free);
 
   always_comb begin
@@ -229,8 +248,73 @@ module engine_gap_table
     end
   end
 
-  assign compare_position = search_start ? search_position : release_position;
-  assign freed            = search_start || line_left ? passed : '0;
+  // While a gap waits for entries of earlier lines, the bitmap is scanned over those lines, one
+  // pair a cycle, from 64 to 94 positions before the oldest word not yet read (so before the
+  // oldest pair in the fill) up to the waiting line's start. The scan has the bitmap's read port
+  // in a cycle after one in which the reader wanted none, and reads while the search and the line
+  // release leave the comparators free. A hole takes a color from the table only when none of
+  // the 32 positions after it is written, so only an entry whose span holds 33 positions in a row
+  // that are not written can give one, and every such run holds 16 such pairs in a row. Each
+  // time the scan has seen 16, ending at pair k, it keeps every entry with start <= 2k - 30 and
+  // end >= 2k + 1, which covers both runs of 33 that the pairs can lie in, together with the
+  // other entry of its pair of indices (one flag a pair), and at the line start it frees the
+  // earlier lines' entries that it did not keep. Bits before the fill's oldest pair
+  // are already cleared, and runs that begin there belong to holes that have left the fill. The
+  // scan stops when the waiting pair moves on.
+  clock_gate u_scan_gate (
+    .clk        (clk),
+    .enable     (table_wait || scanning || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (scan_clk)
+  );
+
+  assign scan_index = scan_pair[9:1];
+  assign scan_end   = $signed({scan_pair, 1'b0} - {line_start, 1'b0}) >= 0;
+  assign scan_step  = scan_own && scanning && table_wait && !scan_end && !search_start && !line_left;
+  assign run_full   = run == 4'd15;
+  assign fire       = run_full && !(|scan_bits);
+  for (genvar i = 0; i < GAP_ENTRIES; i++) begin : g_kept
+    assign kept[i] = needed[i/2];
+  end
+  assign unneeded   = scanning && table_wait && scan_end ? older & ~kept : '0;
+
+  always_ff @(posedge stage_clk) begin
+    if (in_valid && in_sol) begin
+      line_start <= in_position[12:1];
+    end
+  end
+
+  // a register, so that the read port's select waits for no logic of the reader
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_own <= 1'b0;
+    end else begin
+      scan_own <= scanning && table_wait && !scan_end && !read_want;
+    end
+  end
+
+  always_ff @(posedge scan_clk) begin
+    if (!rst_n || advance) begin
+      scanning <= 1'b0;
+    end else if (!scanning) begin
+      scanning  <= 1'b1;
+      scan_pair <= {oldest_unread[12:5] - 8'd2, 4'b0000};
+      run       <= '0;
+      needed    <= '0;
+    end else if (scan_end) begin
+      scanning <= !table_wait;
+    end else if (scan_step) begin
+      scan_pair <= scan_pair + 12'd1;
+      run       <= |scan_bits ? 4'd0 : run_full ? run : run + 4'd1;
+      for (int i = 0; i < GAP_ENTRIES / 2; i++) begin
+        needed[i] <= needed[i] || fire && |(holds[2*i +: 2] & older[2*i +: 2]);
+      end
+    end
+  end
+
+  assign search_point     = search_start ? search_position : {scan_pair - 12'd15, 1'b0};
+  assign compare_position = search_start ? search_position : line_left ? release_position : {scan_pair, 1'b1};
+  assign freed            = (search_start || line_left ? passed : '0) | unneeded;
   assign used_next = (used & ~freed) | (record ? lowest_free : '0);
 
   // entries of lines before the one in the test stage
@@ -300,7 +384,7 @@ module engine_gap_table
     for (int i = 0; i < GAP_ENTRIES; i++) begin
       logic [12:0] from_start;
       logic [12:0] to_close;
-      from_start = search_position - entry[i].start;
+      from_start = search_point - entry[i].start;
       to_close   = entry[i].close - compare_position;
       holds[i]   = used[i] && $signed(from_start) >= 0 && $signed(to_close) > 0;
       begins[i]  = holds[i] && from_start == '0 && !search_written0;

@@ -14,6 +14,8 @@ module engine_read
   input  logic [8:0]            next_line_width,
   input  logic                  credit,
   input  logic                  room,
+  input  logic                  scan_own,
+  output logic                  read_want,
   output logic                  read_go,
   output logic                  read_credit,
   output logic [12:0]           oldest_unread,
@@ -60,7 +62,9 @@ module engine_read
   assign margin        = written_through - (position | 13'd9);
   assign line_done     = lines_written != line_index;
   assign final_pair    = line_done || $signed(margin) >= 13'(REACH);
-  assign read_go       = line_known && (credit || room) && final_pair;
+  // a cycle in which the gap table's scan has the bitmap's read port reads nothing
+  assign read_want     = line_known && (credit || room) && final_pair;
+  assign read_go       = read_want && !scan_own;
   assign read_credit   = read_go && !room;
   assign next_position = position + 13'd2;
   assign last_pair     = next_position == line_end;

@@ -213,6 +213,10 @@ module view_engine
   logic [4:0]            lines_written;
   logic                  read_go;
   logic [8:0]            bitmap_index;
+  logic [8:0]            scan_index;
+  logic [8:0]            bitmap_read_index;
+  logic                  scan_own;
+  logic                  read_want;
   logic [1:0]            bitmap_bits;
 
   logic [3:0]            color_write_enable;
@@ -230,6 +234,9 @@ module view_engine
   logic [5:0]            depth_read_address;
   logic [3:0][63:0]      depth_read_data;
 
+  // the reader has the bitmap's read port, except in the cycles that the gap table's scan owns
+  assign bitmap_read_index = scan_own ? scan_index : bitmap_index;
+
   engine_bitmap u_bitmap (
     .clk          (clk),
     .rst_n        (reset_n),
@@ -242,7 +249,7 @@ module view_engine
     .set1         (set1),
     .set_index0   (test_target0[9:0]),
     .set_index1   (test_target1[9:0]),
-    .read_index   (bitmap_index),
+    .read_index   (bitmap_read_index),
     .read_bits    (bitmap_bits),
     .clear        (read_go),
     .clear_index  (bitmap_index)
@@ -379,6 +386,8 @@ module view_engine
     .next_line_width   (next_line_width),
     .credit            (credit),
     .room              (room),
+    .scan_own          (scan_own),
+    .read_want         (read_want),
     .read_go           (read_go),
     .read_credit       (read_credit),
     .oldest_unread     (oldest_unread),
@@ -444,6 +453,11 @@ module view_engine
     .search_written0(arrival_written0),
     .search_eol     (arrival_marker[1]),
     .line_out       (line_out),
+    .read_want      (read_want),
+    .scan_own       (scan_own),
+    .oldest_unread  (oldest_unread),
+    .scan_index     (scan_index),
+    .scan_bits      (bitmap_bits),
     .result_found0  (search_found0),
     .result_index0  (search_index0),
     .result_found1  (search_found1),

@@ -1831,7 +1831,7 @@ module dibr_tb;
   task automatic test_backpressure();
     settings setup;
     longint accepted;
-    watchdog = 80000;
+    watchdog = 90000;
     start_run(0);
     setup = bench_settings(512, 700);
     configure(setup);
@@ -1926,6 +1926,44 @@ module dibr_tb;
       for (waited = 0; waited < 2000 && pairs_checked + receive_queue.size() < received + k; waited++)
         step();
       ready_low_left = 100000;
+      for (waited = 0; waited < 4000 && (src_queue.size() > 0 || src_valid === 1'b1 || source.in_frame); waited++)
+        step();
+      step(150);
+      ready_low_left = 0;
+      wait_idle();
+    end
+
+    // a drain after a gap that waits for an earlier line's entries: the first line's seven gaps all
+    // end within 36 positions of its end, and the second line opens 25 and then one more in its
+    // second-last pair, with the view port stopped from before the frame until 150 cycles after
+    // its last pair
+    begin
+      picture frame = new(288);
+      picture_line line;
+      int waited;
+      setup = uniform_settings(288, 256, -400);
+      line = frame.add_line();
+      for (int x = 0; x < 288; x++) begin
+        line.depth[x] = 400;
+        line.color[x] = rgb(x, 7, 1);
+      end
+      for (int i = 0; i < 7; i++)
+        for (int k = 0; k < 4; k++)
+          line.depth[160 + 8 * i + k] = 400 + 284 - (160 + 8 * i);
+      line = frame.add_line();
+      for (int x = 0; x < 288; x++) begin
+        line.depth[x] = 400;
+        line.color[x] = rgb(x, 9, 2);
+      end
+      for (int i = 0; i < 25; i++)
+        for (int k = 0; k < 4; k++)
+          line.depth[12 + 8 * i + k] = 470;
+      for (int x = 276; x < 283; x++)
+        line.depth[x] = 330;
+      wait_frames_started();
+      configure(setup);
+      ready_low_left = 100000;
+      send_picture(frame);
       for (waited = 0; waited < 4000 && (src_queue.size() > 0 || src_valid === 1'b1 || source.in_frame); waited++)
         step();
       step(150);
