@@ -109,6 +109,9 @@ module engine_gap_table
   logic                   waiting_older;
   logic [12:0]            search_point;
   logic                   scanning;
+  logic                   scan_live;
+  logic                   scan_free;
+  logic [GAP_ENTRIES-1:0] above;
   logic                   scan_step;
   logic                   scan_end;
   logic [12:1]            scan_pair;
@@ -116,7 +119,7 @@ module engine_gap_table
   logic [3:0]             run;
   logic                   run_full;
   logic                   fire;
-  logic [GAP_ENTRIES/2-1:0] needed;
+  logic [GAP_ENTRIES/4-1:0] needed;
   logic [GAP_ENTRIES-1:0] kept;
   logic [GAP_ENTRIES-1:0] unneeded;
   logic                   scan_clk;
@@ -249,18 +252,20 @@ module engine_gap_table
   end
 
   // While a gap waits for entries of earlier lines, the bitmap is scanned over those lines, one
-  // pair a cycle, from 64 to 94 positions before the oldest word not yet read (so before the
-  // oldest pair in the fill) up to the waiting line's start. The scan has the bitmap's read port
-  // in a cycle after one in which the reader wanted none, and reads while the search and the line
-  // release leave the comparators free. A hole takes a color from the table only when none of
-  // the 32 positions after it is written, so only an entry whose span holds 33 positions in a row
-  // that are not written can give one, and every such run holds 16 such pairs in a row. Each
-  // time the scan has seen 16, ending at pair k, it keeps every entry with start <= 2k - 30 and
-  // end >= 2k + 1, which covers both runs of 33 that the pairs can lie in, together with the
-  // other entry of its pair of indices (one flag a pair), and at the line start it frees the
-  // earlier lines' entries that it did not keep. Bits before the fill's oldest pair
-  // are already cleared, and runs that begin there belong to holes that have left the fill. The
-  // scan stops when the waiting pair moves on.
+  // pair a cycle downward from the waiting line's start, and their entries that no hole can take
+  // a color from are freed. A hole takes a color from the table only when none of the 32
+  // positions after it is written, so only an entry whose span holds 33 positions in a row that
+  // are not written can give one, and every such run holds 16 such pairs in a row. Each time the
+  // scan has read 16 pairs without a written bit, from pair k up, it keeps every entry that holds
+  // position 2k, which takes in every entry that holds either run of 33 that those pairs can lie
+  // in (start <= 2k and end >= 2k + 31), together with the other three entries of its group of
+  // four indices (one flag a group). Once the scan has read pair k, an entry that starts above
+  // 2k - 2 has had every run in its span read, and is freed if the scan has not kept it. Below 64
+  // to 94 positions before the oldest word not yet read, so before the oldest pair in the fill,
+  // bits are already cleared and runs belong to holes that have left the fill: there the scan
+  // ends and frees every earlier-line entry that it has not kept. The scan reads the comparators
+  // in cycles without a search or line release, and has the bitmap's read port in a cycle after
+  // one in which the reader wanted none. It stops when the waiting pair moves on.
   clock_gate u_scan_gate (
     .clk        (clk),
     .enable     (table_wait || scanning || !rst_n),
@@ -269,14 +274,16 @@ module engine_gap_table
   );
 
   assign scan_index = scan_pair[9:1];
-  assign scan_end   = $signed({scan_pair, 1'b0} - {line_start, 1'b0}) >= 0;
-  assign scan_step  = scan_own && scanning && table_wait && !scan_end && !search_start && !line_left;
+  assign scan_end   = $signed(scan_pair[12:5] - oldest_unread[12:5] + 8'd2) < 0;
+  assign scan_live  = scanning && table_wait && !scan_end;
+  assign scan_step  = scan_own && scan_live && !search_start && !line_left;
   assign run_full   = run == 4'd15;
   assign fire       = run_full && !(|scan_bits);
   for (genvar i = 0; i < GAP_ENTRIES; i++) begin : g_kept
-    assign kept[i] = needed[i/2];
+    assign kept[i] = needed[i/4];
   end
-  assign unneeded   = scanning && table_wait && scan_end ? older & ~kept : '0;
+  assign scan_free  = scan_live && !search_start && !line_left;
+  assign unneeded   = scanning && table_wait && scan_end ? older & ~kept : scan_free ? older & ~kept & above : '0;
 
   always_ff @(posedge stage_clk) begin
     if (in_valid && in_sol) begin
@@ -289,7 +296,7 @@ module engine_gap_table
     if (!rst_n) begin
       scan_own <= 1'b0;
     end else begin
-      scan_own <= scanning && table_wait && !scan_end && !read_want;
+      scan_own <= scan_live && !read_want;
     end
   end
 
@@ -298,22 +305,22 @@ module engine_gap_table
       scanning <= 1'b0;
     end else if (!scanning) begin
       scanning  <= 1'b1;
-      scan_pair <= {oldest_unread[12:5] - 8'd2, 4'b0000};
+      scan_pair <= line_start;
       run       <= '0;
       needed    <= '0;
     end else if (scan_end) begin
       scanning <= !table_wait;
     end else if (scan_step) begin
-      scan_pair <= scan_pair + 12'd1;
+      scan_pair <= scan_pair - 12'd1;
       run       <= |scan_bits ? 4'd0 : run_full ? run : run + 4'd1;
-      for (int i = 0; i < GAP_ENTRIES / 2; i++) begin
-        needed[i] <= needed[i] || fire && |(holds[2*i +: 2] & older[2*i +: 2]);
+      for (int i = 0; i < GAP_ENTRIES / 4; i++) begin
+        needed[i] <= needed[i] || fire && |(holds[4*i +: 4] & older[4*i +: 4]);
       end
     end
   end
 
-  assign search_point     = search_start ? search_position : {scan_pair - 12'd15, 1'b0};
-  assign compare_position = search_start ? search_position : line_left ? release_position : {scan_pair, 1'b1};
+  assign search_point     = search_start ? search_position : {scan_pair, 1'b0};
+  assign compare_position = search_start ? search_position : line_left ? release_position : {scan_pair, 1'b0};
   assign freed            = (search_start || line_left ? passed : '0) | unneeded;
   assign used_next = (used & ~freed) | (record ? lowest_free : '0);
 
@@ -387,6 +394,7 @@ module engine_gap_table
       from_start = search_point - entry[i].start;
       to_close   = entry[i].close - compare_position;
       holds[i]   = used[i] && $signed(from_start) >= 0 && $signed(to_close) > 0;
+      above[i]   = $signed(from_start) < 0;
       begins[i]  = holds[i] && from_start == '0 && !search_written0;
       passed[i]  = used[i] && $signed(to_close) <= -13'(FREE_LAG);
     end
