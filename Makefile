@@ -74,7 +74,7 @@ $(SYNTH_DIBR)/netlist.v: $(SYNTH_DIBR)/inputs.sha
 
 VIEW_ENGINE := $(BUILD)/view_engine
 $(VIEW_ENGINE)/%: PNR_THREADS = $(VIEW_ENGINE_THREADS)
-VIEW_ENGINE_SETUP := flow/view_engine/setup.tcl $(FLOW_LIB) constraints/view_engine_func.sdc tools/tools.mk
+VIEW_ENGINE_SETUP := flow/view_engine/setup.tcl $(FLOW_LIB) constraints/view_engine_func.sdc scripts/port_budgets.tcl tools/tools.mk
 export FLOW_VTS := $(VTS)
 
 floorplan-view_engine: $(VIEW_ENGINE)/floorplan.odb

@@ -37,11 +37,13 @@ proc hold_reading {stem table} {
   }
   close $out
   puts [format "hold_reading: worst hold %.1f ps over %d ends of input-port paths, see %s" $worst [dict size $ports] $table]
+  set ::port_hold_ends $ports
   return [dict merge $ports $near]
 }
 
 # the margin of each register with an end read: how much better the layout tool
-# reads its hold than sign-off's timer, at least 0
+# reads its hold than sign-off's timer, at least 0, and at the ends of input-port
+# paths flat_hold_margin more
 proc hold_margins {stem} {
   set reading [hold_reading $stem $stem.port_hold.tsv]
   set margins {}
@@ -53,6 +55,7 @@ proc hold_margins {stem} {
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
     if {$clock_pin eq ""} continue
     set margin [expr {max(0.0, [get_property $end slack] - [lindex [dict get $reading $name] 1])}]
+    if {[dict exists $::port_hold_ends $name]} { set margin [expr {$margin + $::flat_hold_margin}] }
     set clock_name [get_full_name $clock_pin]
     if {![dict exists $margins $clock_name] || $margin > [dict get $margins $clock_name]} {
       dict set margins $clock_name $margin

@@ -72,6 +72,13 @@ set eco_margin 2
 set hold_uncertainty 8
 set near_ps 30
 
+# Flat timing reads hold at the ends of the top's input-port paths worse than the
+# top's own timing with the engines' views, since the engines' real clock pins load
+# the tree otherwise: on b0528e7's layouts src_data[64] into the source stage read
+# +3.0 ps at the top and -3.4 ps flat, and the fabric's input leg -1.9 ps flat
+# (runs: release_1.5). The ECO round keeps this much more hold at those ends.
+set flat_hold_margin 10
+
 # routing
 set layer_adjustment 0.25
 set route_wns_limit 30

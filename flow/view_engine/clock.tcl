@@ -144,6 +144,7 @@ repair_clock_nets
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
+tighten_inputs
 
 # shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]

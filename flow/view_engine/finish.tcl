@@ -1,7 +1,7 @@
 source flow/view_engine/setup.tcl
 
 read_db $build_dir/eco.odb
-read_tree_timing 0
+read_tree_timing 0 0
 check_placement -verbose
 
 # written ahead of extraction, which drops the router's patches

@@ -72,15 +72,41 @@ foreach vt $vts {
 # timing behind the clock tree: port budgets count from the tree's mean arrival.
 # For repair, scan_en is freed so that the shift paths into SI get hold repair too;
 # its setup belongs to the shift mode, at a tenth of the speed, and is left out.
-proc read_tree_timing {{free_scan_enable 1}} {
+proc read_tree_timing {{free_scan_enable 1} {margin 1}} {
   global corners sdc
   read_corner_libraries $corners
   set ::clock_tree_built 1
   read_constraints $sdc
   set_propagated_clock [all_clocks]
+  if {$margin} { tighten_inputs }
   if {$free_scan_enable} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
   }
   read_parasitic_model
+}
+
+# Flat timing at the top charges an input's inside share with the variation of
+# both clock paths, which the engine's own timing leaves out by counting from the
+# ideal mean arrival: on b0528e7's layout in_data[24] read 207.1 ps inside at the
+# engine and 233.8 ps in flat timing, over its share of 216.8 (runs: release_1.5).
+# Repair after the tree therefore aims at each input's budget less input_margin ps
+# of its inside share. Sign-off, the timing views and the reports of the final
+# layout read the constraints as written.
+set input_margin 30
+
+proc tighten_inputs {} {
+  global sdc input_margin
+  source scripts/port_budgets.tcl
+  set inputs [lmap port [all_inputs -no_clocks] { get_name $port }]
+  set outputs [lmap port [all_outputs] { get_name $port }]
+  set budgets [engine_port_budgets $sdc $inputs $outputs {clk}]
+  set reference [at_mean_arrival clk]
+  set count 0
+  foreach port $inputs {
+    if {$port eq "scan_en"} continue
+    set_input_delay {*}$reference -max [expr {[dict get $budgets $port max] + $input_margin}] [get_ports $port]
+    incr count
+  }
+  puts "timing: $count inputs aim at their inside share less $input_margin ps"
 }
