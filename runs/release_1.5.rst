@@ -1,7 +1,7 @@
 Release 1.5: the frame drain and the gap table's capacity per line
 ===================================================================
 
-Release 1.4 broke two rules of its documents. The view port could go idle in a frame's drain after a stall that began while the engines waited for the next line, and a line with 14 gaps overflowed the gap table when the line before it ended with 20 whose spans the output had not yet passed. Release 1.5 mends both causes in the engine's RTL (7fb799d), takes the locked testbench that holds both cases, and lays out both levels anew: the engine from ``rtl/`` with its outline, pins and pin order unchanged, the top around it on the same floorplan and flow. No limit, constraint or flow setting changed.
+Release 1.4 broke two rules of its documents. The view port could go idle in a frame's drain after a stall that began while the engines waited for the next line, and a line with 14 gaps overflowed the gap table when the line before it ended with 20 whose spans the output had not yet passed. Release 1.5 mends both causes in the engine's RTL (7fb799d), takes the locked testbench that holds both cases, and lays out both levels anew: the engine from ``rtl/`` with its outline, pins and pin order unchanged, the top around it on the same floorplan. The mend of the gap table brought a third fault, a hole in the frame drain when a gap waits for an earlier line's entries with the view port stopped, which the gap table's scan mends (601ceb6, 7adf3ca; see `The drain after a waiting gap`_). Two layout margins (a5b81d9) take in what flat timing reads beyond each level's own timing. No limit or constraint changed.
 
 The drain
 ---------
@@ -35,6 +35,29 @@ The table's 32 entries were one pool, and an entry left only when the search had
 
 The first release of a line's entries compared every entry's end with the line's end in 32 subtractors of its own, and the clean ``make signoff`` of 47c6e22 failed the project's targets check on it: the engine's scan netlist filled 56.5% of the core at the floorplan, outside the band of 54% +- 2 points (release 1.4 read 54.8%). Every sign-off check of both levels passed there except the engine's mutant check, and flat timing passed. The release now runs the free test at the line's end on the comparators that a search uses, in the first cycle without a search after the line's last pair has left the fill (b0528e7). Synthesis fell from 31,318 cells and 7,200.4 um2 to 30,402 cells and 7,085.2 um2, and the scan netlist fills 55.7% of the core.
 
+The drain after a waiting gap
+-----------------------------
+
+The locked testbench ends ``test=backpressure`` with a frame of two lines of 288 pixels, every view at gain 256 and offset -400. The first line has seven gaps whose spans end near its end, the second 25 and then a 26th in its second-last pair, which finds 32 entries in use, seven of them the first line's. The view port is stopped from before the frame until 150 cycles after its last pair was accepted. On 7b6902a the gap waited until the first line's entries were freed, which needs the first line to leave the fill and so the view port; after the rise the first line drained, the second line's last pairs were written only then, and the second line, narrower than the 448 positions of finality, became final too late:
+
+.. code-block:: text
+
+   ERROR ... test=backpressure: frame drain from cycle 42594: 18 idle cycles before its last pair
+   BENCH FAIL (1 errors)
+
+A 32-entry table cannot hold the gaps of all lines in the window while the view port is stopped, since every line may use all 32, so the mend frees entries that no hole can use. A hole takes its color from the table only when none of the 32 positions after it is written, so an entry serves a hole only if its span holds 33 positions in a row that are not written, and the bits of an earlier line no longer change once the waiting line has begun. While a gap waits, the gap table scans the bitmap over the earlier lines, one pair a cycle in cycles that the reader leaves free, on the search's comparators, and frees every earlier-line entry whose span may not hold such a run. No pixel changes: every entry that holds a hole which takes its color from the table is kept.
+
+The first scan (601ceb6) read upward from before the fill's oldest pair to the waiting line's start and freed at the end. It passed the locked case at FIFO depth 8, and a copy whose scan never frees failed it with the 18 idle cycles above, but at depth 32 it left 5 idle cycles, since reading the whole window took about as long as the 150 cycles before the rise. The scan now reads downward from the waiting line's start and frees an entry as soon as its whole span has been read (7adf3ca), so that in the locked case the scan freed its first entry 33 cycles after the wait began, in a development run with a trace of the gap table in all eight views. With that RTL every test of the locked testbench passed in Verilator at FIFO depth 8, ``test=backpressure`` and ``test=fill`` passed in the simulator, and ``test=backpressure`` passed in Verilator at depth 32.
+
+A development copy of the bench whose first line holds seven runs of 33 dropped pixels, so that the scan keeps its seven entries, and whose second line opens 24 gaps and then one in its second-last pair, passed its drain as well: the gap waited until the output passed the first line, and the frame's last pairs were written in time. Whether a drain keeps its rule wherever the earlier lines' holes need every entry that they hold is not proved; the case is not in the locked bench.
+
+The scan costs 46 registers and moved the engine's synthesis from 30,402 cells and 7,085.2 um2 (b0528e7) to 30,892 cells and 7,128.8 um2. Synthesis is timing-driven and the engine's estimate misses the clock on the credit output (``in_pop``), so small changes of the RTL moved the area by tens of um2 either way: nine equivalent codings of the scan synthesized to between 7,118.1 and 7,273.1 um2. The first scan's came to 7,118.1 um2 and 55.95% of the core at the floorplan; the downward scan, with flags for groups of four entries, to 7,128.8 um2 and 56.02%, 0.02 points over the band of 54% +- 2. The release keeps the downward scan, which meets the drain rule at depth 32, and the targets check's miss on the utilization is listed.
+
+Layout margins for flat timing
+------------------------------
+
+Flat timing of b0528e7's layouts failed where each level's own timing passed (`Release run of b0528e7`_). Flat timing charges an engine input's inside share with the variation of both clock paths, which the engine's own timing leaves out by counting from the ideal mean arrival: ``in_data[24]`` of u_view7 read 207.1 ps inside at the engine and 233.8 ps flat. The engine's repair after the clock tree now aims at each input's budget less 30 ps of its inside share (``tighten_inputs`` in ``flow/view_engine/setup.tcl``); sign-off, the timing views and the final layout's reports read the constraints as written. The top's hold at ``src_data[64]`` read +3.0 ps at the top and -3.4 ps flat, and the fabric's input leg -1.9 ps flat, since the engines' real clock pins load the top's tree otherwise than their views do; the top's ECO round now keeps 10 ps more hold at every end of an input port's path (``flat_hold_margin`` in ``flow/dibr/setup.tcl``). On the development layouts of 7adf3ca the worst hold of the top's input-port paths, as sign-off's timer reads it, rose from -18.7 ps before the ECO to +13.4 ps after it (b0528e7: +3.0 ps at sign-off).
+
 Tests
 -----
 
@@ -45,8 +68,8 @@ Mutants
 
 The draw follows the RTL's text, so the engine's mutants are drawn anew. The testbench catches 22 of the 32 in the ``all`` group and 18 of 20 in ``control``, and the command proves 3 and 11 (a bitmap group's gate opened in more cycles) equivalent. Its proofs of five survivors that change no output stopped at their CPU limit of 20 s with empty logs, in the clean run and in a run of the check alone with six jobs: 1 and 14, the gap table's clipped start and the clamp's sum, which the command proved in release 1.4, and 0, 25 and 28, which open a fill slot's search-result gate or a gap entry's gate in more cycles, or write a search result into a slot before its own pair's result overwrites it. The check reads 22 of 30 (73.3%, bar 85%) and is OPEN on the row of ``signoff/pending``; with those five proved it would read 22 of 25 (88%). Survivors 6, 10 and 21 are release 1.4's 5, 10 and 21, in RTL that this release does not touch.
 
-Release run
------------
+Release run of b0528e7
+----------------------
 
 A clean clone of b0528e7 with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record`` in 152 minutes and exited with status 2, on flat timing alone: both levels' sign-off ran to their verdicts, and every project check (scan shift simulation of all 36 chains, X check, targets, cell account, power accounts, gate enables, mutant miters) passed. Development benches at FIFO depths 16 and 32, the power account of the engine and CI on a clean clone ran beside parts of it.
 
@@ -105,7 +128,7 @@ The engine's power account reads 19.230 mW: registers on the ungated tree 1.311 
    * - top's own power, routed cells
      - 15.844 mW, 23,702
      - 15.52 mW, 23,531
-     - 16.14ROW
+     - 16.14 mW, 24,150
    * - whole block
      - 164.802 mW
      - 167.01 mW
@@ -120,3 +143,26 @@ The engine's power account reads 19.230 mW: registers on the ungated tree 1.311 
 CI: a clean clone of 71041f0 and one of b0528e7 (every build-affecting change) each passed ``.ci/run`` with an empty ``HOME`` in about 20 minutes, beside the clean runs.
 
 Not done or not checked: the ``--release`` runs and ``make handoff`` on this build; the engine's IR with the feed points of the other three columns of engines; a count of the gap table's waits on the sustained workload; proofs of the five survivors that change no output (the command's stopped at their CPU limit, the project's miters of three gave no verdict in 10 minutes).
+
+Release run of a5b81d9
+----------------------
+
+A clean clone of a5b81d9 (RTL of 7adf3ca) with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record`` from 10:18 to 12:34 and exited with status 2, on the project's targets check: both levels' sign-off ran to their verdicts and flat timing passed in all four sessions; ``make checks`` passed the scan shift simulation of all 36 chains and the X check and stopped at the targets check, so the checks after it (cell account, power accounts, gate enables, mutant miters) did not run.
+
+.. code-block:: text
+
+   SIGNOFF OPEN view_engine: 27 passed; open: mutants
+   OPEN  mutants      all 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent); control 18 of 20
+   engine: 19.11 mW at TT (macros 8.04 mW); setup/func/SS +16.2 ps, hold/func/FF +7.6 ps; IR 0.276 %; 35,481 cells routed
+   SIGNOFF OPEN dibr: 28 passed; open: levels
+   top: 168.62 mW; setup +30.8 ps, hold +4.9 ps; IR 0.646 %; 23,668 cells routed; mutants 93.3 % and 85 %
+   flat_timing func slow: PASS, worst setup slack 16.1 ps; engine ports: 1584 timed, 0 over their share or negative
+   flat_timing func fast: PASS, worst hold slack 4.9 ps; fabric fab_in to stage0: 14.1 ps
+   flat_timing shift slow: PASS, worst setup slack 185.8 ps
+   flat_timing shift fast: PASS, worst hold slack 4.9 ps
+   targets: engine utilization at the floorplan: 56.0% (scan netlist and macros over the core), limit 54% +- 2: FAIL
+   targets: FAIL: 8 of 9 met
+
+The engine's survivors are 0, 1, 14, 27 and 30, which change no output and whose proofs by the command stopped at their CPU limit, 7 (a bit of the output's credit count stuck at 0 in its credit test), not analyzed, and 10 and 22, release 1.4's 10 and 21. Coverage reads 99.7% of lines and 97.5% of branches at the engine and 99.8% and 98.5% at the top (bar 90%).
+
+Not done or not checked on this build: the ``--release`` runs and ``make handoff``; the checks after the targets check; a CI run of a clean clone of the final commit; a count of the gap table's waits on the sustained workload; proofs of the five survivors that change no output. The layout pictures and report excerpts in ``doc/images`` and ``signoff/reports`` are still those of earlier builds.
