@@ -67,6 +67,14 @@ module engine_gap_table
     logic [9:0] disparity;
   } node_t;
 
+  // a node of search level n holds the winner of 2^n entries, and its index is the node's own
+  // number above the n low bits, so only those are stored
+  typedef struct packed {
+    logic        valid;
+    logic [12:0] close;
+    logic [9:0]  disparity;
+  } key_t;
+
   typedef struct packed {
     logic        valid;
     logic [4:0]  index;
@@ -346,6 +354,14 @@ module engine_gap_table
     return !valid_b || (valid_a && (difference[12] || (difference == '0 && $signed(disparity_a) < $signed(disparity_b))));
   endfunction
 
+  function automatic node_t as_node(input key_t key, input int index);
+    return '{valid: key.valid, index: 5'(index), close: key.close, disparity: key.disparity};
+  endfunction
+
+  function automatic key_t as_key(input node_t a);
+    return '{valid: a.valid, close: a.close, disparity: a.disparity};
+  endfunction
+
   function automatic node_t better(input node_t a, input node_t b);
     return first_wins(a.valid, a.close, a.disparity, b.valid, b.close, b.disparity) ? a : b;
   endfunction
@@ -360,10 +376,14 @@ module engine_gap_table
   logic [GAP_ENTRIES-1:0] begins;
   logic [GAP_ENTRIES-1:0] holding;
   logic [GAP_ENTRIES-1:0] beginning;
-  node_t [15:0]           level1;
-  node_t [7:0]            level2;
-  node_t [3:0]            level3;
-  node_t [1:0]            level4;
+  key_t [15:0]            level1;
+  key_t [7:0]             level2;
+  key_t [3:0]             level3;
+  key_t [1:0]             level4;
+  logic [15:0]            pick1;
+  logic [7:0][1:0]        pick2;
+  logic [3:0][2:0]        pick3;
+  logic [1:0][3:0]        pick4;
   node_t [15:0]           next1;
   node_t [7:0]            next2;
   node_t [3:0]            next3;
@@ -406,13 +426,13 @@ module engine_gap_table
       next1[k] = better(b, a);
     end
     for (int k = 0; k < 8; k++) begin
-      next2[k] = better(level1[2*k+1], level1[2*k]);
+      next2[k] = better(as_node(level1[2*k+1], 2*(2*k+1) + pick1[2*k+1]), as_node(level1[2*k], 2*(2*k) + pick1[2*k]));
     end
     for (int k = 0; k < 4; k++) begin
-      next3[k] = better(level2[2*k+1], level2[2*k]);
+      next3[k] = better(as_node(level2[2*k+1], 4*(2*k+1) + pick2[2*k+1]), as_node(level2[2*k], 4*(2*k) + pick2[2*k]));
     end
     for (int k = 0; k < 2; k++) begin
-      next4[k] = better(level3[2*k+1], level3[2*k]);
+      next4[k] = better(as_node(level3[2*k+1], 8*(2*k+1) + pick3[2*k+1]), as_node(level3[2*k], 8*(2*k) + pick3[2*k]));
     end
   end
 
@@ -440,10 +460,22 @@ module engine_gap_table
     end else begin
       holding   <= search_start ? holds & ~begins : '0;
       beginning <= search_start ? begins : '0;
-      level1    <= next1;
-      level2    <= next2;
-      level3    <= next3;
-      level4    <= next4;
+      for (int k = 0; k < 16; k++) begin
+        level1[k] <= as_key(next1[k]);
+        pick1[k]  <= next1[k].index[0];
+      end
+      for (int k = 0; k < 8; k++) begin
+        level2[k] <= as_key(next2[k]);
+        pick2[k]  <= next2[k].index[1:0];
+      end
+      for (int k = 0; k < 4; k++) begin
+        level3[k] <= as_key(next3[k]);
+        pick3[k]  <= next3[k].index[2:0];
+      end
+      for (int k = 0; k < 2; k++) begin
+        level4[k] <= as_key(next4[k]);
+        pick4[k]  <= next4[k].index[3:0];
+      end
       odd1      <= odd_next;
       odd2      <= odd1;
       odd3      <= odd2;
@@ -454,7 +486,7 @@ module engine_gap_table
   assign upper_wins    = first_wins(level4[1].valid, level4[1].close, level4[1].disparity,
                                     level4[0].valid, level4[0].close, level4[0].disparity);
   assign result_found0 = level4[0].valid || level4[1].valid;
-  assign result_index0 = upper_wins ? level4[1].index : level4[0].index;
+  assign result_index0 = upper_wins ? {1'b1, pick4[1]} : {1'b0, pick4[0]};
 
   assign odd_wins      = upper_wins ? odd_first(odd4.valid, odd4.close, level4[1].valid, level4[1].close) :
                                       odd_first(odd4.valid, odd4.close, level4[0].valid, level4[0].close);
