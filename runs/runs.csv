@@ -66,3 +66,78 @@ closure_signoff,2026-12-26,3e39650,dibr,signoff,37.9,0.0,2.2,,0,4936.0,30522,mak
 closure_signoff,2026-12-26,3e39650,dibr,flat_timing,36.0,0.0,2.2,,,,,PASS in both modes; all 1584 engine ports inside their budgets; in_pop 604.8 of 640 ps; fabric +81.6 / +14.9 ps
 release_1.1,2026-12-26,3e39650,view_engine,signoff,23.4,0.0,8.0,,0,5981.2,34804,signoff run --release on the build of the clean make signoff: SIGNOFF PASS; mutants 26 of 30 with two proved equivalent; record equal
 release_1.1,2026-12-26,3e39650,dibr,signoff,37.9,0.0,2.2,,0,4936.0,30522,signoff run --release on the same build: SIGNOFF PASS; record equal; make handoff then built 71 files
+release_1.2,2026-12-26,57c304a,view_engine,signoff,35.6,0.0,7.4,,0,,35368,1.2 base with 720 spare cells in the development build: SIGNOFF PASS (29 checks); IR 0.254%/0.285%; mutants 26 of 30 (1 and 14 proved); utilization 56.7% placed and 58.6% routed
+release_1.2,2026-12-26,57c304a,dibr,eco,40.0,0.0,2.7,,,,31920,1.2 base top with 528 spare cells after its ECO round; its sign-off was stopped twice before mutants and drc and record finished (every finished check passed)
+release_1.2,2026-12-26,57c304a,dibr,flat_timing,39.5,0.0,5.2,,,,,1.2 base engine with the top's parasitics from the clean run of 43a0ce8: PASS in all four sessions; all 1584 engine ports inside their budgets; shift +222.6 / +5.2 ps; fabric +103.4 / +17.0 ps
+release_1.2,2026-12-26,fc8eaef,view_engine,signoff,,,,,,,,clean make signoff: changed engine's mutants 24 of 30; stopped during the top's sign-off to raise the engine's patience
+release_1.2,2026-12-26,2858e3f,view_engine,signoff,,,,,,,,clean make signoff at patience 16: changed engine SIGNOFF FAIL with 27 checks passed and mutants 25 of 30; the top's final stage then stopped on its GDS stamp
+release_1.2,2026-12-26,43a0ce8,view_engine,eco,33.1,0.0,7.5,,0,,,patch stage of the clean make signoff at patience 64: 84 cells added and 363 pins moved; no routing violations
+release_1.2,2026-12-26,43a0ce8,view_engine,signoff,35.8,0.0,7.4,,0,,35452,same run: changed engine SIGNOFF FAIL on mutants alone (24 of 30); IR 0.254%/0.285%; cells_added 84 and nets_rerouted 251
+release_1.2,2026-12-26,43a0ce8,dibr,signoff,60.7,0.0,3.3,,0,,31920,same run: top SIGNOFF FAIL on levels and frozen (the command refuses a start layout equal to the final one); IR 0.718%/0.805%; mutants 29 of 30 and 20 of 20
+release_1.2,2026-12-26,43a0ce8,dibr,flat_timing,39.5,0.0,4.6,,,,,same run: PASS in all four sessions; all 1584 engine ports inside their budgets; shift +221.7 / +4.6 ps; fabric +102.4 / +15.4 ps
+release_1.2,2026-12-27,43a0ce8,view_engine,signoff,35.8,0.0,7.4,,0,,35452,signoff run --release on the clean build (checkout moved to later record-only commits): SIGNOFF PASS (29 checks); mutants 26 of 30 with both proofs finished; record equal
+release_1.2,2026-12-27,43a0ce8,view_engine,signoff,35.8,0.0,7.4,,0,,35452,the same again into the folder that the top's levels check reads: SIGNOFF PASS (29 checks); mutants 26 of 30; record equal
+release_1.2,2026-12-27,,view_engine,signoff,,,,,,,,mutant check alone on the changed RTL with the default parallelism on an idle machine: 24 of 30
+release_1.2,2026-12-27,0c49a9c,view_engine,signoff,35.8,0.0,7.4,,0,,35452,make signoff --record on a clean clone: changed engine SIGNOFF PASS (28 checks); IR 0.254%/0.285%; mutants 26 of 30 (1 and 14 proved); utilization 58.7%
+release_1.2,2026-12-27,0c49a9c,dibr,signoff,60.7,0.0,3.3,,0,,31920,same run: top SIGNOFF PASS (29 checks); frozen passes against the base's routed netlist; IR 0.718%/0.805%; mutants 29 of 30 and 20 of 20
+release_1.2,2026-12-27,0c49a9c,dibr,flat_timing,39.5,0.0,4.6,,,,,same run: PASS in all four sessions; all 1584 engine ports inside their budgets; shift +221.7 / +4.6 ps; fabric +102.4 / +15.4 ps
+release_1.2,2026-12-27,0c49a9c,view_engine,signoff,35.8,0.0,7.4,,0,,35452,signoff run --release beside the top's sign-off (load 10): SIGNOFF FAIL on mutants (25 of 30 with mutant 14 proved); record equal
+release_1.2,2026-12-27,0c49a9c,view_engine,signoff,35.8,0.0,7.4,,0,,35452,signoff run --release alone on the machine: SIGNOFF FAIL on mutants (25 of 30 with mutant 14 proved); record equal
+release_1.2,2026-12-27,0c49a9c,view_engine,signoff,35.8,0.0,7.4,,0,,35452,signoff run --release alone on the machine after make handoff: SIGNOFF FAIL on mutants (24 of 30 with neither proof finished); record equal
+release_1.2,2026-12-27,0c49a9c,dibr,signoff,60.7,0.0,3.3,,0,,31920,signoff run --release on the same build: SIGNOFF PASS (30 checks); record equal; make handoff then built 71 files
+release_1.2_eco,2026-12-26,4028b02,view_engine,eco,-167.9,-9289.7,,,,,,metal-only attempt 1: 145 spare cells with hold muxes on all 17 new registers; 17 slew and 1 capacitance violations
+release_1.2_eco,2026-12-26,4028b02,view_engine,eco,-72.2,,,,,,,metal-only attempt 2: 115 spare cells with no hold mux where the register holds its value; 17 slew violations
+release_1.2_eco,2026-12-26,4028b02,view_engine,eco,-65.2,-5113.4,,,,,,metal-only attempt 3: 115 spare cells with the select cones on the nearest spares; 17 slew and 1 capacitance violations
+release_1.2_eco,2026-12-26,4028b02,view_engine,eco,33.1,0.0,7.5,,0,6085.2,35452,base-layer patch: 84 new cells at the centroids of their pins and 216 nets routed again; base 35368 cells and 6077.9 um2; hold SS 25.3 ps; setup FF 109.0 ps
+release_1.2_eco,2026-12-26,4028b02,view_engine,signoff,35.8,0.0,7.4,,,,,changed engine with frozen and equivalence and structure and slack and electrical and placement checks only: frozen failed only on an unused exception for the fill (taken out); cells_added 84 and nets_rerouted 251; equivalence PASS; base 35.6 / 7.4 ps
+release_1.3,2026-12-27,c4e6fcb,dibr,eco,,,,,,,31438,top rebuilt to its ECO stage with the 1.0 engine and port buffers free: release 1.0 cell for cell; 3621 hold buffers
+release_1.3,2026-12-27,c4e6fcb,dibr,eco,,,,,,,29969,1.0 engine with the port buffers kept (placement script changed by the line of e540250); 1455 hold buffers
+release_1.3,2026-12-27,3e39650,dibr,eco,,,-3.0,,,,30765,1.1 engine with the port buffers free (placement script without the line of e540250); 1873 hold buffers; the ECO round left hold at -3.0 ps
+release_1.3,2026-12-27,3e39650,dibr,eco,,,,,,,30522,1.1 engine with the port buffers kept: release 1.1 cell for cell; 2420 hold buffers
+release_1.3,2026-12-27,,dibr,eco,52.6,0.0,2.9,,,,26177,experiment X1 on release 1.2's floorplan with the base engine's views: crosstalk cures off
+release_1.3,2026-12-27,,dibr,eco,24.5,0.0,2.2,,,,26310,experiment X2: X1 and the placer's repair off; 4196 hold buffers
+release_1.3,2026-12-27,,dibr,eco,40.2,0.0,2.4,,,,23813,experiment X3: X1 and the scan chains in clock-net order; 206 hold buffers
+release_1.3,2026-12-27,,dibr,eco,15.5,0.0,2.1,,,,23844,experiment X4: X3 and the flow's hold margin 0
+release_1.3,2026-12-27,,dibr,eco,45.6,0.0,2.2,,,,22547,experiment X5: X3 and the placer's repair off; 316 hold buffers
+release_1.3,2026-12-27,d611bae,dibr,place,-256.3,,,,,,20723,release flow (X5) around the changed engine's views in the development build; placement estimate with ideal clocks; sign-off's timer -255.9 ps
+release_1.3,2026-12-27,d611bae,dibr,clock,31.8,0.0,,,,,22378,sign-off's timer +32.2 ps; 828 tree buffers
+release_1.3,2026-12-27,d611bae,dibr,route,47.7,0.0,,,,,23258,extracted; sign-off's timer +58.7 ps
+release_1.3,2026-12-27,d611bae,dibr,eco,47.7,0.0,2.6,,,,23285,896 hold buffers; 568 of them on the view output's data inputs
+release_1.3,2026-12-27,1606ce5,view_engine,signoff,,,,,,,,make signoff --record on a clean clone: engine SIGNOFF OPEN with 27 checks passed and mutants open on the listed row (24 of 30); stopped to run again on a quiet machine
+release_1.3,2026-12-27,1606ce5,view_engine,signoff,,,,,,,,the same again: SIGNOFF OPEN on the listed row alone (24 of 30); the top's step then stopped on the changed engine's abstract
+release_1.3,2026-12-27,0d484c0,view_engine,signoff,35.8,0.0,7.4,,0,,35452,make signoff --record on a clean clone: SIGNOFF OPEN on mutants alone (24 of 30); IR 0.254%/0.285%; byte for byte release 1.2's changed engine
+release_1.3,2026-12-27,0d484c0,dibr,signoff,58.7,0.0,3.8,,0,4435.7,23285,same run: SIGNOFF OPEN on levels alone; IR 0.717%/0.804%; mutants 29 of 30 and 20 of 20; clock skew 34.6 ps
+release_1.3,2026-12-27,0d484c0,dibr,flat_timing,39.4,0.0,6.5,,,,,same run: PASS in all four sessions; all 1584 engine ports inside their budgets; shift +258.7 / +6.5 ps; fabric +116.4 / +9.5 ps
+release_1.3,2026-12-27,0d484c0,view_engine,signoff,35.8,0.0,7.4,,0,,35452,signoff run --release beside the top's layout and sign-off: SIGNOFF FAIL on mutants (24 of 30); record equal
+release_1.3,2026-12-27,0d484c0,view_engine,signoff,35.8,0.0,7.4,,0,,35452,sign-off again into the folder that the top's levels check reads: SIGNOFF OPEN on mutants (24 of 30); record equal
+release_1.3,2026-12-27,0d484c0,dibr,signoff,58.7,0.0,3.8,,0,4435.7,23285,signoff run --release on the same build: SIGNOFF FAIL on levels alone (the engine's OPEN); record equal; make handoff then built 71 files
+release_1.4,2026-12-27,,view_engine,route,15.3,0.0,8.3,,,,33904,trial t0: 1.3's RTL with this release's flow; 23.424 mW; tree 3.889 mW; 1281 repair and 812 hold buffers
+release_1.4,2026-12-27,,view_engine,route,31.9,0.0,8.4,,,,34403,trial t1: t0 and the bitmap's 64 gates; 21.776 mW; 749 registers on the ungated tree
+release_1.4,2026-12-27,,view_engine,route,16.0,0.0,11.2,,,,34232,trial t2: t1 and the tree's slew aim and root buffer; 21.359 mW; tree 3.168 mW
+release_1.4,2026-12-27,,view_engine,route,20.9,0.0,7.3,,,,33826,trial t3: t2 and the fill's ring of slots; 18.620 mW; tree 2.580 mW
+release_1.4,2026-12-27,,view_engine,clock,27.0,0.0,,,,,,clock stage on t1's placement with 1.3's settings (BUFx12 root and x4/x8/x12); clock group 6.70 mW; 589 tree and 566 hold buffers
+release_1.4,2026-12-27,,view_engine,clock,27.7,0.0,,,,,,clock stage on t1's placement with 40 sinks a cluster; clock group 6.71 mW; 648 tree and 493 hold buffers
+release_1.4,2026-12-27,,view_engine,clock,36.0,0.0,,,,,,clock stage on t1's placement with slew aim 45 ps and x4/x8; clock group 6.51 mW; 686 tree and 409 hold buffers
+release_1.4,2026-12-27,,view_engine,clock,23.0,0.0,,,,,,clock stage on t1's placement with slew aim 60 ps and x4/x8; clock group 6.37 mW; 646 tree and 444 hold buffers
+release_1.4,2026-12-27,,view_engine,clock,15.8,0.0,,,,,,clock stage on t1's placement with slew aim 75 ps and x4/x8; clock group 6.82 mW; 749 tree and 574 hold buffers
+release_1.4,2026-12-27,,view_engine,clock,23.2,0.0,,,,,,clock stage on t1's placement with slew aim 60 ps and x4/x8/x12; clock group 6.28 mW; 578 tree and 375 hold buffers
+release_1.4,2026-12-27,,view_engine,clock,23.5,0.0,,,,,,clock stage on t1's placement with slew aim 60 ps and BUFx8 root and x4/x8/x12 (kept); clock group 5.98 mW; 507 tree and 469 hold buffers
+release_1.4,2026-12-27,,view_engine,clock,13.4,0.0,,,,,,clock stage on t1's placement with slew aim 60 ps and BUFx4 root and x4/x8/x12; clock group 6.44 mW; 646 tree and 711 hold buffers
+release_1.4,2026-12-27,,view_engine,clock,7.4,0.0,,,,,,clock stage on t1's placement with slew aim 60 ps and BUFx4 root and x4/x8; clock group 5.90 mW; 536 tree and 658 hold buffers
+release_1.4,2026-12-27,,view_engine,signoff,15.4,0.0,7.2,,,,,trial t3: slack and electrical and clocks only; all pass
+release_1.4,2026-12-27,,view_engine,signoff,,,,,,,,mutant check alone on the new RTL before any layout: 26 of 30 and 19 of 20 in control (pass); five mutants proved equivalent
+release_1.4,2026-12-27,28d311d,view_engine,signoff,15.4,0.0,,,0,6068.7,33826,make signoff --record on a clean clone: SIGNOFF PASS (28 checks); 18.62 mW; IR 0.23386%/0.23514%
+release_1.4,2026-12-27,28d311d,dibr,signoff,43.7,0.0,,,0,4514.1,23702,same run: SIGNOFF PASS (29 checks); own power 15.844 mW and 164.802 mW for the whole block
+release_1.4,2026-12-27,28d311d,dibr,flat_timing,38.0,0.0,2.8,,,,,same run: PASS in both modes; all 1584 engine ports inside their budgets; shift +212.7 / +2.8 ps
+release_1.4,2026-12-27,28d311d,view_engine,signoff,15.4,0.0,,,0,6068.7,33826,signoff run --release on the same build: SIGNOFF PASS (29 checks); mutants 26 of 30 with all five proofs finished; record equal
+release_1.4,2026-12-27,28d311d,dibr,signoff,43.7,0.0,,,0,4514.1,23702,signoff run --release on the same build: SIGNOFF PASS (30 checks); record equal; make handoff then built 71 files
+release_1.5,2026-12-28,47c6e22,view_engine,signoff,30.1,0.0,5.6,,0,6360.2,35595,make signoff --record on a clean clone: every sign-off check passes but mutants; targets check fails (engine utilization 56.5% at the floorplan); 18.937 mW; IR 0.214%/0.206%
+release_1.5,2026-12-28,47c6e22,dibr,signoff,,,,,0,,23531,same run: every sign-off check passes; own power 15.52 mW and 167.01 mW for the whole block
+release_1.5,2026-12-28,47c6e22,dibr,flat_timing,32.0,0.0,3.6,,,,,same run: PASS; every engine port inside its share; fabric hold +5.9 ps
+release_1.5,2026-12-28,7adf3ca,dibr,eco,,,,,,,,development layouts: worst hold of the top's input-port paths at sign-off -18.7 ps before the ECO and +13.4 ps after it with the 10 ps port margin
+release_1.5,2026-12-28,b0528e7,view_engine,signoff,4.2,0.0,11.7,,0,6267.6,34846,make signoff --record on a clean clone: SIGNOFF OPEN on mutants (22 of 30); 19.23 mW; IR 0.28843%/0.31114%; setup on cfg_offset[0]
+release_1.5,2026-12-28,b0528e7,dibr,signoff,20.3,0.0,3.0,,0,,24150,same run: SIGNOFF OPEN on levels; 169.99 mW for the whole block; IR 0.58029%/0.65014%; hold at src_data[64]
+release_1.5,2026-12-28,b0528e7,dibr,flat_timing,20.3,0.0,-3.4,,,,,same run: FAIL; hold FF -3.4 ps at src_data[64] (TNS -10.5 ps) and fabric fab_in to stage0 -1.9 ps; 42 engine ports over their share; shift +186.3 / -3.4 ps
+release_1.5,2026-12-28,a5b81d9,view_engine,signoff,16.2,0.0,7.6,,0,6319.1,35481,make signoff --record on a clean clone: SIGNOFF OPEN on mutants (22 of 30); 19.11 mW; IR 0.276%; targets check fails (engine utilization 56.0% at the floorplan)
+release_1.5,2026-12-28,a5b81d9,dibr,signoff,30.8,0.0,4.9,,0,,23668,same run: SIGNOFF OPEN on levels; 168.62 mW; IR 0.646%; mutants 93.3% and 85%
+release_1.5,2026-12-28,a5b81d9,dibr,flat_timing,16.1,0.0,4.9,,,,,same run: PASS in both modes; all 1584 engine ports inside their budgets; fabric hold +14.1 ps; shift +185.8 / +4.9 ps
