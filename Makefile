@@ -304,7 +304,7 @@ test-sram-views:
 # cases of the project's own checks
 SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci: tool-check sram-views test-sram-views test-cell-account test-power-account test-gate-enables test-fill-miter test-fill-miter-bad \
+ci: tool-check sram-views test-sram-views test-cell-account test-power-account test-gate-enables test-fill-miter test-fill-miter-bad test-gap-waits \
   signoff-ci-dibr signoff-ci-view_engine ci-flow early-view_engine early-dibr
 
 signoff-ci-%: $(SRAM_VIEWS) FORCE
@@ -346,3 +346,6 @@ include tests/mutants/mutants.mk
 
 # the fill unit's miter against release 1.3's delay line
 include tests/fill/fill.mk
+
+# the gap table's waits on a bench test
+include tests/gap_waits/gap_waits.mk
