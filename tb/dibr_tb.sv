@@ -1831,7 +1831,7 @@ module dibr_tb;
   task automatic test_backpressure();
     settings setup;
     longint accepted;
-    watchdog = 90000;
+    watchdog = 100000;
     start_run(0);
     setup = bench_settings(512, 700);
     configure(setup);
@@ -1960,6 +1960,45 @@ module dibr_tb;
           line.depth[12 + 8 * i + k] = 470;
       for (int x = 276; x < 283; x++)
         line.depth[x] = 330;
+      wait_frames_started();
+      configure(setup);
+      ready_low_left = 100000;
+      send_picture(frame);
+      for (waited = 0; waited < 4000 && (src_queue.size() > 0 || src_valid === 1'b1 || source.in_frame); waited++)
+        step();
+      step(150);
+      ready_low_left = 0;
+      wait_idle();
+    end
+
+    // the same drain where every gap of the first line holds a hole that takes its color from
+    // it: in unit i, from pixel c = 56 + 34 i, pixel c + 2 lands on its own position, pixel c + 3
+    // lands at 284 and opens a gap from c + 3, and the unit's other pixels leave the line, so
+    // that no position in the 32 after c + 3 is written; the second line opens 26 gaps and then
+    // one more in its second-last pair
+    begin
+      picture frame = new(288);
+      picture_line line;
+      int waited;
+      setup = uniform_settings(288, -256, 900);
+      line = frame.add_line();
+      for (int x = 0; x < 288; x++) begin
+        line.depth[x] = 900;
+        line.color[x] = rgb(x, 5, 3);
+      end
+      for (int i = 0; i < 6; i++)
+        for (int x = 56 + 34 * i + 3; x < 56 + 34 * i + 34; x++)
+          line.depth[x] = 900 - 4 * (281 - (56 + 34 * i));
+      line = frame.add_line();
+      for (int x = 0; x < 288; x++) begin
+        line.depth[x] = 900;
+        line.color[x] = rgb(x, 11, 4);
+      end
+      for (int i = 0; i < 26; i++)
+        for (int k = 0; k < 4; k++)
+          line.depth[12 + 8 * i + k] = 830;
+      for (int x = 276; x < 283; x++)
+        line.depth[x] = 970;
       wait_frames_started();
       configure(setup);
       ready_low_left = 100000;
