@@ -4,9 +4,9 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 mends two faults of the view engine. After a stall that began while the engines waited for the next line, the fill's empty slots stayed between the finished line and the next line's first pairs, and the view port went idle in the drain. The fill's 17 pair slots now keep their pairs contiguous from the head, and a read that lands in a free slot needs no output credit, so a drain never passes an empty slot (:doc:`specification`, Clock gating). The gap table's 32 entries were shared by the lines in flight, so a line could overflow while the line before it still held entries. Every line may now use the whole table: a line's entries are freed as its last pair leaves the fill, and a gap that finds the table held by earlier lines waits for them (:doc:`function`, Gap table). The ports, the register map, the limits and the constraints are those of release 1.4. The testbench is the locked copy, which holds a case of each fault. Both levels are laid out anew on release 1.4's floorplans and flows.
+Release 1.5 mends three faults of the view engine, and misses the frame drain in a fourth case. After a stall that began while the engines waited for the next line, the fill's empty slots stayed between the finished line and the next line's first pairs, and the view port went idle in the drain. The fill's 17 pair slots now keep their pairs contiguous from the head, and a read that lands in a free slot needs no output credit, so a drain never passes an empty slot (:doc:`specification`, Clock gating). The gap table's 32 entries were shared by the lines in flight, so a line could overflow while the line before it still held entries. Every line may now use the whole table: a line's entries are freed as its last pair leaves the fill, and a gap that finds the table held by earlier lines waits (:doc:`function`, Gap table). Such a wait could leave a hole in a frame's drain with the view port stopped, so while a gap waits the gap table scans the written bits of the earlier lines and frees every entry that no hole can take a color from. The search levels store only the low bits of each node's index. The ports, the register map, the limits and the constraints are those of release 1.4. The testbench is the locked copy, which holds a case of each fault. Both levels are laid out anew on release 1.4's floorplans, the engine's repair aiming 30 ps inside each input's share and the top's ECO keeping 10 ps more hold at its input ports' ends.
 
-Release 1.5 is not complete. Its candidate b0528e7 was built from a clean checkout with an empty build folder with ``make signoff`` and the sign-off command's ``--record`` (``runs/release_1.5.rst``). Both levels read SIGNOFF OPEN. The engine passed 27 checks, and its mutant check read 22 of 30 against a bar of 85%, because the command's proofs of five mutants that change no output stopped at their CPU limit of 20 s (``signoff/pending``). The top passed 28 checks and is open on ``levels``, which takes the engine's verdict. Flat timing of both levels failed: hold at FF is -3.4 ps on ``src_data[64]`` and -1.9 ps on the fabric's input leg, and 42 engine input ports exceed their inside share of the period. The project's targets check, the cell account, the power accounts and the gate-enable check passed. An earlier candidate, 47c6e22, passed flat timing but failed the targets check on the engine's utilization at the floorplan. The ``--release`` runs were not made.
+Release 1.5 was built from a clean checkout of a397129 (RTL of 9391b4e) with an empty build folder by ``make signoff`` with the sign-off command's ``--record`` (``runs/release_1.5.rst``). Both levels read SIGNOFF OPEN. The engine passed 27 checks, and its mutant check read 23 of 30 against a bar of 85%, because the command's proofs of four mutants that change no output stopped at their CPU limit of 20 s (``signoff/pending``). The top passed 28 checks and is open on ``levels``, which takes the engine's verdict. Flat timing passed in both modes with every engine port inside its budget, and every check of the project's own passed. That run used the testbench of a397129. The locked testbench's last drain case, a wait for gap entries that an earlier line's holes need, fails with 19 idle cycles, so with it the bench, coverage, mutant and gate-level checks read OPEN at both levels on the rows of ``signoff/pending``. The ``--release`` runs were not made.
 
 .. list-table::
    :header-rows: 1
@@ -16,32 +16,33 @@ Release 1.5 is not complete. Its candidate b0528e7 was built from a clean checko
      - release 1.5
    * - engine power at TT, sustained workload (estimate; target 21.0 mW)
      - 18.62 mW
-     - 19.23 mW
+     - 18.73 mW
    * - engine cells routed, cell area; scan netlist over the core at the floorplan
      - 33,826, 6,068.7 um\ :sup:`2`; 54.8%
-     - 34,846, 6,267.6 um\ :sup:`2`; 55.7%
+     - 34,968, 6,250.5 um\ :sup:`2`; 55.7%
    * - engine setup at SS, hold at FF
      - +15.4 ps, +7.2 ps
-     - +4.2 ps, +11.7 ps
-   * - whole block at TT, and the top's own cells (estimates)
-     - 164.80 mW, 15.84 mW
-     - 169.99 mW, 16.14 mW
+     - +19.9 ps, +6.9 ps
+   * - whole block at TT (estimate)
+     - 164.80 mW
+     - 165.41 mW
    * - top cells routed (target 28,000), setup at SS, hold at FF
      - 23,702, +43.7 ps, +2.8 ps
-     - 24,150, +20.3 ps, +3.0 ps
-   * - flat timing, ``func`` setup and hold; largest ``in_pop`` share (budget 640 ps)
-     - +38.0 ps, +2.8 ps; 555.7 ps
-     - +20.3 ps, -3.4 ps (not met); 567.2 ps
+     - 23,946, +24.6 ps, +3.2 ps
+   * - flat timing, ``func`` setup and hold
+     - +38.0 ps, +2.8 ps
+     - +19.9 ps, +3.2 ps
    * - engine mutants, ``all`` and ``control``
      - 26 of 30, 19 of 20
-     - 22 of 30 (open), 18 of 20
+     - 23 of 30 (open), 18 of 20
 
 Changes since release 1.4:
 
-- RTL: the fill's ring keeps its pairs contiguous, writes each pair's search result into its slot and needs no credit for a read into a free slot (``rtl/engine_fill.sv``, ``rtl/engine_read.sv``, ``rtl/engine_output.sv``); the gap table frees a line's entries once its last pair has left the fill and holds a gap that finds the table held by earlier lines (``rtl/engine_gap_table.sv``, ``rtl/engine_write.sv``).
+- RTL: the fill's ring keeps its pairs contiguous, writes each pair's search result into its slot and needs no credit for a read into a free slot (``rtl/engine_fill.sv``, ``rtl/engine_read.sv``, ``rtl/engine_output.sv``); the gap table frees a line's entries once its last pair has left the fill, holds a gap that finds the table held by earlier lines, scans the written bits while it waits, and stores only the low index bits in its search levels (``rtl/engine_gap_table.sv``, ``rtl/engine_write.sv``, ``rtl/view_engine.sv``).
 - Reference model: the gap table's occupancy counts a line's own entries.
-- Testbench: the locked copy, with drains after conflict-slowed lines in ``test=backpressure`` and a 20-then-14-gap picture in ``test=fill``.
-- Own checks: the fill's miter compares results in order and checks the ring's credit rules; open SBY miters of three mutants in the new gates (``make prove-mutant-search_gate``, ``prove-mutant-pending_valid``, ``prove-mutant-entry_gate``), with failing cases under ``make test-open-mutant-proofs``.
+- Testbench: the locked copy, with drains after conflict-slowed lines and after a waiting gap in ``test=backpressure`` and a 20-then-14-gap picture in ``test=fill``.
+- Layout: ``tighten_inputs`` in the engine's repair and ``flat_hold_margin`` in the top's ECO.
+- Own checks: the fill's miter compares results in order and checks the ring's credit rules; open SBY miters of mutants in the new gates (``make prove-mutant-search_gate``, ``prove-mutant-pending_valid``, ``prove-mutant-entry_gate``), with failing cases under ``make test-open-mutant-proofs``; ``make gap-waits`` counts the gap table's waits on a bench test.
 
 Release 1.4
 -----------

@@ -1,7 +1,7 @@
 Release 1.5: the frame drain and the gap table's capacity per line
 ===================================================================
 
-Release 1.4 broke two rules of its documents. The view port could go idle in a frame's drain after a stall that began while the engines waited for the next line, and a line with 14 gaps overflowed the gap table when the line before it ended with 20 whose spans the output had not yet passed. Release 1.5 mends both causes in the engine's RTL (7fb799d), takes the locked testbench that holds both cases, and lays out both levels anew: the engine from ``rtl/`` with its outline, pins and pin order unchanged, the top around it on the same floorplan. The mend of the gap table brought a third fault, a hole in the frame drain when a gap waits for an earlier line's entries with the view port stopped, which the gap table's scan mends (601ceb6, 7adf3ca; see `The drain after a waiting gap`_). Two layout margins (a5b81d9) take in what flat timing reads beyond each level's own timing. No limit or constraint changed.
+Release 1.4 broke two rules of its documents. The view port could go idle in a frame's drain after a stall that began while the engines waited for the next line, and a line with 14 gaps overflowed the gap table when the line before it ended with 20 whose spans the output had not yet passed. Release 1.5 mends both causes in the engine's RTL (7fb799d), takes the locked testbench that holds both cases, and lays out both levels anew: the engine from ``rtl/`` with its outline, pins and pin order unchanged, the top around it on the same floorplan. The mend of the gap table brought a third fault, a hole in the frame drain when a gap waits for an earlier line's entries with the view port stopped, which the gap table's scan mends (601ceb6, 7adf3ca; see `The drain after a waiting gap`_). Two layout margins (a5b81d9) take in what flat timing reads beyond each level's own timing, and the search levels' index bits (9391b4e) bring the engine's utilization back into its band. No limit or constraint changed. The locked testbench's last drain case, a wait for entries that an earlier line's holes need, still fails (`A wait for entries that holes need`_).
 
 The drain
 ---------
@@ -49,9 +49,9 @@ A 32-entry table cannot hold the gaps of all lines in the window while the view 
 
 The first scan (601ceb6) read upward from before the fill's oldest pair to the waiting line's start and freed at the end. It passed the locked case at FIFO depth 8, and a copy whose scan never frees failed it with the 18 idle cycles above, but at depth 32 it left 5 idle cycles, since reading the whole window took about as long as the 150 cycles before the rise. The scan now reads downward from the waiting line's start and frees an entry as soon as its whole span has been read (7adf3ca), so that in the locked case the scan freed its first entry 33 cycles after the wait began, in a development run with a trace of the gap table in all eight views. With that RTL every test of the locked testbench passed in Verilator at FIFO depth 8, ``test=backpressure`` and ``test=fill`` passed in the simulator, and ``test=backpressure`` passed in Verilator at depth 32.
 
-A development copy of the bench whose first line holds seven runs of 33 dropped pixels, so that the scan keeps its seven entries, and whose second line opens 24 gaps and then one in its second-last pair, passed its drain as well: the gap waited until the output passed the first line, and the frame's last pairs were written in time. Whether a drain keeps its rule wherever the earlier lines' holes need every entry that they hold is not proved; the case is not in the locked bench.
+A development copy of the bench whose first line holds seven runs of 33 dropped pixels, so that the scan keeps its seven entries, and whose second line opens 24 gaps and then one in its second-last pair, passed its drain as well: the gap waited until the output passed the first line, and the frame's last pairs were written in time. The locked bench's later case of that kind fails (`A wait for entries that holes need`_).
 
-The scan costs 46 registers and moved the engine's synthesis from 30,402 cells and 7,085.2 um2 (b0528e7) to 30,892 cells and 7,128.8 um2. Synthesis is timing-driven and the engine's estimate misses the clock on the credit output (``in_pop``), so small changes of the RTL moved the area by tens of um2 either way: nine equivalent codings of the scan synthesized to between 7,118.1 and 7,273.1 um2. The first scan's came to 7,118.1 um2 and 55.95% of the core at the floorplan; the downward scan, with flags for groups of four entries, to 7,128.8 um2 and 56.02%, 0.02 points over the band of 54% +- 2. The release keeps the downward scan, which meets the drain rule at depth 32, and the targets check's miss on the utilization is listed.
+The scan costs 46 registers and moved the engine's synthesis from 30,402 cells and 7,085.2 um2 (b0528e7) to 30,892 cells and 7,128.8 um2. Synthesis is timing-driven and the engine's estimate misses the clock on the credit output (``in_pop``), so small changes of the RTL moved the area by tens of um2 either way: nine equivalent codings of the scan synthesized to between 7,118.1 and 7,273.1 um2. The first scan's came to 7,118.1 um2 and 55.95% of the core at the floorplan; the downward scan, with flags for groups of four entries, to 7,128.8 um2 and 56.02%, 0.02 points over the band of 54% +- 2. The release keeps the downward scan, which meets the drain rule at depth 32, and brings the utilization back into the band by dropping registers that hold constants (`The search levels' index bits`_).
 
 Layout margins for flat timing
 ------------------------------
@@ -166,3 +166,68 @@ A clean clone of a5b81d9 (RTL of 7adf3ca) with an empty ``build/`` ran ``make si
 The engine's survivors are 0, 1, 14, 27 and 30, which change no output and whose proofs by the command stopped at their CPU limit, 7 (a bit of the output's credit count stuck at 0 in its credit test), not analyzed, and 10 and 22, release 1.4's 10 and 21. Coverage reads 99.7% of lines and 97.5% of branches at the engine and 99.8% and 98.5% at the top (bar 90%).
 
 Not done or not checked on this build: the ``--release`` runs and ``make handoff``; the checks after the targets check; a CI run of a clean clone of the final commit; a count of the gap table's waits on the sustained workload; proofs of the five survivors that change no output. The layout pictures and report excerpts in ``doc/images`` and ``signoff/reports`` are still those of earlier builds.
+
+The search levels' index bits
+-----------------------------
+
+The gap table's search is a tree of four register levels over the 32 entries, and every node carried the five-bit index of its winner. A node of level *n* holds the winner of 2\ :sup:`n` entries, so the upper bits of its index are the node's own number: 98 of the tree's registers (64, 24, 8 and 2 in levels 1 to 4) held a constant once loaded, and the synthesis script keeps every register as written. The levels now store only the *n* low bits, and the result index is rebuilt from the node's number (9391b4e). The search's result is the same in every cycle in which it is found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine synthesis
+     - 7adf3ca
+     - 9391b4e
+   * - cells, registers
+     - 30,892, 9,237
+     - 30,714, 9,139
+   * - area
+     - 7,128.8 um\ :sup:`2`
+     - 7,088.0 um\ :sup:`2`
+   * - scan netlist and macros over the core at the floorplan
+     - 56.02%
+     - 55.68%
+
+Every test of the locked testbench passed in Verilator at FIFO depths 8 and 32, and ``test=backpressure`` and ``test=fill`` in the simulator at depth 8; the placed netlist was proved equal to the RTL. In the development build the engine's layout read setup +12.2 ps at SS and hold +5.7 ps at FF in its final reports (34,968 cells, 6,250.5 um\ :sup:`2`), sign-off's timer +19.9 ps and +6.9 ps, and the top +24.6 ps and +3.2 ps. Flat timing of the development layouts passed in all four sessions (``func`` setup +19.9 ps, hold +3.2 ps, every engine port inside its share).
+
+A wait for entries that holes need
+----------------------------------
+
+The locked testbench now ends ``test=backpressure`` with one more drain: two lines of 288 pixels at gain -256 and offset 900, whose first line opens six gaps that all reach position 284 and each hold a hole with no written pixel in the 32 positions after it, so the hole takes its color from the gap. The second line opens 26 gaps and then one more in its second-last pair, and the view port is stopped from before the frame until 150 cycles after its last pair. On 9391b4e the case fails at FIFO depth 8 and 32 alike, in Verilator:
+
+.. code-block:: text
+
+   ERROR ... test=backpressure: frame drain from cycle 43527: 19 idle cycles before its last pair
+   BENCH FAIL (1 errors)
+
+When the second line's 27th gap opens, its 26 gaps and the first line's six hold all 32 entries. The scan keeps the first line's six, since holes take their colors from them, and no search has passed them, so they are freed only as the first line leaves the fill, which needs the view port. The gap therefore waits with the second line's last pairs in the FIFO, and after the rise those pairs are written only once the first line has drained, 19 cycles too late. A mend must let the writer go on past such a gap, with the gap held aside until an entry is freed and the search kept from the positions of its span until then; it is not made in this release, and the miss is listed in ``signoff/pending``.
+
+Release run of a397129
+----------------------
+
+A clean clone of a397129 (RTL of 9391b4e) with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record`` from 16:29 to 18:43 (8,030 s) and exited with status 0. It used the testbench of that commit, which predates the locked testbench's last drain case; the clone has no locked limits beside it, so the lock check read N/A. Excerpts are in ``signoff/reports``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN view_engine: 27 passed; open: mutants
+   OPEN  mutants      all 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent); control 18 of 20
+   engine: 18.73 mW at TT (macros 8.03 mW); setup +19.9 ps, hold +6.9 ps; IR 0.237 % / 0.271 %; 34,968 cells, 6,250.5 um2
+   SIGNOFF OPEN dibr: 28 passed; open: levels
+   top: 165.41 mW; setup +24.6 ps, hold +3.2 ps; IR 0.565 % / 0.633 %; 23,946 cells; mutants 93.3 % and 85 %
+   flat_timing func slow: PASS, worst setup slack 19.9 ps; engine ports: 1584 timed, 0 over their share or negative
+   flat_timing func fast: PASS, worst hold slack 3.2 ps; fabric fab_in to stage0: 9.6 ps
+   flat_timing shift slow: PASS, worst setup slack 236.4 ps
+   flat_timing shift fast: PASS, worst hold slack 3.2 ps
+   targets: engine utilization at the floorplan: 55.7% (scan netlist and macros over the core), limit 54% +- 2: PASS
+   targets: PASS: 9 of 9 met
+   gate_enables: PASS, 168 gates
+   scan_shift_sim: PASS: 36 chains
+
+``make checks`` passed every check: the scan shift of all 36 chains (engine chains 2,314 and 2,315 flops), the X check, the targets (utilization 55.7% at the floorplan, 57.9% placed and 59.9% routed), the supply points, the port table, the top's cell account (23,946 routed cells against the target of 28,000), the gates' enable slack (least +91.8 ps, in the bitmap), both power accounts and the mutant miters with their failing cases. The engine's survivors are 16, 14, 0 and 29, which change no output and whose proofs by the command stopped at their CPU limit, 7 (the output's credit test, timing left free), and 10 and 24, release 1.4's 10 and 21. Coverage read 99.7% of lines and 97.5% of branches at the engine and 99.8% and 98.5% at the top.
+
+With the locked testbench copied in (its last drain case), the sign-off command's lock, design, bench, coverage and mutant checks were run again on the development build of the same RTL: both levels read OPEN on the bench's ``test=backpressure`` and on the coverage and mutant checks, which stop at that run, and the engine's gate-level check failed the same test at both netlists before its rows were listed. ``make gap-waits`` counted no wait of the gap table on the sustained workload at FIFO depth 8 or 32, and one of 34 cycles in each engine in the locked drain case that the scan serves.
+
+CI: a clean clone of a397129 passed ``.ci/run`` with an empty ``HOME`` in 975 s.
+
+Not done or not checked: the ``--release`` runs and ``make handoff`` on this build; a sign-off of both levels with the locked testbench's last case, which the design fails; the engine's IR with the feed points of the other three columns of engines; proofs of the four survivors that change no output.
+

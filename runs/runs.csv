@@ -141,3 +141,6 @@ release_1.5,2026-12-28,b0528e7,dibr,flat_timing,20.3,0.0,-3.4,,,,,same run: FAIL
 release_1.5,2026-12-28,a5b81d9,view_engine,signoff,16.2,0.0,7.6,,0,6319.1,35481,make signoff --record on a clean clone: SIGNOFF OPEN on mutants (22 of 30); 19.11 mW; IR 0.276%; targets check fails (engine utilization 56.0% at the floorplan)
 release_1.5,2026-12-28,a5b81d9,dibr,signoff,30.8,0.0,4.9,,0,,23668,same run: SIGNOFF OPEN on levels; 168.62 mW; IR 0.646%; mutants 93.3% and 85%
 release_1.5,2026-12-28,a5b81d9,dibr,flat_timing,16.1,0.0,4.9,,,,,same run: PASS in both modes; all 1584 engine ports inside their budgets; fabric hold +14.1 ps; shift +185.8 / +4.9 ps
+release_1.5,2026-12-28,a397129,view_engine,signoff,19.9,0.0,6.9,,0,6250.5,34968,make signoff --record on a clean clone: SIGNOFF OPEN on mutants (23 of 30); 18.73 mW; IR 0.237%/0.271%; utilization 55.7% at the floorplan; testbench before the locked last drain case
+release_1.5,2026-12-28,a397129,dibr,signoff,24.6,0.0,3.2,,0,4494.4,23946,same run: SIGNOFF OPEN on levels; 165.41 mW; IR 0.565%/0.633%; mutants 93.3% and 85%
+release_1.5,2026-12-28,a397129,dibr,flat_timing,19.9,0.0,3.2,,,,,same run: PASS in both modes; all 1584 engine ports inside their budgets; fabric hold +9.6 ps; shift +236.4 / +3.2 ps

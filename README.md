@@ -4,48 +4,48 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 ![the assembled top from its GDS: two rows of four view engines, whose cells, SRAM macros and wires show, around the spine (M1 to M5)](doc/images/dibr_assembled.png)
 
-**Release 1.5 mends three faults of the view engine: the view port could go idle in a frame's drain after a stall at a line boundary, a line could overflow the gap table while the line before it still held entries, and, once every line could use the whole table, a gap that waited for an earlier line's entries with the view port stopped could leave a hole in the frame's drain.** The fill's ring of 17 pair slots keeps its pairs contiguous from the head, so a stall leaves no empty slot for a drain to pass, and a read that lands in a free slot needs no output credit. Every line may use all 32 gap-table entries: a line's entries are freed as its last pair leaves the fill, and a gap that finds the table held by earlier lines waits. While it waits, a scan of the written bits down from the waiting line's start frees every earlier-line entry that no hole can take a color from (doc/function.rst, Gap table; runs/release_1.5.rst). Ports, register map, limits and constraints are unchanged, and the testbench is the locked copy that holds all three cases. Both levels are laid out anew: the engine from `rtl/` with its outline, pins and pin order unchanged, the top around it on the same floorplan. The engine's repair aims 30 ps inside each input's share, and the top's ECO keeps 10 ps more hold at its input ports' ends, for what flat timing reads beyond each level's own timing.
+**Release 1.5 mends three faults of the view engine: the view port could go idle in a frame's drain after a stall at a line boundary, a line could overflow the gap table while the line before it still held entries, and, once every line could use the whole table, a gap that waited for an earlier line's entries with the view port stopped could leave a hole in the frame's drain.** The fill's ring of 17 pair slots keeps its pairs contiguous from the head, so a stall leaves no empty slot for a drain to pass, and a read that lands in a free slot needs no output credit. Every line may use all 32 gap-table entries: a line's entries are freed as its last pair leaves the fill, and a gap that finds the table held by earlier lines waits. While it waits, a scan of the written bits down from the waiting line's start frees every earlier-line entry that no hole can take a color from (doc/function.rst, Gap table; runs/release_1.5.rst). The gap table's search levels store only the low bits of each node's index, which keeps the engine's scan netlist inside its utilization band. Ports, register map, limits and constraints are unchanged, and the testbench is the locked copy that holds all three cases. Both levels are laid out anew: the engine from `rtl/` with its outline, pins and pin order unchanged, the top around it on the same floorplan. The engine's repair aims 30 ps inside each input's share, and the top's ECO keeps 10 ps more hold at its input ports' ends, for what flat timing reads beyond each level's own timing.
 
-A clean checkout of a5b81d9, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF OPEN at both levels and passed flat timing in both modes with every engine port inside its budget. The engine passed 27 checks and its mutant check read 22 of 30 (bar 85%): the sign-off command's proofs of five mutants that change no output stopped at their CPU limit, which the row of `signoff/pending` lists as the command's. The top passed 28 checks and is open on `levels` alone, which takes the engine's verdict. The release misses one target of the project's own: the engine's scan netlist fills 56.02% of its core at the floorplan, 0.02 points over the band of 54% +- 2, after the gap table's scan added 46 registers (runs/release_1.5.rst, Drain after a waiting gap). That a frame drain keeps its rule wherever the earlier lines' holes need every gap entry that they hold is not proved (Known weaknesses).
+A clean checkout of a397129 (RTL of 9391b4e), built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF OPEN at both levels and passed flat timing in both modes with every engine port inside its budget. The engine passed 27 checks and its mutant check read 23 of 30 (bar 85%): the sign-off command's proofs of four mutants that change no output stopped at their CPU limit, which the row of `signoff/pending` lists as the command's. The top passed 28 checks and is open on `levels` alone, which takes the engine's verdict. `make checks` passed every check of the project's own, the targets check among them (the engine's scan netlist fills 55.68% of its core at the floorplan). That run used the testbench of a397129. The locked testbench has since gained a last drain case in `test=backpressure`, which the design fails with 19 idle cycles (Known weaknesses), so with it the bench, coverage, mutant and gate-level checks read OPEN at both levels on the rows of `signoff/pending`.
 
 Release 1.4 (28d311d) cut the engine's power from 23.81 to 18.62 mW and read SIGNOFF PASS at both levels. Release 1.3 (d1af1f7) routed the top at 23,285 cells and read SIGNOFF OPEN at both levels on the engine's mutant proofs; release 1.2 (0c49a9c) changed the fill's tie rule as a patch on the routed base of release 1.1, and release 1.1 (3e39650) was the first signed off. Their records are in runs/ and doc/release_notes.rst. Release 1.3 builds from d1af1f7, by that commit's README.
 
-The table gives release 1.5's figures from the clean `make signoff` of a5b81d9 (RTL of 7adf3ca), with release 1.4's (28d311d, runs/release_1.4.rst) where they differ.
+The table gives release 1.5's figures from the clean `make signoff` of a397129 (RTL of 9391b4e), with release 1.4's (28d311d, runs/release_1.4.rst) where they differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine power at TT, sustained workload | 21.0 mW (release 1.4's target) | 19.11 mW: 8.04 mW the macros' specified power (1.4: 18.62 mW), estimate | a5b81d9, engine sign-off |
-| whole block at TT, eight engines and the top | as low as the targets allow | 168.62 mW (1.4: 164.80 mW), estimate | a5b81d9, top sign-off |
-| engine cells routed, cell area | ceiling 46,000 | 35,481, 6,319.1 um2 (1.4: 33,826, 6,068.7 um2); 30,884 synthesized | a5b81d9, engine sign-off |
-| top cells routed (target 28,000) | ceiling 32,000 | 23,668: 17,418 synthesized (1.4: 23,702) | a5b81d9, top sign-off |
-| engine setup at SS 0.63 V 100 C, `func` | 841.75 ps, 25 ps uncertainty, 5% OCV | +16.2 ps (1.4: +15.4 ps) | a5b81d9, engine sign-off |
-| engine hold at FF, both modes | 8 ps uncertainty | +7.6 ps (1.4: +7.2 ps) | same |
-| top setup at SS, `func` (`clk`, and `clk_axi` at 594 MHz) | 841.75 ps | +30.8 ps (1.4: +43.7 ps) | a5b81d9, top sign-off |
-| top hold at FF, both modes | 8 ps uncertainty | +4.9 ps (1.4: +2.8 ps) | same |
-| flat timing across both levels, both modes | setup, hold, fabric crossing, engine port budgets | `func` setup +16.1 ps, hold +4.9 ps; `shift` +185.8 ps and +4.9 ps; fabric legs at least +104.8 ps setup and +14.1 ps hold; every one of the 1,584 engine ports inside its share (1.4: +38.0, +2.8, +212.7 and +2.8 ps) | a5b81d9, `make flat-timing` |
-| engine port budgets | 600 ps outside for the spine's center, 640 ps for `in_pop`, 520 ps beside each column, and the rest of the period inside (specification, Partition port budgets) | met at all 1,584 ports in all four sessions | a5b81d9 flat timing |
-| clock gates' enables in the engine, at SS | setup met | 167 gates, least slack +71.9 ps (bitmap), gap table +93.9 ps, fill +131.6 ps | b0528e7, `make checks` (gate enables); not run on a5b81d9, whose checks stopped at the targets check |
-| line time, sustained workload | 4,500 cycles | 3,881 (FIFO depth 8) | a5b81d9, bench at both levels |
-| partition utilization | 54%, set at the floorplan on the scan netlist | **not met**: 56.02% at the floorplan (band 2 points); 60.4% routed | a5b81d9, engine floorplan and sign-off |
-| die, outline at RTL freeze | 145,523 um2 top, 14,518 um2 engine (locked goals) | 538.974 x 270.000 um, engine 122.202 x 118.800 um; engine pins equal to 1.3's, top held to its floorplan | b0528e7, goals, frozen and abstract checks |
-| channels between engines | at most 12 um | 8.022 to 8.070 um | a5b81d9, `make checks` (targets) |
+| engine power at TT, sustained workload | 21.0 mW (release 1.4's target) | 18.73 mW: 8.03 mW the macros' specified power (1.4: 18.62 mW), estimate | a397129, engine sign-off |
+| whole block at TT, eight engines and the top | as low as the targets allow | 165.41 mW (1.4: 164.80 mW), estimate | a397129, top sign-off |
+| engine cells routed, cell area | ceiling 46,000 | 34,968, 6,250.5 um2 (1.4: 33,826, 6,068.7 um2); 30,706 synthesized | a397129, engine sign-off |
+| top cells routed (target 28,000) | ceiling 32,000 | 23,946: 17,418 synthesized (1.4: 23,702) | a397129, top sign-off |
+| engine setup at SS 0.63 V 100 C, `func` | 841.75 ps, 25 ps uncertainty, 5% OCV | +19.9 ps (1.4: +15.4 ps) | a397129, engine sign-off |
+| engine hold at FF, both modes | 8 ps uncertainty | +6.9 ps (1.4: +7.2 ps) | same |
+| top setup at SS, `func` (`clk`, and `clk_axi` at 594 MHz) | 841.75 ps | +24.6 ps (1.4: +43.7 ps) | a397129, top sign-off |
+| top hold at FF, both modes | 8 ps uncertainty | +3.2 ps (1.4: +2.8 ps) | same |
+| flat timing across both levels, both modes | setup, hold, fabric crossing, engine port budgets | `func` setup +19.9 ps, hold +3.2 ps; `shift` +236.4 ps and +3.2 ps; fabric legs at least +116.2 ps setup and +9.6 ps hold; every one of the 1,584 engine ports inside its share (1.4: +38.0, +2.8, +212.7 and +2.8 ps) | a397129, `make flat-timing` |
+| engine port budgets | 600 ps outside for the spine's center, 640 ps for `in_pop`, 520 ps beside each column, and the rest of the period inside (specification, Partition port budgets) | met at all 1,584 ports in all four sessions | a397129 flat timing |
+| clock gates' enables in the engine, at SS | setup met | 168 gates, least slack +91.8 ps (bitmap), gap table +94.5 ps, fill +123.3 ps | a397129, `make checks` (gate enables) |
+| line time, sustained workload | 4,500 cycles | 3,881 (FIFO depth 8) | a397129, bench at both levels |
+| partition utilization | 54%, set at the floorplan on the scan netlist | 55.68% at the floorplan (band 2 points); 59.9% routed | a397129, engine floorplan and `make checks` (targets) |
+| die, outline at RTL freeze | 145,523 um2 top, 14,518 um2 engine (locked goals) | 538.974 x 270.000 um, engine 122.202 x 118.800 um; engine pins equal to 1.3's, top held to its floorplan | a397129, goals, frozen and abstract checks |
+| channels between engines | at most 12 um | 8.022 to 8.070 um | a397129, `make checks` (targets) |
 | SLVT cells | at most 32% a level | 0% | same |
-| static IR drop at TT | 0.6% in each engine, 1.4% in the top | engine 0.276%, top 0.646% (worst of VDD and VSS), estimates | a5b81d9 |
-| routing layers | engines M1 to M6, top to M7, power on M8 and M9 | routing checks pass at both levels | a5b81d9 |
-| coverage | 90% of lines and branches | engine 99.7% and 97.5%, top 99.8% and 98.5% | a5b81d9 |
-| mutants | 85% of 30, 70% of 20 in control | engine 22 of 30 (two proved equivalent by the command, five more unproved by it) and 18 of 20, open (`signoff/pending`); top 28 of 30 and 17 of 20 | a5b81d9 |
-| scan chains | 36, each shifts through | all 36 pass a shift simulation of the routed netlists (engine chains 2,339 and 2,340 flops, top 2,034 and 2,035) | a5b81d9, `make checks` |
-| frame drain and gap table per line | the rules of the interface (View port) and of the rendering function (Gap table) | every drain of the locked testbench without an idle cycle, the 20-then-14-gap lines exact with `GAP_FULL` clear, and the drain after a waiting gap, at FIFO depth 8 in both simulators and depth 32 (backpressure) in Verilator | a5b81d9 bench; development runs of 7adf3ca |
+| static IR drop at TT | 0.6% in each engine, 1.4% in the top | engine 0.271%, top 0.633% (worst of VDD and VSS), estimates | a397129 |
+| routing layers | engines M1 to M6, top to M7, power on M8 and M9 | routing checks pass at both levels | a397129 |
+| coverage | 90% of lines and branches | engine 99.7% and 97.5%, top 99.8% and 98.5% | a397129 |
+| mutants | 85% of 30, 70% of 20 in control | engine 23 of 30 (two proved equivalent by the command, four more unproved by it) and 18 of 20, open (`signoff/pending`); top 28 of 30 and 17 of 20 | a397129 |
+| scan chains | 36, each shifts through | all 36 pass a shift simulation of the routed netlists (engine chains 2,314 and 2,315 flops, top 2,034 and 2,035) | a397129, `make checks` |
+| frame drain and gap table per line | the rules of the interface (View port) and of the rendering function (Gap table) | **not met** in the locked testbench's last drain, after a wait for entries that holes need: 19 idle cycles at FIFO depth 8 and 32 (Verilator, 9391b4e). Every other drain without an idle cycle (102 in the engine's sign-off bench of a397129, whose testbench predates that case), the 20-then-14-gap lines exact with `GAP_FULL` clear, and the drain after a waiting gap whose entries the scan frees, at FIFO depth 8 in both simulators and depth 32 in Verilator | a397129 sign-off bench; development runs of 9391b4e with the locked testbench |
 
 Figures of IR drop, power and paths through the SRAM macros rest on the typical-only SRAM views and the specified macro power, so they are estimates.
 
 Known weaknesses, found by the runs and left as they are:
 
-- The engine's mutant check is open: it reads 22 of 30 against its bar of 85% on a5b81d9. Five survivors change no output (0, 1, 14, 27 and 30: a fill slot's search-result gate, the gap table's clipped start, the clamp's sum, a search in flight marked valid early, a gap entry's gate), and the command's proofs of them stopped at their CPU limit of 20 s; with them proved it would read 22 of 25. Survivor 7, in the output's credit test, was not analyzed. The row stays in `signoff/pending` as the command's (doc/verification.rst).
-- The testbench is locked, so survivors 7, 10 and 22 of the engine's draw, in RTL that neither release 1.4 nor 1.5 changes, get no new test (10 is proved to change no output by `make prove-mutant-warp_target`).
+- The frame drain is not kept where a waiting gap needs entries that an earlier line's holes take their colors from. The locked testbench's last case in `test=backpressure` (a first line whose six gaps each hold such a hole, then a second line that fills the table and opens one gap more, with the view port stopped) leaves 19 idle cycles before the frame's last pair at FIFO depth 8 and 32, because the waiting gap holds the writer until the first line has drained. The bench check and the checks that run the bench read OPEN on the rows of `signoff/pending` at both levels (runs/release_1.5.rst, A wait for entries that holes need).
+- The engine's mutant check is open: it reads 23 of 30 against its bar of 85% on a397129. Four survivors change no output (0, 14, 16 and 29: a fill slot's search-result gate, the clamp's sum, the gap table's clipped start, a search in flight marked valid early), and the command's proofs of them stopped at their CPU limit of 20 s; with them proved it would read 23 of 26. Survivor 7, in the output's credit test, changes only timing that the interface leaves free. The row stays in `signoff/pending` as the command's (doc/verification.rst).
+- The testbench is locked, so survivors 7, 10 and 24 of the engine's draw, in RTL that neither release 1.4 nor 1.5 changes, get no new test (10 is proved to change no output by `make prove-mutant-warp_target`).
 - The fill's ring is compared with release 1.3's delay line by a random miter that compares results in order (five seeds of a million cycles), not by a proof, only in the `func` mode, and with random gap search results, so the lifetime of a gap entry until its pair leaves is checked only by the engine's testbench.
-- The engine's scan netlist fills 56.02% of its core at the floorplan, 0.02 points over the band of 54% +- 2, so `make checks` fails its targets check and stopped there in the clean run of a5b81d9: the cell account, the power accounts, the gates' enable slack and the mutant miters were not run on this build. Nine equivalent codings of the gap table's scan synthesized to between 7,118.1 and 7,273.1 um2; the one kept is the one that meets the drain rule at FIFO depth 32 (runs/release_1.5.rst).
-- A gap that finds the table held by earlier lines holds the FIFO until the scan, a search or the line's leaving frees an entry. The sustained workload's line time is unchanged (3,881 cycles), but how often such a wait occurs was not counted. Where the earlier lines' holes need every entry that they hold, the gap waits for the output; that a frame drain then keeps its rule is not proved, and the locked testbench has no such case (one development run of it passed).
+- A gap that finds the table held by earlier lines holds the FIFO until the scan, a search or the line's leaving frees an entry. On the sustained workload `make gap-waits` counts no such wait at FIFO depth 8 or 32 (the locked drain case waits once, 34 cycles, in each engine), and the line time is unchanged (3,881 cycles).
 - The power account assigns a logic cell to the unit whose registers it feeds, and a cell that feeds several units to "shared"; a buffer's kind follows its name, so a repair buffer that also serves a path's timing counts as repair.
 - The cell account assigns a repair buffer to slew or capacitance by the step that inserted it and the net's load, not by the limit that the tool saw broken. Its figure of the repeaters that the wires need gives every net a BUFx4 as its driver, so it is low where a weak register drives a long net.
 - The engine's sign-off feeds its IR analysis where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The other three sets were run through the power and IR checks on release 1.1's engine, within 0.01 points of it (runs/view_engine_ir.rst), and not on this release's.
@@ -53,7 +53,7 @@ Known weaknesses, found by the runs and left as they are:
 
 ## Building and testing
 
-The tests run with `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the failing cases of the project's own checks (the cell account, the power account, the gates' enable slack, the fill's miter against release 1.3's delay line), the engine's flow through global placement with its equivalence and floorplan checks, and early constraint checks at both levels. Everything is written under `build/`.
+The tests run with `make ci`, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the failing cases of the project's own checks (the cell account, the power account, the gates' enable slack, the fill's miter against release 1.3's delay line, the gap-wait count's summary), the engine's flow through global placement with its equivalence and floorplan checks, and early constraint checks at both levels. Everything is written under `build/`.
 
 The engine is synthesized from `rtl/` and laid out in `build/view_engine/`, and the top is laid out around the engine's views in `build/dibr/`, on the floorplan of releases 1.2 and 1.3. The engine's abstract step compares its LEF with release 1.3's outline and pins (`flow/view_engine/pins_1.3.txt`). Release 1.3, whose engine was a patch on the routed base of release 1.1, builds from d1af1f7 by that commit's README.
 
