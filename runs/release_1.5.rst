@@ -227,7 +227,9 @@ A clean clone of a397129 (RTL of 9391b4e) with an empty ``build/`` ran ``make si
 
 With the locked testbench copied in (its last drain case), the sign-off command's lock, design, bench, coverage and mutant checks were run again on the development build of the same RTL: both levels read OPEN on the bench's ``test=backpressure`` and on the coverage and mutant checks, which stop at that run, and the engine's gate-level check failed the same test at both netlists before its rows were listed. ``make gap-waits`` counted no wait of the gap table on the sustained workload at FIFO depth 8 or 32, and one of 34 cycles in each engine in the locked drain case that the scan serves.
 
-CI: a clean clone of a397129 passed ``.ci/run`` with an empty ``HOME`` in 975 s.
+``make handoff`` on the same build ran in 385 s and built the 71 files of the hand-off (its manifest).
 
-Not done or not checked: the ``--release`` runs and ``make handoff`` on this build; a sign-off of both levels with the locked testbench's last case, which the design fails; the engine's IR with the feed points of the other three columns of engines; proofs of the four survivors that change no output.
+CI: a clean clone of a397129 passed ``.ci/run`` with an empty ``HOME`` in 975 s, and one of 4e1406d, with the locked testbench and its rows in ``signoff/pending``, in 700 s (bench, coverage and mutants OPEN at both levels).
+
+Not done or not checked: the ``--release`` runs on this build; a sign-off of both levels with the locked testbench's last case, which the design fails; the engine's IR with the feed points of the other three columns of engines; proofs of the four survivors that change no output.
 
