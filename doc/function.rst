@@ -33,7 +33,7 @@ Gap table
 
 Walk the pixels that are not dropped in source order, with *p* the target of the previous one (*p* = -1 before the line's first). A pixel *x* with target *t* > *p* + 33 opens a gap: the table records the span max(*p* + 1, *x* - 448) to *t* - 1 and the color and filtered depth of this pixel, which closed it. The span starts no earlier than *x* - 448 because positions before that are final, and may already be output, when pixel *x* arrives. Then *p* = *t*, also when *t* < *p*. The line start counts as a gap like any other, so a first pixel landing far from position 0 records the span from 0.
 
-The table has 32 entries, and every line may use all of them. An entry is freed when the output has passed its span. Once the last pair of a line has been output, the line's remaining entries are freed in the first cycle in which the engine reads no pair. A gap that finds every entry in use while earlier lines still hold some of them waits until one is freed, and a pair that opens two gaps waits until two are free. While it waits, the engine also frees every entry of those earlier lines from which no hole can take a color. A hole takes its color from the table only when none of the 32 positions after it on its line is written, so an entry whose span holds no 33 positions in a row that are not written serves no hole. The engine finds such entries by a scan of the window's written bits over the earlier lines, one pair a cycle in cycles in which it reads no pair and searches no gap; it keeps every entry whose span may hold such a run, and its choice never changes a pixel. When a gap opens with all entries in use by its own line, it is not recorded and the engine pulses ``stat_error``, which sets ``GAP_FULL`` of its view. Holes of that line then come out with the mask set, but their color is not defined. A line that does not overflow the table is rendered exactly as this page says. The 32 entries cover any line with at most 32 gaps whose spans are still ahead of the output when they open; the sustained workload and every case of the testbench without a deliberate overflow stay within that.
+The table has 32 entries, and every line may use all of them. An entry is freed when the output has passed its span. Once the last pair of a line has been output, the line's remaining entries are freed in the first cycle in which the engine reads no pair. A gap that finds every entry in use while earlier lines still hold some of them is parked: the engine goes on taking pairs, records the parked gap in the first entry freed, and reads no pair at or beyond the gap's start until then. A gap that finds one parked waits until the parked gap is recorded, and a pair that opens two gaps waits until two entries are free. While a gap waits, the engine also frees every entry of those earlier lines from which no hole can take a color. A hole takes its color from the table only when none of the 32 positions after it on its line is written, so an entry whose span holds no 33 positions in a row that are not written serves no hole. The engine finds such entries by a scan of the window's written bits over the earlier lines, one pair a cycle in cycles in which it reads no pair and searches no gap; it keeps every entry whose span may hold such a run, and its choice never changes a pixel. When a gap opens with all entries in use by its own line, it is not recorded and the engine pulses ``stat_error``, which sets ``GAP_FULL`` of its view. Holes of that line then come out with the mask set, but their color is not defined. A line that does not overflow the table is rendered exactly as this page says. The 32 entries cover any line with at most 32 gaps whose spans are still ahead of the output when they open; the sustained workload and every case of the testbench without a deliberate overflow stay within that.
 
 Fill
 ----
@@ -83,4 +83,4 @@ A pixel at *x* reaches positions from *x* - 448 to *x* + 448, so a position is f
 Throughput
 ----------
 
-With no conflict an engine takes one pair a cycle and outputs one pair a cycle, so a line of 7,680 pixels takes 3,840 cycles. Each conflict holds the FIFO for one cycle, and so does a pair whose two pixels both open a gap, because the table records one gap a cycle. A pair that does both holds it for one cycle. A gap that waits for an entry of an earlier line (see `Gap table`_) holds the FIFO until the entry is freed. The scan runs down from the waiting line's start and frees such an entry once it has passed the entry's start, about one cycle for every two positions, also with the view port stopped. Where the earlier lines' holes still need every entry that they hold, the gap waits until the output has passed those holes. The top throttles the source when any engine runs out of credits, so stalls of different engines at different places in the line add up once the spare credits are used. A line takes 3,840 cycles plus the cycles in which the source was throttled. The bound is 4,500 cycles, the 8K60 line time, on the sustained workload defined in :doc:`verification`.
+With no conflict an engine takes one pair a cycle and outputs one pair a cycle, so a line of 7,680 pixels takes 3,840 cycles. Each conflict holds the FIFO for one cycle, and so does a pair whose two pixels both open a gap, because the table records one gap a cycle. A pair that does both holds it for one cycle. A parked gap (see `Gap table`_) holds nothing until the reader reaches its start, where the reader waits for an entry to be freed. A gap that waits for an entry, because one is parked or because it is the second of a pair, holds the FIFO until the entry is freed. The scan runs down from the waiting line's start and frees such an entry once it has passed the entry's start, about one cycle for every two positions, also with the view port stopped. Where the earlier lines' holes still need every entry that they hold, an entry is freed once the output has passed those holes. The top throttles the source when any engine runs out of credits, so stalls of different engines at different places in the line add up once the spare credits are used. A line takes 3,840 cycles plus the cycles in which the source was throttled. The bound is 4,500 cycles, the 8K60 line time, on the sustained workload defined in :doc:`verification`.

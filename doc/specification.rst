@@ -151,7 +151,7 @@ View engine
    * - disparity
      - *d* = clamp(((*g* × *D* + 128) >>> 8) + *o*, -448, 448) for both pixels in parallel, two stages
    * - warp
-     - target *t* = *x* + *d*. A target outside the line is dropped. A gap of more than 32 positions between neighboring pixels is recorded in the 32-entry gap table. A gap that finds the table held by earlier lines waits; meanwhile a scan of the bitmap down from the waiting line's start, one pair a cycle in cycles that the reader leaves free, frees their entries whose spans hold no 33 positions in a row that are not written, which no hole can take a color from.
+     - target *t* = *x* + *d*. A target outside the line is dropped. A gap of more than 32 positions between neighboring pixels is recorded in the 32-entry gap table. A gap that finds the table held by earlier lines is parked and recorded in the first entry freed, and until then the reader reads no pair from the gap's start on. A gap that finds one parked waits; meanwhile a scan of the bitmap down from the waiting line's start, one pair a cycle in cycles that the reader leaves free, frees their entries whose spans hold no 33 positions in a row that are not written, which no hole can take a color from.
    * - test-and-update
      - a one-cycle loop on the 1,024-bit register bitmap. A keep-first view writes only where the bit is clear, a keep-last view always writes. Pixel 0 goes before pixel 1, and the bit is set either way.
    * - write

@@ -317,8 +317,8 @@ package dibr_model;
   endfunction
 
   // gap table occupancy of one line, bounded from both sides
-  // A gap that finds the table held by earlier lines waits for them, so only the line's own entries
-  // count. output_done stays in the interface of the callers but decides nothing.
+  // A gap that finds the table held by earlier lines is parked or waits until they free an entry,
+  // so only the line's own entries count. output_done stays in the interface of the callers but decides nothing.
 
   class gap_tracker;
     longint entry_end [$];

@@ -23,6 +23,8 @@ module engine_gap_table
   input  logic [DEPTH_BITS-1:0] test_depth1,
   output logic                  double_gap,
   output logic                  table_wait,
+  output logic                  parked,
+  output logic [12:0]           parked_start,
   input  logic                  step,
   input  logic                  search_start,
   input  logic [12:0]           search_position,
@@ -137,6 +139,8 @@ module engine_gap_table
   logic                   waiting;
   logic                   request;
   logic                   record;
+  logic                   park;
+  logic                   parked_older;
 
   clock_gate u_stage_gate (
     .clk        (clk),
@@ -195,23 +199,39 @@ module engine_gap_table
     end
   end
 
+  // the second gap of a pair and a parked gap share one register, since neither is taken while the other waits
   always_ff @(posedge clk) begin
     if (advance && double_gap) begin
       waiting_gap <= '{start: start1, close: test_target1, disparity: test_disparity1, color: test_color1, depth: test_depth1};
+    end else if (park) begin
+      waiting_gap <= first_gap;
     end
   end
 
-  assign request    = waiting || !hold && (open0 || open1);
-  assign record_gap = waiting ? waiting_gap : first_gap;
+  // Each line has the whole table. A single gap that finds it full while earlier lines still hold
+  // entries is parked, and the pipeline goes on: the parked gap takes the first entry freed, by the
+  // search passing one, by its line leaving the fill, or by the scan below, and until then the
+  // reader reads no pair at or beyond the gap's start. A gap that finds one parked, or a pair with
+  // two gaps that finds fewer than two entries free, waits in the test stage.
+  assign park       = !waiting && !parked && !hold && (open0 || open1) && !double_gap && |older && !any_free;
+  assign table_wait = !waiting && !hold && (open0 || open1) &&
+                      (parked || |older && (double_gap ? !two_free : !any_free) && !park);
+  assign request    = waiting || !hold && (open0 || open1) && !park;
+  assign record_gap = waiting || parked ? waiting_gap : first_gap;
   assign any_free   = !(&used);
   assign two_free   = |(~used & ~lowest_free);
-  assign record     = request && any_free && !table_wait;
+  assign record     = any_free && (parked || request && !table_wait);
+  assign parked_start = waiting_gap.start;
 
-  // Each line has the whole table. A gap that finds it full while earlier lines still hold entries
-  // waits in the test stage until one is freed: by the search passing it, by its line leaving the
-  // fill, or by the scan below. A pair with two gaps waits for two free entries, so that its second
-  // gap never waits behind its own line.
-  assign table_wait = !waiting && !hold && (open0 || open1) && |older && (double_gap ? !two_free : !any_free);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked       <= 1'b0;
+      parked_older <= 1'b0;
+    end else begin
+      parked       <= park || parked && !any_free;
+      parked_older <= park ? in_valid && in_sol : parked_older || advance && in_valid && in_sol;
+    end
+  end
 
   always_comb begin
     lowest_free = '0;
@@ -341,7 +361,7 @@ module engine_gap_table
     end else begin
       used  <= used_next;
       older <= advance && in_valid && in_sol ? used_next :
-               older & used_next | (record && waiting && waiting_older ? lowest_free : '0);
+               older & used_next | (record && (waiting && waiting_older || parked && parked_older) ? lowest_free : '0);
       error <= request && !any_free && !table_wait;
     end
   end

@@ -15,6 +15,8 @@ module engine_read
   input  logic                  credit,
   input  logic                  room,
   input  logic                  scan_own,
+  input  logic                  parked,
+  input  logic [12:0]           parked_start,
   output logic                  read_want,
   output logic                  read_go,
   output logic                  read_credit,
@@ -53,6 +55,8 @@ module engine_read
   logic        final_pair;
   logic        last_pair;
   logic [1:0]  bank;
+  logic [12:0] from_parked;
+  logic        before_parked;
 
   logic        read_valid;
   logic [1:0]  read_bank;
@@ -62,8 +66,12 @@ module engine_read
   assign margin        = written_through - (position | 13'd9);
   assign line_done     = lines_written != line_index;
   assign final_pair    = line_done || $signed(margin) >= 13'(REACH);
+  // no pair is read whose search could need a gap that has not yet been recorded
+  assign from_parked   = (position | 13'd1) - parked_start;
+  assign before_parked = parked && !from_parked[12];
+
   // a cycle in which the gap table's scan has the bitmap's read port reads nothing
-  assign read_want     = line_known && (credit || room) && final_pair;
+  assign read_want     = line_known && (credit || room) && final_pair && !before_parked;
   assign read_go       = read_want && !scan_own;
   assign read_credit   = read_go && !room;
   assign next_position = position + 13'd2;

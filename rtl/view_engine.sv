@@ -209,6 +209,8 @@ module view_engine
   logic [12:0]           written_through;
   logic                  double_gap;
   logic                  table_wait;
+  logic                  parked;
+  logic [12:0]           parked_start;
   logic                  write_hold;
   logic [4:0]            lines_written;
   logic                  read_go;
@@ -387,6 +389,8 @@ module view_engine
     .credit            (credit),
     .room              (room),
     .scan_own          (scan_own),
+    .parked            (parked),
+    .parked_start      (parked_start),
     .read_want         (read_want),
     .read_go           (read_go),
     .read_credit       (read_credit),
@@ -447,6 +451,8 @@ module view_engine
     .test_depth1    (test_depth1),
     .double_gap     (double_gap),
     .table_wait     (table_wait),
+    .parked         (parked),
+    .parked_start   (parked_start),
     .step           (step),
     .search_start   (arrival),
     .search_position({arrival_pair, 1'b1}),
