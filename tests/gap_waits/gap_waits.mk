@@ -1,4 +1,4 @@
-# how often a gap waits for earlier lines' entries, on one test of the bench (workload by default)
+# how often a gap waits for an entry or is parked, on one test of the bench (workload by default)
 
 GAP_WAITS_TEST ?= workload
 GAP_WAITS_DIR := $(BUILD)/gap_waits/$(if $(BENCH_DEFINES),$(subst =,_,$(subst +,_,$(BENCH_DEFINES))),default)
@@ -20,8 +20,8 @@ gap-waits: $(GAP_WAITS_DIR)/Vdibr_tb
 test-gap-waits:
 	@mkdir -p $(BUILD)/gap_waits/tests
 	printf 'FIGURE line_cycles 10\nBENCH PASS\n' > $(BUILD)/gap_waits/tests/short.log
-	for engine in 0 1 2 3 4 5 6; do echo "GAP_WAITS dibr_tb.dut.u_view$$engine.u_gap_table.u_gap_wait_monitor waits 0 cycles 0 longest 0"; done \
+	for engine in 0 1 2 3 4 5 6; do echo "GAP_WAITS dibr_tb.dut.u_view$$engine.u_gap_table.u_gap_wait_monitor waits 0 cycles 0 longest 0 parks 0 cycles 0"; done \
 	  >> $(BUILD)/gap_waits/tests/short.log
 	! python3 tests/gap_waits/summary.py $(BUILD)/gap_waits/tests/short.log
-	echo "GAP_WAITS dibr_tb.dut.u_view7.u_gap_table.u_gap_wait_monitor waits 0 cycles 0 longest 0" >> $(BUILD)/gap_waits/tests/short.log
+	echo "GAP_WAITS dibr_tb.dut.u_view7.u_gap_table.u_gap_wait_monitor waits 0 cycles 0 longest 0 parks 0 cycles 0" >> $(BUILD)/gap_waits/tests/short.log
 	python3 tests/gap_waits/summary.py $(BUILD)/gap_waits/tests/short.log
