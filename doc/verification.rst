@@ -53,7 +53,7 @@ Runs
    * - ``test=aclken``
      - ``s_axi_aclken`` starting on either parity of ``clk``, register traffic on both
    * - ``test=backpressure``
-     - long ``view_ready`` low periods at the window limit, random ready, each engine in turn out of credits alone through a bank conflict on every pair, frames of 256, 1,024 and 2,048 pixels with every engine alike, drained after a full stall, and drains of three-line frames of 64 pixels with a bank conflict in every other pair, the view port stopped after 1 to 40 pairs, and a drain after a gap that waits for an earlier line's entries: two lines of 288 pixels, the first with seven gaps whose spans end near its end, the second with 26, the last in its second-last pair, so that the table is full with seven of the first line's entries, and the view port stopped from before the frame until 150 cycles after its last pair, and the same drain where each of the first line's six gaps holds a hole that takes its color from it and the second line opens 26 gaps and one more in its second-last pair (the design fails this last case, with 19 idle cycles)
+     - long ``view_ready`` low periods at the window limit, random ready, each engine in turn out of credits alone through a bank conflict on every pair, frames of 256, 1,024 and 2,048 pixels with every engine alike, drained after a full stall, and drains of three-line frames of 64 pixels with a bank conflict in every other pair, the view port stopped after 1 to 40 pairs, and a drain after a gap that waits for an earlier line's entries: two lines of 288 pixels, the first with seven gaps whose spans end near its end, the second with 26, the last in its second-last pair, so that the table is full with seven of the first line's entries, and the view port stopped from before the frame until 150 cycles after its last pair, and the same drain where each of the first line's six gaps holds a hole that takes its color from it and the second line opens 26 gaps and one more in its second-last pair
    * - ``test=fill``
      - wide disocclusions in keep-last views, a line start with large positive disparity, consecutive lines with large positive disparity at the line start, a curved object edge that opens many gaps, holes contested between neighboring gap-table entries, gaps with equal ends, a span clipped to an odd start, and in all eight views a line of 14 gaps after one that ends with 20 whose spans the output has not yet passed
    * - ``test=ties``

@@ -200,7 +200,7 @@ The locked testbench now ends ``test=backpressure`` with one more drain: two lin
    ERROR ... test=backpressure: frame drain from cycle 43527: 19 idle cycles before its last pair
    BENCH FAIL (1 errors)
 
-When the second line's 27th gap opens, its 26 gaps and the first line's six hold all 32 entries. The scan keeps the first line's six, since holes take their colors from them, and no search has passed them, so they are freed only as the first line leaves the fill, which needs the view port. The gap therefore waits with the second line's last pairs in the FIFO, and after the rise those pairs are written only once the first line has drained, 19 cycles too late. A mend must let the writer go on past such a gap, with the gap held aside until an entry is freed and the search kept from the positions of its span until then; it is not made in this release, and the miss is listed in ``signoff/pending``.
+When the second line's 27th gap opens, its 26 gaps and the first line's six hold all 32 entries. The scan keeps the first line's six, since holes take their colors from them, and no search has passed them, so they are freed only as the first line leaves the fill, which needs the view port. The gap therefore waits with the second line's last pairs in the FIFO, and after the rise those pairs are written only once the first line has drained, 19 cycles too late. The mend lets the writer go on past such a gap (`Parking a gap`_).
 
 Release run of a397129
 ----------------------
@@ -232,4 +232,11 @@ With the locked testbench copied in (its last drain case), the sign-off command'
 CI: a clean clone of a397129 passed ``.ci/run`` with an empty ``HOME`` in 975 s, and one of 4e1406d, with the locked testbench and its rows in ``signoff/pending``, in 700 s (bench, coverage and mutants OPEN at both levels).
 
 Not done or not checked: the ``--release`` runs on this build; a sign-off of both levels with the locked testbench's last case, which the design fails; the engine's IR with the feed points of the other three columns of engines; proofs of the four survivors that change no output.
+
+Parking a gap
+-------------
+
+A single gap that finds all 32 entries in use while earlier lines still hold some of them is now parked, and the test stage moves on (5d7e483). The parked gap lies in the register that holds a pair's second gap for a cycle, which is free whenever a gap is parked, and takes the first entry freed, before any other gap. Until then the reader reads no pair at or beyond the parked gap's start, so no search can miss it. A gap that finds one parked, or a pair with two gaps that finds fewer than two entries free, still waits in the test stage, and the scan still runs while it waits. In the locked case the writer finishes the second line with the view port stopped, the line is final when the port rises, and the parked gap is recorded as the first line leaves the fill, long before the reader reaches the gap's start near the second line's end.
+
+Every test of the locked testbench passed in Verilator at FIFO depth 8 and in the simulator for ``test=backpressure`` and ``test=fill``; every test passed at depth 32 as well, and ``test=backpressure`` and ``test=fill`` at depth 16 (Verilator). ``make gap-waits`` counted no wait and no parked gap on the sustained workload (longest line 3,881 cycles), and in ``test=backpressure`` two parked gaps in each engine, those of the two drain cases after a full table, and no wait. The synthesized netlist was proved equal to the RTL. Synthesis: 30,621 cells, 9,141 registers (two more than 9391b4e: the parked flag and its line flag) and 7,093.9 um\ :sup:`2`; the scan netlist fills 55.72% of the core at the floorplan.
 

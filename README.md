@@ -4,9 +4,9 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 ![the assembled top from its GDS: two rows of four view engines, whose cells, SRAM macros and wires show, around the spine (M1 to M5)](doc/images/dibr_assembled.png)
 
-**Release 1.5 mends three faults of the view engine: the view port could go idle in a frame's drain after a stall at a line boundary, a line could overflow the gap table while the line before it still held entries, and, once every line could use the whole table, a gap that waited for an earlier line's entries with the view port stopped could leave a hole in the frame's drain.** The fill's ring of 17 pair slots keeps its pairs contiguous from the head, so a stall leaves no empty slot for a drain to pass, and a read that lands in a free slot needs no output credit. Every line may use all 32 gap-table entries: a line's entries are freed as its last pair leaves the fill, and a gap that finds the table held by earlier lines waits. While it waits, a scan of the written bits down from the waiting line's start frees every earlier-line entry that no hole can take a color from (doc/function.rst, Gap table; runs/release_1.5.rst). The gap table's search levels store only the low bits of each node's index, which keeps the engine's scan netlist inside its utilization band. Ports, register map, limits and constraints are unchanged, and the testbench is the locked copy, which holds these cases and one more drain that the design still fails (Known weaknesses). Both levels are laid out anew: the engine from `rtl/` with its outline, pins and pin order unchanged, the top around it on the same floorplan. The engine's repair aims 30 ps inside each input's share, and the top's ECO keeps 10 ps more hold at its input ports' ends, for what flat timing reads beyond each level's own timing.
+**Release 1.5 mends three faults of the view engine: the view port could go idle in a frame's drain after a stall at a line boundary, a line could overflow the gap table while the line before it still held entries, and, once every line could use the whole table, a gap that waited for an earlier line's entries with the view port stopped could leave a hole in the frame's drain.** The fill's ring of 17 pair slots keeps its pairs contiguous from the head, so a stall leaves no empty slot for a drain to pass, and a read that lands in a free slot needs no output credit. Every line may use all 32 gap-table entries: a line's entries are freed as its last pair leaves the fill, and a gap that finds the table held by earlier lines waits. While it waits, a scan of the written bits down from the waiting line's start frees every earlier-line entry that no hole can take a color from (doc/function.rst, Gap table; runs/release_1.5.rst). A single gap that finds the table held by earlier lines is parked, so the writer goes on, and the reader stops at the parked gap's start until it takes a freed entry. The gap table's search levels store only the low bits of each node's index, which keeps the engine's scan netlist inside its utilization band. Ports, register map, limits and constraints are unchanged, and the testbench is the locked copy, which holds these cases and a drain after a gap that waits for entries which an earlier line's holes need, which parking mends. Both levels are laid out anew: the engine from `rtl/` with its outline, pins and pin order unchanged, the top around it on the same floorplan. The engine's repair aims 30 ps inside each input's share, and the top's ECO keeps 10 ps more hold at its input ports' ends, for what flat timing reads beyond each level's own timing.
 
-A clean checkout of a397129 (RTL of 9391b4e), built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF OPEN at both levels and passed flat timing in both modes with every engine port inside its budget. The engine passed 27 checks and its mutant check read 23 of 30 (bar 85%): the sign-off command's proofs of four mutants that change no output stopped at their CPU limit, which the row of `signoff/pending` lists as the command's. The top passed 28 checks and is open on `levels` alone, which takes the engine's verdict. `make checks` passed every check of the project's own, the targets check among them (the engine's scan netlist fills 55.68% of its core at the floorplan). That run used the testbench of a397129. The locked testbench has since gained a last drain case in `test=backpressure`, which the design fails with 19 idle cycles (Known weaknesses), so with it the bench, coverage and mutant checks read OPEN at both levels on the rows of `signoff/pending`, and the engine's gate-level check fails that test at both netlists, which a row lists as well.
+The RTL of 5d7e483 parks a gap that finds the table held by earlier lines, so the writer never waits for the view port, and passes every test of the locked testbench in Verilator at FIFO depths 8 and 32. Its development build (54a07e5) read, by the sign-off command's timer: engine setup +15.9 ps and hold +2.0 ps, top +54.9 ps and +4.1 ps; flat timing passed in both modes (`func` +15.9 ps and +4.1 ps, `shift` +227.9 ps and +4.1 ps) with every engine port inside its budget, and the scan netlist fills 55.72% of the engine's core at the floorplan. No full sign-off of that RTL is recorded here. The table gives the figures of the RTL before it, 9391b4e, whose clean checkout a397129, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF OPEN at both levels (the engine on its mutant row, 23 of 30, the top on `levels`), passed flat timing in both modes and every check of the project's own, with the testbench of that commit; the locked testbench's last drain case fails on that RTL with 19 idle cycles (runs/release_1.5.rst).
 
 Release 1.4 (28d311d) cut the engine's power from 23.81 to 18.62 mW and read SIGNOFF PASS at both levels. Release 1.3 (d1af1f7) routed the top at 23,285 cells and read SIGNOFF OPEN at both levels on the engine's mutant proofs; release 1.2 (0c49a9c) changed the fill's tie rule as a patch on the routed base of release 1.1, and release 1.1 (3e39650) was the first signed off. Their records are in runs/ and doc/release_notes.rst. Release 1.3 builds from d1af1f7, by that commit's README.
 
@@ -35,17 +35,17 @@ The table gives release 1.5's figures from the clean `make signoff` of a397129 (
 | coverage | 90% of lines and branches | engine 99.7% and 97.5%, top 99.8% and 98.5% | a397129 |
 | mutants | 85% of 30, 70% of 20 in control | engine 23 of 30 (two proved equivalent by the command, four more unproved by it) and 18 of 20, open (`signoff/pending`); top 28 of 30 and 17 of 20 | a397129 |
 | scan chains | 36, each shifts through | all 36 pass a shift simulation of the routed netlists (engine chains 2,314 and 2,315 flops, top 2,034 and 2,035) | a397129, `make checks` |
-| frame drain and gap table per line | the rules of the interface (View port) and of the rendering function (Gap table) | **not met** in the locked testbench's last drain, after a wait for entries that holes need: 19 idle cycles at FIFO depth 8 and 32 (Verilator, 9391b4e). Every other drain without an idle cycle (102 in the engine's sign-off bench of a397129, whose testbench predates that case), the 20-then-14-gap lines exact with `GAP_FULL` clear, and the drain after a waiting gap whose entries the scan frees, at FIFO depth 8 in both simulators and depth 32 in Verilator | a397129 sign-off bench; development runs of 9391b4e with the locked testbench |
+| frame drain and gap table per line | the rules of the interface (View port) and of the rendering function (Gap table) | on 5d7e483 every drain of the locked testbench without an idle cycle and the 20-then-14-gap lines exact with `GAP_FULL` clear, in Verilator at FIFO depths 8 and 32 (and 16 for `test=backpressure` and `test=fill`) and in the simulator at depth 8; on 9391b4e the last drain case had 19 idle cycles | development runs of 5d7e483; a397129 sign-off bench |
 
 Figures of IR drop, power and paths through the SRAM macros rest on the typical-only SRAM views and the specified macro power, so they are estimates.
 
 Known weaknesses, found by the runs and left as they are:
 
-- The frame drain is not kept where a waiting gap needs entries that an earlier line's holes take their colors from. The locked testbench's last case in `test=backpressure` (a first line whose six gaps each hold such a hole, then a second line that fills the table and opens one gap more, with the view port stopped) leaves 19 idle cycles before the frame's last pair at FIFO depth 8 and 32, because the waiting gap holds the writer until the first line has drained. The bench, coverage and mutant checks read OPEN on the rows of `signoff/pending` at both levels, and the gate-level check's runs of the test fail too (runs/release_1.5.rst, A wait for entries that holes need).
+- The layout of the RTL that parks gaps (5d7e483) has development figures only (above); its sign-off at both levels, the project's checks and its mutant draw are not recorded here.
 - The engine's mutant check is open: it reads 23 of 30 against its bar of 85% on a397129. Four survivors change no output (0, 14, 16 and 29: a fill slot's search-result gate, the clamp's sum, the gap table's clipped start, a search in flight marked valid early), and the command's proofs of them stopped at their CPU limit of 20 s; with them proved it would read 23 of 26. Survivor 7, in the output's credit test, changes only timing that the interface leaves free. The row stays in `signoff/pending` as the command's (doc/verification.rst).
 - The testbench is locked, so survivors 7, 10 and 24 of the engine's draw, in RTL that neither release 1.4 nor 1.5 changes, get no new test (10 is proved to change no output by `make prove-mutant-warp_target`).
 - The fill's ring is compared with release 1.3's delay line by a random miter that compares results in order (five seeds of a million cycles), not by a proof, only in the `func` mode, and with random gap search results, so the lifetime of a gap entry until its pair leaves is checked only by the engine's testbench.
-- A gap that finds the table held by earlier lines holds the FIFO until the scan, a search or the line's leaving frees an entry. On the sustained workload `make gap-waits` counts no such wait at FIFO depth 8 or 32 (the locked drain case waits once, 34 cycles, in each engine), and the line time is unchanged (3,881 cycles).
+- A gap that finds the table held by earlier lines is parked, and a second one then holds the FIFO until the parked gap takes a freed entry, as does the second gap of a pair; the reader stops at a parked gap's start until then. On the sustained workload `make gap-waits` counts no parked gap and no wait at FIFO depth 8, and the line time is unchanged (3,881 cycles). A parked gap whose span begins within the first pairs of its line would stop the reader there until the earlier line has left the fill, and a drain would then have a hole; no case of the testbench builds one, and whether one can be built within the gap rule was not worked out.
 - The power account assigns a logic cell to the unit whose registers it feeds, and a cell that feeds several units to "shared"; a buffer's kind follows its name, so a repair buffer that also serves a path's timing counts as repair.
 - The cell account assigns a repair buffer to slew or capacitance by the step that inserted it and the net's load, not by the limit that the tool saw broken. Its figure of the repeaters that the wires need gives every net a BUFx4 as its driver, so it is low where a weak register drives a long net.
 - The engine's sign-off feeds its IR analysis where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The other three sets were run through the power and IR checks on release 1.1's engine, within 0.01 points of it (runs/view_engine_ir.rst), and not on this release's.
