@@ -83,12 +83,12 @@ The static IR drop limit is 2% of the supply per rail at TT (0.70 V), 1.4% in th
      - run
    * - ``dibr``
      - the package's bumps on the M9 straps, 50 um apart on each rail and 16 um wide, taken as a point every 2 um along the strap under each bump
-     - 0.565% VDD, 0.633% VSSINT (release 1.4: 0.56% and 0.63%)
-     - top sign-off of release 1.5 (a397129)
+     - 0.558% VDD, 0.625% VSSINT (release 1.4: 0.56% and 0.63%)
+     - top sign-off of release 1.5 (54a07e5)
    * - ``view_engine``
      - the crossings of the top's M7 straps, every 5.4 um, with the engine's M6 supply pins over u_view3 and u_view7 (the other columns meet the straps at other offsets and read within 0.01 points, at most 0.301% on ``VSS``)
-     - 0.237% ``VDD``, 0.271% ``VSS`` (release 1.4: 0.234% and 0.235%)
-     - engine sign-off of release 1.5 (a397129); the other columns' points in power and IR runs on the build of release 1.1 (runs/view_engine_ir.rst), not repeated since
+     - 0.260% ``VDD``, 0.227% ``VSS`` (release 1.4: 0.234% and 0.235%)
+     - engine sign-off of release 1.5 (54a07e5); the other columns' points in power and IR runs on the build of release 1.1 (runs/view_engine_ir.rst), not repeated since
 
 Both figures are estimates. The SRAM macros have typical views only, and their power is the specification's fixed figure (1.2 mW for each ``fakeregfile_128x64`` and 0.8 mW for each ``fakeregfile_64x64``, 8 mW per engine) rather than the views' own. The SRAM arcs are derated by 10% for the same reason, so every timing figure that runs through a macro is an estimate too.
 
@@ -97,7 +97,7 @@ Scan
 
 The block has 36 scan chains. Chain *c* of engine *N* runs from ``scan_in[4N+c]`` to ``scan_out[4N+c]``, and chains 32 to 35 belong to the top. ``scan_en`` opens every clock gate, and shifting runs at 100 MHz. ASAP7's scan flop has only an inverting output, so every flop of a chain inverts the data it passes on.
 
-The chains are stitched by location after the first global placement, and their lengths, inversions and end flops come with the netlists in the hand-off (``scan/view_engine_chains.tsv`` and ``scan/dibr_chains.tsv``). From release 1.2 the chains also hold the spare flops (120 in each engine, 88 in the top), stitched by location with the rest, and the change of release 1.2 moved none of them. In that release each engine chain holds 2,293 or 2,294 flops and each of the top's chains 2,034 or 2,035, so the longest chain of the block is 2,294 flops long (release 1.1: 2,264). From release 1.3 the top's chains take the flops of one clock net (the clock port's or a clock gate's) one after the other, by location within each, and from release 1.4 the engine's chains do the same. In release 1.5 (9391b4e) each engine chain holds 2,314 or 2,315 flops (9,139 registers and 120 spare flops), the longest chain of the block.
+The chains are stitched by location after the first global placement, and their lengths, inversions and end flops come with the netlists in the hand-off (``scan/view_engine_chains.tsv`` and ``scan/dibr_chains.tsv``). From release 1.2 the chains also hold the spare flops (120 in each engine, 88 in the top), stitched by location with the rest, and the change of release 1.2 moved none of them. In that release each engine chain holds 2,293 or 2,294 flops and each of the top's chains 2,034 or 2,035, so the longest chain of the block is 2,294 flops long (release 1.1: 2,264). From release 1.3 the top's chains take the flops of one clock net (the clock port's or a clock gate's) one after the other, by location within each, and from release 1.4 the engine's chains do the same. In release 1.5 (5d7e483) each engine chain holds 2,315 or 2,316 flops (9,141 registers and 120 spare flops), the longest chain of the block.
 
 Port budgets
 ------------

@@ -6,7 +6,7 @@ Release 1.5
 
 Release 1.5 mends three faults of the view engine. After a stall that began while the engines waited for the next line, the fill's empty slots stayed between the finished line and the next line's first pairs, and the view port went idle in the drain. The fill's 17 pair slots now keep their pairs contiguous from the head, and a read that lands in a free slot needs no output credit, so a drain never passes an empty slot (:doc:`specification`, Clock gating). The gap table's 32 entries were shared by the lines in flight, so a line could overflow while the line before it still held entries. Every line may now use the whole table: a line's entries are freed as its last pair leaves the fill, and a gap that finds the table held by earlier lines waits (:doc:`function`, Gap table). Such a wait could leave a hole in a frame's drain with the view port stopped, so a single gap that finds the table held by earlier lines is parked while the pipeline goes on, and the reader stops at its start until it takes a freed entry. While a gap waits, the gap table scans the written bits of the earlier lines and frees every entry that no hole can take a color from. The search levels store only the low bits of each node's index. The ports, the register map, the limits and the constraints are those of release 1.4. The testbench is the locked copy, which holds a case of each fault. Both levels are laid out anew on release 1.4's floorplans, the engine's repair aiming 30 ps inside each input's share and the top's ECO keeping 10 ps more hold at its input ports' ends.
 
-Release 1.5 was built from a clean checkout of a397129 (RTL of 9391b4e) with an empty build folder by ``make signoff`` with the sign-off command's ``--record`` (``runs/release_1.5.rst``). Both levels read SIGNOFF OPEN. The engine passed 27 checks, and its mutant check read 23 of 30 against a bar of 85%, because the command's proofs of four mutants that change no output stopped at their CPU limit of 20 s (``signoff/pending``). The top passed 28 checks and is open on ``levels``, which takes the engine's verdict. Flat timing passed in both modes with every engine port inside its budget, and every check of the project's own passed. That run used the testbench of a397129, and its RTL fails the locked testbench's last drain case, a wait for gap entries that an earlier line's holes need, with 19 idle cycles. The RTL of 5d7e483 parks such a gap and passes every test of the locked testbench; its development build met timing at both levels and flat, and its full sign-off is not recorded here. The ``--release`` runs were not made.
+Release 1.5 was built from a clean checkout of 54a07e5 (RTL of 5d7e483) with an empty build folder by ``make signoff`` with the sign-off command's ``--record`` (``runs/release_1.5.rst``). Both levels read SIGNOFF OPEN. The engine passed 27 checks, and its mutant check read 23 of 30 against a bar of 85%, because the command's proofs of four mutants that change no output stopped at their CPU limit of 20 s (``signoff/pending``). The top passed 28 checks and is open on ``levels``, which takes the engine's verdict. Flat timing passed in both modes with every engine port inside its budget, every test of the locked testbench passed, and every check of the project's own passed. The ``--release`` runs were not made.
 
 .. list-table::
    :header-rows: 1
@@ -16,25 +16,25 @@ Release 1.5 was built from a clean checkout of a397129 (RTL of 9391b4e) with an 
      - release 1.5
    * - engine power at TT, sustained workload (estimate; target 21.0 mW)
      - 18.62 mW
-     - 18.73 mW
+     - 18.50 mW
    * - engine cells routed, cell area; scan netlist over the core at the floorplan
      - 33,826, 6,068.7 um\ :sup:`2`; 54.8%
-     - 34,968, 6,250.5 um\ :sup:`2`; 55.7%
+     - 34,826, 6,218.5 um\ :sup:`2`; 55.7%
    * - engine setup at SS, hold at FF
      - +15.4 ps, +7.2 ps
-     - +19.9 ps, +6.9 ps
+     - +15.9 ps, +2.0 ps
    * - whole block at TT (estimate)
      - 164.80 mW
-     - 165.41 mW
+     - 163.60 mW
    * - top cells routed (target 28,000), setup at SS, hold at FF
      - 23,702, +43.7 ps, +2.8 ps
-     - 23,946, +24.6 ps, +3.2 ps
+     - 23,062, +54.9 ps, +4.1 ps
    * - flat timing, ``func`` setup and hold
      - +38.0 ps, +2.8 ps
-     - +19.9 ps, +3.2 ps
+     - +15.9 ps, +4.1 ps
    * - engine mutants, ``all`` and ``control``
      - 26 of 30, 19 of 20
-     - 23 of 30 (open), 18 of 20
+     - 23 of 30 (open), 17 of 20
 
 Changes since release 1.4:
 

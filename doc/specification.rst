@@ -305,7 +305,7 @@ Sizes
 
 All figures in this table are first estimates. The first synthesis and layout replaced them: the engine synthesizes to about 30,000 cells at FIFO depth 8 and places 34,800 with scan, clock tree and repair, and at 54% utilization its core is 120.0 x 116.6 um (die 122.2 x 118.8 um). The core is kept 1.03 times as wide as tall, so that four engines, three 8 um channels and 13 um margins across against two engines, a 22 um spine and 5 um margins up give a die of 539 x 270 um, twice as wide as tall. The figures come from the layout runs recorded in ``runs/``.
 
-The 54% utilization is set at the floorplan, on the scan netlist: the synthesized cells, the growth that the swap to scan flops brings, and the macros, over the core. At the RTL freeze that fixed the core at 120.042 x 116.640 um, and the core has been kept since as the engine's outline, whatever a later netlist's area. The targets check judges the floorplan's figure within 2 points, which allows a change of about 5% of the engine's logic before the outline must be derived again. Placement adds the taps, and the clock tree and repair add buffers, so the same core holds more later. The engine of release 1.5 (9391b4e) fills 55.7% at the floorplan, 57.9% after placement and 59.9% after routing (cells with taps, and macros), in the clean ``make signoff`` of a397129. The check reports the last two and does not judge them.
+The 54% utilization is set at the floorplan, on the scan netlist: the synthesized cells, the growth that the swap to scan flops brings, and the macros, over the core. At the RTL freeze that fixed the core at 120.042 x 116.640 um, and the core has been kept since as the engine's outline, whatever a later netlist's area. The targets check judges the floorplan's figure within 2 points, which allows a change of about 5% of the engine's logic before the outline must be derived again. Placement adds the taps, and the clock tree and repair add buffers, so the same core holds more later. The engine of release 1.5 (5d7e483) fills 55.7% at the floorplan, 57.9% after placement and 59.6% after routing (cells with taps, and macros), in the clean ``make signoff`` of 54a07e5. The check reports the last two and does not judge them.
 
 .. list-table::
    :header-rows: 1

@@ -73,7 +73,7 @@ A tie shows its side only where the two neighbors differ in color. The model mar
 
 The model takes each line's occlusion rule, for the store and for the tie, from the committed set that the core loaded when the source accepted the frame's ``sof`` pair. The engine takes the rule as that pair leaves its FIFO, which no port of the top shows. The two agree because the top holds ``cfg_*`` from the cycle in which the pair enters the engine until the next ``sof`` pair enters (:doc:`interface`, View engine partition). The model relies on that rule and the testbench does not check it.
 
-Every run also checks the frame drain of :doc:`interface` (View port): from a rise of ``view_ready`` that qualifies to the frame's last pair, a pair must be transferred in every cycle. The runs of the engine's sign-off bench check in the clean ``make signoff`` of a397129, with the testbench of that commit, met 102 such drains (46 in ``test=backpressure``, 24 in ``test=random``, 18 in ``test=ties``, 8 in ``test=random_start`` and 6 in ``test=fill``), none with an idle cycle.
+Every run also checks the frame drain of :doc:`interface` (View port): from a rise of ``view_ready`` that qualifies to the frame's last pair, a pair must be transferred in every cycle. The runs of the engine's sign-off bench check in the clean ``make signoff`` of 54a07e5 met 103 such drains (47 in ``test=backpressure``, 24 in ``test=random``, 18 in ``test=ties``, 8 in ``test=random_start`` and 6 in ``test=fill``), none with an idle cycle.
 
 Unit checks
 -----------
@@ -116,7 +116,7 @@ With the tie rule (8e7782e), the checks were run alone at each level with ``--on
 
 The clean ``make signoff`` runs of the release candidates read 24 of 30 (fc8eaef, patience 8), 25 of 30 with mutant 14 proved (2858e3f, patience 16) and 24 of 30 (43a0ce8, patience 64) in the changed engine's check, and failed it. In each the proof logs of the unproved mutants are empty, and a larger patience did not let them finish. Of the six runs on the changed RTL, one proved both mutants (26 of 30), two proved one of them (25) and three neither (24), while the testbench caught the same 24 in every run. The check is listed in ``signoff/pending`` as the command's, and the changed engine's configuration is back at ``patience = 8``. Mutant 14 is also proved to change no output by the project's own miter of the clamp (``make prove-mutant-clamp_sum``, which ``make checks`` runs). Mutant 1 lies in the gap table, which the change does not touch, and rests on the command's proofs in the base's sign-off and in the runs on this RTL that finished it. The proofs' command lines give each a CPU limit of 20 s, which patience does not raise. In the runs that proved both mutants each proof took 17 to 20 s; in the others their logs stayed empty. Six later runs on the same RTL and build steps read: 24 of 30 with ``--only mutants`` and the command's default parallelism on an idle machine; 25 of 30 with mutant 14 proved in a ``--release`` run beside the top's sign-off (load 10); 25 and 24 of 30 in two ``--release`` runs alone on the machine with 8 jobs, on the build of 0c49a9c; and 26 of 30 with both proved in the clean ``make signoff`` of 0c49a9c and in two ``--release`` runs on the build of 43a0ce8, each with 8 jobs and nothing else on the machine. Of the twelve runs on the changed RTL, four proved both, three one of them and five neither. In a run that proves both, nothing fails under the pending row and the command notes it; the row stays, since the same check fails in the other runs.
 
-Release 1.4 changed the bitmap (64 gated groups) and the fill (a ring of slots), and release 1.5 the fill's ring and the gap table, and the draw follows the RTL's text, so the engine's mutants are drawn anew with each. On release 1.5's RTL (9391b4e) the draw holds 32 mutants in the ``all`` group and 20 in ``control``. In the clean ``make signoff`` of a397129 the testbench caught 23 of the 32 and 18 of the 20, and the command proved 3 and 11, which open a bitmap group's gate in more cycles, equivalent. Four survivors change no output, and the command's proofs of them stopped at their CPU limit of 20 s with empty logs: 16 (bit 0 of the constant in ``$signed(behind0) > 0``, release 1.4's mutant 0, which the command proved in 2 to 15 s then), 14 (the clamp's sum), and 0 and 29 in the fill's search-result gates and valid bits (table below). The check therefore reads 23 of 30 (76.7%, bar 85%), and 23 of 26 (88.5%) with the four proved. It is open on the row of ``signoff/pending``. The surviving 7, 10 and 24 are release 1.4's 5, 10 and 21, in RTL that neither release changes.
+Release 1.4 changed the bitmap (64 gated groups) and the fill (a ring of slots), and release 1.5 the fill's ring and the gap table, and the draw follows the RTL's text, so the engine's mutants are drawn anew with each. On release 1.5's RTL (5d7e483) the draw holds 32 mutants in the ``all`` group and 20 in ``control``. In the clean ``make signoff`` of 54a07e5 the testbench caught 23 of the 32 and 17 of the 20, and the command proved 3 and 11, which open a bitmap group's gate in more cycles, equivalent. Four survivors change no output, and the command's proofs of them stopped at their CPU limit of 20 s with empty logs: 16 (bit 0 of the constant in ``$signed(behind0) > 0``, release 1.4's mutant 0, which the command proved in 2 to 15 s then), 14 (the clamp's sum), and 0 and 30 in the fill's search-result gates and valid bits (table below). The check therefore reads 23 of 30 (76.7%, bar 85%), and 23 of 26 (88.5%) with the four proved. It is open on the row of ``signoff/pending``. The surviving 7, 10 and 25 are release 1.4's 5, 10 and 21, in RTL that neither release changes.
 
 In release 1.4, run alone on the machine with eight jobs before any layout, the check caught 26 of 30 and 19 of 20 and passed, with five proofs finished: its 0 (the mutant that is 1 now), 14, and 2, 11 and 28, which held a bitmap group's gate enable at 1.
 
@@ -136,24 +136,27 @@ The survivors and what stands against each:
    * - engine 10, ``rtl/engine_warp.sv`` line 47
      - bit 3 of ``line_target0`` stuck at 1
      - proved to change no output. The target is compared only with 0 and with the line end, a multiple of 16, and setting bit 3 moves neither result. Miter of the warp stage with and without the mutant (``make prove-mutant-warp_target``)
-   * - engine 98 (control; 94 in release 1.4), ``rtl/engine_read.sv`` line 107
+   * - engine 98 (control; 94 in release 1.4), ``rtl/engine_read.sv`` line 115
      - ``color_read_enable[1]`` held at 1
      - unproved claim that it changes no output in the functional mode. The macro then reads the word at the reader's position in every cycle instead of about one in four, which costs read power, and a read can now meet a write of the same word in the same cycle, which the design never does, because a word is read only once it is final. The macro model returns the old word on such a collision and the write is unharmed. The fill stage takes the read register's word only in the cycle after a read (arrival), when it holds the word of that read with or without the mutant. A flush or a reset writes a bubble into the fill's slots with whatever the register holds, and a bubble's colors reach no output while ``scan_en`` is low. With ``scan_en`` high every clock gate opens and the output entries take bubbles, so the outputs differ in the ``shift`` mode.
 
        The read side's miter (``make prove-mutant-read_enable``) found the ``shift``-mode difference when ``scan_en`` was free. With ``scan_en`` low, PDR gave no verdict in 24 minutes, and none in 22 minutes on the same miter with the enable stuck at 0, a mutant that does change an output, so the miter is kept out of ``make prove-mutants``
-   * - engine 24 (21 in release 1.4), ``rtl/engine_bitmap.sv`` line 48
+   * - engine 25 (21 in release 1.4), ``rtl/engine_bitmap.sv`` line 48
      - the clear of pair 18's bits (window positions 36 and 37) compared with pair 22
      - unproved claim that it changes no output. The bits are cleared at the read of pair 22 instead of pair 18, four reads late. While the reader is between those pairs the oldest unread word is at position 36 or earlier, the writer stays below 575 positions beyond it and a target lies at most 448 beyond its pixel, so no write or test reaches position 1,060 (36 of the next pass) before the late clear. Every target also lies beyond the pair being read, so the bits left set are never tested again
    * - engine 0, ``rtl/engine_fill.sv`` line 234
      - the clock gate of slot 2's search result opened without a step
      - unproved claim that it changes no output. The slot pointers of the searches in flight and the gap table's result registers change only at a step, so a capture between steps writes the value that the step wrote. The project's miter of the fill (``make prove-mutant-search_gate``) gave no verdict in 10 minutes
-   * - engine 29, ``rtl/engine_fill.sv`` line 261
+   * - engine 30, ``rtl/engine_fill.sv`` line 261
      - the valid bits of the searches in flight set at every step after the first
      - unproved claim that it changes no output. A step without an arrival then writes an empty search result into the slot that the tail held at that step. A pair that later lands in that slot arrives at a later step, so its own result is written later and overwrites it. The same miter (``make prove-mutant-pending_valid``, and ``pending_valid_first`` for the second stage alone) gave no verdict in 10 minutes
-   * - engine 108 (control), ``rtl/engine_fill.sv`` line 256
+   * - engine 109 (control), ``rtl/engine_fill.sv`` line 256
      - the reset of the valid bits of the searches in flight inverted
-     - not caught. The command mutates the design as Yosys reads it, where these bits form a memory, and how the mutated reset write meets the shift's writes there was not analyzed. The control group passes its bar with it (18 of 20)
-   * - engine 16 and 14, ``rtl/engine_gap_table.sv`` line 174 and ``rtl/engine_disparity_clamp.sv`` line 14
+     - not caught. The command mutates the design as Yosys reads it, where these bits form a memory, and how the mutated reset write meets the shift's writes there was not analyzed. The control group passes its bar with it (17 of 20)
+   * - engine 100 (control), ``rtl/engine_gap_table.sv`` line 307
+     - the scan's step taken in cycles with a search instead of cycles without one
+     - not caught. The scan runs only while a gap waits, which the locked testbench brings about only in ``test=fill`` (eight waits, one in each engine), and that test does not catch it; whether it can free an entry that a hole needs was not analyzed. The control group passes its bar with it (17 of 20)
+   * - engine 16 and 14, ``rtl/engine_gap_table.sv`` line 178 and ``rtl/engine_disparity_clamp.sv`` line 14
      - bit 0 of the constant in ``$signed(behind0) > 0``, and bit 3 of the clamp's sum
      - proved equivalent by the command in release 1.4, and by the project's miter of the clamp for 14 (``make prove-mutant-clamp_sum``). Mutant 16 moves a span's start back by one position only where that position is already final, so no search reaches it
    * - engine 7 (5 in release 1.4), ``rtl/engine_output.sv`` line 99

@@ -240,3 +240,32 @@ A single gap that finds all 32 entries in use while earlier lines still hold som
 
 Every test of the locked testbench passed in Verilator at FIFO depth 8 and in the simulator for ``test=backpressure`` and ``test=fill``; every test passed at depth 32 as well, and ``test=backpressure`` and ``test=fill`` at depth 16 (Verilator). ``make gap-waits`` counted no wait and no parked gap on the sustained workload (longest line 3,881 cycles), and in ``test=backpressure`` two parked gaps in each engine, those of the two drain cases after a full table, and no wait. The synthesized netlist was proved equal to the RTL. Synthesis: 30,621 cells, 9,141 registers (two more than 9391b4e: the parked flag and its line flag) and 7,093.9 um\ :sup:`2`; the scan netlist fills 55.72% of the core at the floorplan.
 
+Release run of 54a07e5
+----------------------
+
+A clean clone of 54a07e5 (RTL of 5d7e483) with an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--record`` from 19:27 to 21:32 (7,510 s) and exited with status 0. Its testbench is the locked copy. Excerpts are in ``signoff/reports``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN view_engine: 27 passed; open: mutants
+   OPEN  mutants      all 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent); control 17 of 20
+   engine: 18.50 mW at TT (macros 8.02 mW); setup +15.9 ps, hold +2.0 ps; IR 0.260 % / 0.227 %; 34,826 cells, 6,218.5 um2
+   SIGNOFF OPEN dibr: 28 passed; open: levels
+   top: 163.60 mW; setup +54.9 ps, hold +4.1 ps; IR 0.558 % / 0.625 %; 23,062 cells; mutants 93.3 % and 80 %
+   flat_timing func slow: PASS, worst setup slack 15.9 ps; engine ports: 1584 timed, 0 over their share or negative
+   flat_timing func fast: PASS, worst hold slack 4.1 ps; fabric fab_in to stage0: 16.5 ps
+   flat_timing shift slow: PASS, worst setup slack 227.9 ps
+   flat_timing shift fast: PASS, worst hold slack 4.1 ps
+   targets: engine utilization at the floorplan: 55.7% (scan netlist and macros over the core), limit 54% +- 2: PASS
+   targets: PASS: 9 of 9 met
+   gate_enables: PASS, 168 gates
+   scan_shift_sim: PASS: 36 chains
+
+Every test of the locked testbench passed at both levels, in the bench, coverage, mutant and gate-level checks. The engine's survivors are 16, 14, 0 and 30, which change no output and whose proofs by the command stopped at their CPU limit with empty logs, 7 (the output's credit test, timing left free), 10 and 25 (release 1.4's 10 and 21), and in control 98, 109 and 100, the last the scan's step taken in cycles with a search, which the testbench exercises only in ``test=fill``. The top's control group caught 16 of 20, two of its survivors in the scan (the free test at a line's end inverted, a bit of the scan's start stuck). Coverage read 98.8% of lines and 95.6% of branches at the engine and 99.2% and 97.4% at the top (bar 90%), below 9391b4e's 99.7% and 97.5% at the engine, since the scan now runs only where a gap waits behind a parked one or a pair's second gap. The engine's hold slack at FF fell from +6.9 ps (a397129) to +2.0 ps, met with its 8 ps uncertainty.
+
+``make checks`` passed every check: the scan shift of all 36 chains (engine chains 2,315 and 2,316 flops), the X check, the targets (utilization 55.7% at the floorplan, 57.9% placed and 59.6% routed), the supply points, the port table, the top's cell account (23,062 routed cells against the target of 28,000), the gates' enable slack (least +77.4 ps, in the bitmap), both power accounts and the mutant miters with their failing cases.
+
+CI: a clean clone of 09e98b5 (the same RTL and build) passed ``.ci/run`` with an empty ``HOME`` in 1,023 s.
+
+Not done or not checked on this build: the ``--release`` runs; the engine's IR with the feed points of the other three columns of engines; proofs of the four survivors that change no output; a parked gap whose span begins in its line's first pairs, which would stop the reader there (no case of the testbench builds one).
+

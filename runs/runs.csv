@@ -144,3 +144,6 @@ release_1.5,2026-12-28,a5b81d9,dibr,flat_timing,16.1,0.0,4.9,,,,,same run: PASS 
 release_1.5,2026-12-28,a397129,view_engine,signoff,19.9,0.0,6.9,,0,6250.5,34968,make signoff --record on a clean clone: SIGNOFF OPEN on mutants (23 of 30); 18.73 mW; IR 0.237%/0.271%; utilization 55.7% at the floorplan; testbench before the locked last drain case
 release_1.5,2026-12-28,a397129,dibr,signoff,24.6,0.0,3.2,,0,4494.4,23946,same run: SIGNOFF OPEN on levels; 165.41 mW; IR 0.565%/0.633%; mutants 93.3% and 85%
 release_1.5,2026-12-28,a397129,dibr,flat_timing,19.9,0.0,3.2,,,,,same run: PASS in both modes; all 1584 engine ports inside their budgets; fabric hold +9.6 ps; shift +236.4 / +3.2 ps
+release_1.5,2026-12-28,54a07e5,view_engine,signoff,15.9,0.0,2.0,,0,6218.5,34826,make signoff --record on a clean clone: SIGNOFF OPEN on mutants (23 of 30); 18.50 mW; IR 0.260%/0.227%; utilization 55.7% at the floorplan; the locked testbench passes
+release_1.5,2026-12-28,54a07e5,dibr,signoff,54.9,0.0,4.1,,0,4478.1,23062,same run: SIGNOFF OPEN on levels; 163.60 mW; IR 0.558%/0.625%; mutants 93.3% and 80%
+release_1.5,2026-12-28,54a07e5,dibr,flat_timing,15.9,0.0,4.1,,,,,same run: PASS in both modes; all 1584 engine ports inside their budgets; fabric hold +16.5 ps; shift +227.9 / +4.1 ps

@@ -6,44 +6,43 @@ Pteropod-DIBR is the eight-view depth-image-based rendering engine of an 8K auto
 
 **Release 1.5 mends three faults of the view engine: the view port could go idle in a frame's drain after a stall at a line boundary, a line could overflow the gap table while the line before it still held entries, and, once every line could use the whole table, a gap that waited for an earlier line's entries with the view port stopped could leave a hole in the frame's drain.** The fill's ring of 17 pair slots keeps its pairs contiguous from the head, so a stall leaves no empty slot for a drain to pass, and a read that lands in a free slot needs no output credit. Every line may use all 32 gap-table entries: a line's entries are freed as its last pair leaves the fill, and a gap that finds the table held by earlier lines waits. While it waits, a scan of the written bits down from the waiting line's start frees every earlier-line entry that no hole can take a color from (doc/function.rst, Gap table; runs/release_1.5.rst). A single gap that finds the table held by earlier lines is parked, so the writer goes on, and the reader stops at the parked gap's start until it takes a freed entry. The gap table's search levels store only the low bits of each node's index, which keeps the engine's scan netlist inside its utilization band. Ports, register map, limits and constraints are unchanged, and the testbench is the locked copy, which holds these cases and a drain after a gap that waits for entries which an earlier line's holes need, which parking mends. Both levels are laid out anew: the engine from `rtl/` with its outline, pins and pin order unchanged, the top around it on the same floorplan. The engine's repair aims 30 ps inside each input's share, and the top's ECO keeps 10 ps more hold at its input ports' ends, for what flat timing reads beyond each level's own timing.
 
-The RTL of 5d7e483 parks a gap that finds the table held by earlier lines, so the writer never waits for the view port, and passes every test of the locked testbench in Verilator at FIFO depths 8 and 32. Its development build (54a07e5) read, by the sign-off command's timer: engine setup +15.9 ps and hold +2.0 ps, top +54.9 ps and +4.1 ps; flat timing passed in both modes (`func` +15.9 ps and +4.1 ps, `shift` +227.9 ps and +4.1 ps) with every engine port inside its budget, and the scan netlist fills 55.72% of the engine's core at the floorplan. No full sign-off of that RTL is recorded here. The table gives the figures of the RTL before it, 9391b4e, whose clean checkout a397129, built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF OPEN at both levels (the engine on its mutant row, 23 of 30, the top on `levels`), passed flat timing in both modes and every check of the project's own, with the testbench of that commit; the locked testbench's last drain case fails on that RTL with 19 idle cycles (runs/release_1.5.rst).
+A clean checkout of 54a07e5 (RTL of 5d7e483), built with an empty `build/` by `make signoff SIGNOFF_FLAGS=--record`, read SIGNOFF OPEN at both levels and passed flat timing in both modes with every engine port inside its budget. The engine passed 27 checks and its mutant check read 23 of 30 (bar 85%): the sign-off command's proofs of four mutants that change no output stopped at their CPU limit, which the row of `signoff/pending` lists as the command's. The top passed 28 checks and is open on `levels` alone, which takes the engine's verdict. Every test of the locked testbench passes at both levels, its last drain case among them, which the RTL before parking (9391b4e) failed with 19 idle cycles (runs/release_1.5.rst). `make checks` passed every check of the project's own, the targets check among them (the engine's scan netlist fills 55.72% of its core at the floorplan).
 
 Release 1.4 (28d311d) cut the engine's power from 23.81 to 18.62 mW and read SIGNOFF PASS at both levels. Release 1.3 (d1af1f7) routed the top at 23,285 cells and read SIGNOFF OPEN at both levels on the engine's mutant proofs; release 1.2 (0c49a9c) changed the fill's tie rule as a patch on the routed base of release 1.1, and release 1.1 (3e39650) was the first signed off. Their records are in runs/ and doc/release_notes.rst. Release 1.3 builds from d1af1f7, by that commit's README.
 
-The table gives release 1.5's figures from the clean `make signoff` of a397129 (RTL of 9391b4e), with release 1.4's (28d311d, runs/release_1.4.rst) where they differ.
+The table gives release 1.5's figures from the clean `make signoff` of 54a07e5 (RTL of 5d7e483), with release 1.4's (28d311d, runs/release_1.4.rst) where they differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine power at TT, sustained workload | 21.0 mW (release 1.4's target) | 18.73 mW: 8.03 mW the macros' specified power (1.4: 18.62 mW), estimate | a397129, engine sign-off |
-| whole block at TT, eight engines and the top | as low as the targets allow | 165.41 mW (1.4: 164.80 mW), estimate | a397129, top sign-off |
-| engine cells routed, cell area | ceiling 46,000 | 34,968, 6,250.5 um2 (1.4: 33,826, 6,068.7 um2); 30,706 synthesized | a397129, engine sign-off |
-| top cells routed (target 28,000) | ceiling 32,000 | 23,946: 17,418 synthesized (1.4: 23,702) | a397129, top sign-off |
-| engine setup at SS 0.63 V 100 C, `func` | 841.75 ps, 25 ps uncertainty, 5% OCV | +19.9 ps (1.4: +15.4 ps) | a397129, engine sign-off |
-| engine hold at FF, both modes | 8 ps uncertainty | +6.9 ps (1.4: +7.2 ps) | same |
-| top setup at SS, `func` (`clk`, and `clk_axi` at 594 MHz) | 841.75 ps | +24.6 ps (1.4: +43.7 ps) | a397129, top sign-off |
-| top hold at FF, both modes | 8 ps uncertainty | +3.2 ps (1.4: +2.8 ps) | same |
-| flat timing across both levels, both modes | setup, hold, fabric crossing, engine port budgets | `func` setup +19.9 ps, hold +3.2 ps; `shift` +236.4 ps and +3.2 ps; fabric legs at least +116.2 ps setup and +9.6 ps hold; every one of the 1,584 engine ports inside its share (1.4: +38.0, +2.8, +212.7 and +2.8 ps) | a397129, `make flat-timing` |
-| engine port budgets | 600 ps outside for the spine's center, 640 ps for `in_pop`, 520 ps beside each column, and the rest of the period inside (specification, Partition port budgets) | met at all 1,584 ports in all four sessions | a397129 flat timing |
-| clock gates' enables in the engine, at SS | setup met | 168 gates, least slack +91.8 ps (bitmap), gap table +94.5 ps, fill +123.3 ps | a397129, `make checks` (gate enables) |
-| line time, sustained workload | 4,500 cycles | 3,881 (FIFO depth 8) | a397129, bench at both levels |
-| partition utilization | 54%, set at the floorplan on the scan netlist | 55.68% at the floorplan (band 2 points); 59.9% routed | a397129, engine floorplan and `make checks` (targets) |
-| die, outline at RTL freeze | 145,523 um2 top, 14,518 um2 engine (locked goals) | 538.974 x 270.000 um, engine 122.202 x 118.800 um; engine pins equal to 1.3's, top held to its floorplan | a397129, goals, frozen and abstract checks |
-| channels between engines | at most 12 um | 8.022 to 8.070 um | a397129, `make checks` (targets) |
+| engine power at TT, sustained workload | 21.0 mW (release 1.4's target) | 18.50 mW: 8.02 mW the macros' specified power (1.4: 18.62 mW), estimate | 54a07e5, engine sign-off |
+| whole block at TT, eight engines and the top | as low as the targets allow | 163.60 mW (1.4: 164.80 mW), estimate | 54a07e5, top sign-off |
+| engine cells routed, cell area | ceiling 46,000 | 34,826, 6,218.5 um2 (1.4: 33,826, 6,068.7 um2); 30,613 synthesized | 54a07e5, engine sign-off |
+| top cells routed (target 28,000) | ceiling 32,000 | 23,062: 17,418 synthesized (1.4: 23,702) | 54a07e5, top sign-off |
+| engine setup at SS 0.63 V 100 C, `func` | 841.75 ps, 25 ps uncertainty, 5% OCV | +15.9 ps (1.4: +15.4 ps) | 54a07e5, engine sign-off |
+| engine hold at FF, both modes | 8 ps uncertainty | +2.0 ps (1.4: +7.2 ps) | same |
+| top setup at SS, `func` (`clk`, and `clk_axi` at 594 MHz) | 841.75 ps | +54.9 ps (1.4: +43.7 ps) | 54a07e5, top sign-off |
+| top hold at FF, both modes | 8 ps uncertainty | +4.1 ps (1.4: +2.8 ps) | same |
+| flat timing across both levels, both modes | setup, hold, fabric crossing, engine port budgets | `func` setup +15.9 ps, hold +4.1 ps; `shift` +227.9 ps and +4.1 ps; fabric legs at least +105.2 ps setup and +16.5 ps hold; every one of the 1,584 engine ports inside its share (1.4: +38.0, +2.8, +212.7 and +2.8 ps) | 54a07e5, `make flat-timing` |
+| engine port budgets | 600 ps outside for the spine's center, 640 ps for `in_pop`, 520 ps beside each column, and the rest of the period inside (specification, Partition port budgets) | met at all 1,584 ports in all four sessions | 54a07e5 flat timing |
+| clock gates' enables in the engine, at SS | setup met | 168 gates, least slack +77.4 ps (bitmap), gap table +93.3 ps, fill +106.5 ps | 54a07e5, `make checks` (gate enables) |
+| line time, sustained workload | 4,500 cycles | 3,881 (FIFO depth 8) | 54a07e5, bench at both levels |
+| partition utilization | 54%, set at the floorplan on the scan netlist | 55.72% at the floorplan (band 2 points); 59.6% routed | 54a07e5, engine floorplan and `make checks` (targets) |
+| die, outline at RTL freeze | 145,523 um2 top, 14,518 um2 engine (locked goals) | 538.974 x 270.000 um, engine 122.202 x 118.800 um; engine pins equal to 1.3's, top held to its floorplan | 54a07e5, goals, frozen and abstract checks |
+| channels between engines | at most 12 um | 8.022 to 8.070 um | 54a07e5, `make checks` (targets) |
 | SLVT cells | at most 32% a level | 0% | same |
-| static IR drop at TT | 0.6% in each engine, 1.4% in the top | engine 0.271%, top 0.633% (worst of VDD and VSS), estimates | a397129 |
-| routing layers | engines M1 to M6, top to M7, power on M8 and M9 | routing checks pass at both levels | a397129 |
-| coverage | 90% of lines and branches | engine 99.7% and 97.5%, top 99.8% and 98.5% | a397129 |
-| mutants | 85% of 30, 70% of 20 in control | engine 23 of 30 (two proved equivalent by the command, four more unproved by it) and 18 of 20, open (`signoff/pending`); top 28 of 30 and 17 of 20 | a397129 |
-| scan chains | 36, each shifts through | all 36 pass a shift simulation of the routed netlists (engine chains 2,314 and 2,315 flops, top 2,034 and 2,035) | a397129, `make checks` |
-| frame drain and gap table per line | the rules of the interface (View port) and of the rendering function (Gap table) | on 5d7e483 every drain of the locked testbench without an idle cycle and the 20-then-14-gap lines exact with `GAP_FULL` clear, in Verilator at FIFO depths 8 and 32 (and 16 for `test=backpressure` and `test=fill`) and in the simulator at depth 8; on 9391b4e the last drain case had 19 idle cycles | development runs of 5d7e483; a397129 sign-off bench |
+| static IR drop at TT | 0.6% in each engine, 1.4% in the top | engine 0.260%, top 0.625% (worst of VDD and VSS), estimates | 54a07e5 |
+| routing layers | engines M1 to M6, top to M7, power on M8 and M9 | routing checks pass at both levels | 54a07e5 |
+| coverage | 90% of lines and branches | engine 98.8% and 95.6%, top 99.2% and 97.4% | 54a07e5 |
+| mutants | 85% of 30, 70% of 20 in control | engine 23 of 30 (two proved equivalent by the command, four more unproved by it) and 17 of 20, open (`signoff/pending`); top 28 of 30 and 16 of 20 | 54a07e5 |
+| scan chains | 36, each shifts through | all 36 pass a shift simulation of the routed netlists (engine chains 2,315 and 2,316 flops, top 2,034 and 2,035) | 54a07e5, `make checks` |
+| frame drain and gap table per line | the rules of the interface (View port) and of the rendering function (Gap table) | every drain of the locked testbench without an idle cycle and the 20-then-14-gap lines exact with `GAP_FULL` clear, at FIFO depth 8 at sign-off and in both simulators, and at depth 32 (and 16 for `test=backpressure` and `test=fill`) in Verilator | 54a07e5 sign-off bench; development runs of 5d7e483 |
 
 Figures of IR drop, power and paths through the SRAM macros rest on the typical-only SRAM views and the specified macro power, so they are estimates.
 
 Known weaknesses, found by the runs and left as they are:
 
-- The layout of the RTL that parks gaps (5d7e483) has development figures only (above); its sign-off at both levels, the project's checks and its mutant draw are not recorded here.
-- The engine's mutant check is open: it reads 23 of 30 against its bar of 85% on a397129. Four survivors change no output (0, 14, 16 and 29: a fill slot's search-result gate, the clamp's sum, the gap table's clipped start, a search in flight marked valid early), and the command's proofs of them stopped at their CPU limit of 20 s; with them proved it would read 23 of 26. Survivor 7, in the output's credit test, changes only timing that the interface leaves free. The row stays in `signoff/pending` as the command's (doc/verification.rst).
-- The testbench is locked, so survivors 7, 10 and 24 of the engine's draw, in RTL that neither release 1.4 nor 1.5 changes, get no new test (10 is proved to change no output by `make prove-mutant-warp_target`).
+- The engine's mutant check is open: it reads 23 of 30 against its bar of 85% on 54a07e5. Four survivors change no output (0, 14, 16 and 30: a fill slot's search-result gate, the clamp's sum, the gap table's clipped start, a search in flight marked valid early), and the command's proofs of them stopped at their CPU limit of 20 s; with them proved it would read 23 of 26. Survivor 7, in the output's credit test, changes only timing that the interface leaves free. The row stays in `signoff/pending` as the command's (doc/verification.rst).
+- The testbench is locked, so survivors 7, 10 and 25 of the engine's draw, in RTL that neither release 1.4 nor 1.5 changes, and control survivor 100, in the scan's step, get no new test (10 is proved to change no output by `make prove-mutant-warp_target`).
 - The fill's ring is compared with release 1.3's delay line by a random miter that compares results in order (five seeds of a million cycles), not by a proof, only in the `func` mode, and with random gap search results, so the lifetime of a gap entry until its pair leaves is checked only by the engine's testbench.
 - A gap that finds the table held by earlier lines is parked, and a second one then holds the FIFO until the parked gap takes a freed entry, as does the second gap of a pair; the reader stops at a parked gap's start until then. On the sustained workload `make gap-waits` counts no parked gap and no wait at FIFO depth 8, and the line time is unchanged (3,881 cycles). A parked gap whose span begins within the first pairs of its line would stop the reader there until the earlier line has left the fill, and a drain would then have a hole; no case of the testbench builds one, and whether one can be built within the gap rule was not worked out.
 - The power account assigns a logic cell to the unit whose registers it feeds, and a cell that feeds several units to "shared"; a buffer's kind follows its name, so a repair buffer that also serves a path's timing counts as repair.
