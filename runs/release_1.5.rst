@@ -265,6 +265,8 @@ Every test of the locked testbench passed at both levels, in the bench, coverage
 
 ``make checks`` passed every check: the scan shift of all 36 chains (engine chains 2,315 and 2,316 flops), the X check, the targets (utilization 55.7% at the floorplan, 57.9% placed and 59.6% routed), the supply points, the port table, the top's cell account (23,062 routed cells against the target of 28,000), the gates' enable slack (least +77.4 ps, in the bitmap), both power accounts and the mutant miters with their failing cases.
 
+``make handoff`` on the same build ran in 310 s and built the 71 files of the hand-off.
+
 CI: a clean clone of 09e98b5 (the same RTL and build) passed ``.ci/run`` with an empty ``HOME`` in 1,023 s.
 
 Not done or not checked on this build: the ``--release`` runs; the engine's IR with the feed points of the other three columns of engines; proofs of the four survivors that change no output; a parked gap whose span begins in its line's first pairs, which would stop the reader there (no case of the testbench builds one).

@@ -48,7 +48,7 @@ Known weaknesses, found by the runs and left as they are:
 - The power account assigns a logic cell to the unit whose registers it feeds, and a cell that feeds several units to "shared"; a buffer's kind follows its name, so a repair buffer that also serves a path's timing counts as repair.
 - The cell account assigns a repair buffer to slew or capacitance by the step that inserted it and the net's load, not by the limit that the tool saw broken. Its figure of the repeaters that the wires need gives every net a BUFx4 as its driver, so it is low where a weak register drives a long net.
 - The engine's sign-off feeds its IR analysis where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The other three sets were run through the power and IR checks on release 1.1's engine, within 0.01 points of it (runs/view_engine_ir.rst), and not on this release's.
-- The `--release` runs were not made on release 1.5's build; `make handoff` built its 71 files from the build of a397129.
+- The `--release` runs were not made on release 1.5's build; `make handoff` built its 71 files from the clean build of 54a07e5.
 
 ## Building and testing
 
