@@ -269,5 +269,5 @@ Every test of the locked testbench passed at both levels, in the bench, coverage
 
 CI: a clean clone of 09e98b5 (the same RTL and build) passed ``.ci/run`` with an empty ``HOME`` in 1,023 s.
 
-Not done or not checked on this build: the ``--release`` runs; the engine's IR with the feed points of the other three columns of engines; proofs of the four survivors that change no output; a parked gap whose span begins in its line's first pairs, which would stop the reader there (no case of the testbench builds one).
+Not done or not checked on this build: the ``--release`` runs; the engine's IR with the feed points of the other three columns of engines; proofs of the four survivors that change no output; a parked gap whose span begins in its line's first pairs, which would stop the reader there, and a second gap beyond the table while the earlier lines' holes need every entry, which waits with the writer (no case of the testbench builds either).
 

@@ -44,7 +44,7 @@ Known weaknesses, found by the runs and left as they are:
 - The engine's mutant check is open: it reads 23 of 30 against its bar of 85% on 54a07e5. Four survivors change no output (0, 14, 16 and 30: a fill slot's search-result gate, the clamp's sum, the gap table's clipped start, a search in flight marked valid early), and the command's proofs of them stopped at their CPU limit of 20 s; with them proved it would read 23 of 26. Survivor 7, in the output's credit test, changes only timing that the interface leaves free. The row stays in `signoff/pending` as the command's (doc/verification.rst).
 - The testbench is locked, so survivors 7, 10 and 25 of the engine's draw, in RTL that neither release 1.4 nor 1.5 changes, and control survivor 100, in the scan's step, get no new test (10 is proved to change no output by `make prove-mutant-warp_target`).
 - The fill's ring is compared with release 1.3's delay line by a random miter that compares results in order (five seeds of a million cycles), not by a proof, only in the `func` mode, and with random gap search results, so the lifetime of a gap entry until its pair leaves is checked only by the engine's testbench.
-- A gap that finds the table held by earlier lines is parked, and a second one then holds the FIFO until the parked gap takes a freed entry, as does the second gap of a pair; the reader stops at a parked gap's start until then. On the sustained workload `make gap-waits` counts no parked gap and no wait at FIFO depth 8, and the line time is unchanged (3,881 cycles). A parked gap whose span begins within the first pairs of its line would stop the reader there until the earlier line has left the fill, and a drain would then have a hole; no case of the testbench builds one, and whether one can be built within the gap rule was not worked out.
+- A gap that finds the table held by earlier lines is parked, and a second one then holds the FIFO until the parked gap takes a freed entry, as does the second gap of a pair; the reader stops at a parked gap's start until then. On the sustained workload `make gap-waits` counts no parked gap and no wait at FIFO depth 8, and the line time is unchanged (3,881 cycles). A parked gap whose span begins within the first pairs of its line would stop the reader there until the earlier line has left the fill, and a drain would then have a hole; no case of the testbench builds one, and whether one can be built within the gap rule was not worked out. Where a second gap beyond the 32 entries opens while the earlier lines' holes still need every entry that they hold, it waits with the writer as every such gap did before parking, and a drain with the view port stopped can then have a hole; no case of the testbench builds one.
 - The power account assigns a logic cell to the unit whose registers it feeds, and a cell that feeds several units to "shared"; a buffer's kind follows its name, so a repair buffer that also serves a path's timing counts as repair.
 - The cell account assigns a repair buffer to slew or capacitance by the step that inserted it and the net's load, not by the limit that the tool saw broken. Its figure of the repeaters that the wires need gives every net a BUFx4 as its driver, so it is low where a weak register drives a long net.
 - The engine's sign-off feeds its IR analysis where the top's M7 straps cross its supply pins over one column of engines (u_view3 and u_view7). The other three sets were run through the power and IR checks on release 1.1's engine, within 0.01 points of it (runs/view_engine_ir.rst), and not on this release's.
